@@ -1,0 +1,190 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work, and
+a second reading of it found six further cases (S1 to S6). Every row gives a
+case that fails without the fix. The fixes are part of the specification and
+the interface specification, and each row names the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core's eviction waits at its ingress head for a race-table entry that
+       waits for the same core's BI_ACK, which is queued behind the eviction.
+     - serious
+     - Evictions never wait on the race table. An eviction that meets a
+       pending back-invalidation of its line to its core is dropped, and
+       BI_ACK is taken at the ingress register.
+     - message model, testbench run races
+   * - R2
+     - A read of a line that an earlier lookup has just victimized issues
+       before the race entry exists, misses and allocates while the old
+       holder still has the line.
+     - serious
+     - The victim's set and tag are held in the bank, and a matching lookup
+       returns retry and is parked (window derived in S2).
+     - pipeline model, testbench run races
+   * - R3
+     - With one blocked head per channel, uniform traffic reaches only about
+       410 to 420 lookups per bank per 1,000 cycles.
+     - serious
+     - Each channel has a two-entry queue per bank. Order is kept per line and
+       free between lines.
+     - workload run
+   * - R4
+     - A registered ``home_ready`` reaches the output register a cycle late,
+       so the channel carries a completion only every other cycle.
+     - serious
+     - ``home_ready`` drives the output register's load enable directly,
+       within 535 ps.
+     - workload run, testbench run home ready, sign-off timing
+   * - R5
+     - Two lookups issued three cycles apart put a read and a write of one
+       single-port macro on the same edge.
+     - serious
+     - Banks 0 and 2 issue in even and banks 1 and 3 in odd cycles of a
+       never-gated counter. Walker and MBIST keep the phase.
+     - bank assertion, pipeline model
+   * - R6
+     - The bank's root clock gate is closed at power-up or when a walk or
+       MBIST starts with no lookup pending, so the bank never sees the reset
+       or the command.
+     - serious
+     - The gate's enable includes the pipelined reset and a wake for every
+       command. Reset-gated register groups are gated only where the reset is
+       in the enable.
+     - four-state reset simulation, sign-off gate-level runs, testbench run
+       MBIST
+   * - R7
+     - TDO is launched on the falling edge, so an output delay of 20 ns
+       counted against the rising edge leaves no time for the path.
+     - serious
+     - The output delay is stated against the falling edge.
+     - sign-off timing
+   * - R8
+     - A split core's bit in an entry of the lock group is back-invalidated
+       when the pair victimizes that way, so the groups evict each other.
+     - serious
+     - Entries belong to the group whose ways hold them and record only that
+       group's sharers. A shared line has one entry per group.
+     - testbench run groups, testbench run pairing
+   * - R9
+     - Four banks take two lookups per cycle, but the completion channel
+       carries one, so full bank rate needs reads at no more than half.
+     - moderate
+     - The bound of one read per cycle is stated, and the workload run is
+       defined at half reads with the home agent always ready.
+     - workload run, testbench run read bound
+   * - R10
+     - A reset that starts while valid and ready are high lets a transfer
+       complete on the edge that clears the logic behind the port.
+     - moderate
+     - ``req_ready``, ``snp_valid`` and ``home_valid`` are forced low while
+       ``core_rst_n`` is low.
+     - testbench run resets
+   * - R11
+     - A ring reset alone in mid-traffic returns the pairing and masks to
+       their reset values.
+     - moderate
+     - The configuration is in the core domain and reset only by
+       ``core_rst_n``.
+     - testbench run resets
+   * - R12
+     - An eviction or read accepted before a pairing change takes effect
+       under the new pairing with the old core numbering.
+     - moderate
+     - Reads wait until the switch and issue under the new pairing. Evictions
+       from the changing pair are dropped until the switch.
+     - testbench run pairing
+   * - R13
+     - Snoops to both channels of a locked pair, with ``req_ready`` low on
+       one, either diverge the two L2s or block on missing credits.
+     - moderate
+     - A locked pair uses channel 2p alone, and channel 2p+1 is idle.
+     - testbench run lock mode
+   * - R14
+     - The shift, capture and MBIST constraints leave the ring and TAP
+       registers without a clock.
+     - moderate
+     - Every mode defines all three clocks and bounds the crossings.
+     - sign-off constraint checks, early runs in CI
+   * - R15
+     - With ``scan_en`` held at 1 in the flow, gated registers are untimed in
+       shift and their hold is never repaired.
+     - moderate
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
+       only the sign-off modes hold them.
+     - sign-off timing
+   * - R16
+     - With each rail's bumps 71 um apart, the banks' macro strips at about
+       2.4 W/mm2 exceed the top's IR share.
+     - moderate
+     - Each rail's bumps are on a 50 um pitch, offset by 25 um. The budget is
+       0.4% in the bank and 2.0% at the top.
+     - sign-off IR
+   * - R17
+     - Scan ports on the west edge make the chains to the far banks cross
+       the die, at least 7 mm of a 13 to 15 mm budget.
+     - moderate
+     - Each bank's scan ports and top segments sit beside it on the south
+       edge.
+     - scan-wire script
+   * - R18
+     - At WAYS of 12, six macros fill the bank's width, and at 10 they cannot
+       form facing pairs.
+     - minor
+     - The floorplan serves WAYS of 6 or 8. A larger WAYS needs a new
+       arrangement before placement.
+     - floorplan check script
+   * - S1
+     - A READ_SHARED misses in its own group while the other group holds the
+       line unique, so the reader gets stale data.
+     - serious
+     - Every lookup compares all ways. A READ_SHARED that finds the other
+       group's entry unique snoops its owner and makes the entry shared.
+     - message model, testbench run groups
+   * - S2
+     - The victim's tag is released while reads that passed the issue check
+       before its race entry was visible are still on their way to L3.
+     - serious
+     - The bank holds each victim for 8 cycles after its L3, which covers
+       the later lookups reaching L3 at t+6, t+8 and t+10.
+     - pipeline model, testbench run races
+   * - S3
+     - An L2 with a read outstanding gets a BACK_INVAL and cannot tell
+       whether it concerns an old copy or the coming fill.
+     - serious
+     - Every recorded read sends GRANT ahead of any later BACK_INVAL. The L2
+       acknowledges at once before GRANT and after the fill once it has
+       GRANT.
+     - message model, testbench run races
+   * - S4
+     - A pairing change that holds channels not ready also blocks the BI_ACKs
+       it waits for.
+     - serious
+     - Channels stay ready, reads park, BI_ACKs flow, and evictions from the
+       changing pair are dropped until the switch.
+     - message model, testbench run pairing
+   * - S5
+     - Splitting a locked pair that holds a line unique copies the bit and
+       leaves two unique owners.
+     - serious
+     - The unlocking walk back-invalidates the pair's unique entries on
+       channel 2p.
+     - message model, testbench run pairing
+   * - S6
+     - A rebuild over full sets can produce more back-invalidations than the
+       race table and queue hold.
+     - moderate
+     - Each walk step reserves one race entry and one queue slot, drops at
+       most one line and repeats the set while drops remain.
+     - testbench run pairing, pipeline model

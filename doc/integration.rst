@@ -1,0 +1,153 @@
+=================
+Integration notes
+=================
+
+The slice is delivered as one hardened top level (``snoop_filter``) that
+contains four placed and routed copies of the bank partition. You connect it to
+the cluster's eight L2 caches, the home agent, the register ring, the chip's
+TAP chain and the scan compression logic. The ports and registers are
+specified in the interface specification, and this document lists what the
+rest of the chip must provide and what it receives.
+
+Views
+=====
+
+The Makefile builds the hand-off views from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the top with the banks merged
+   * - LEF
+     - abstract of the top, pins on the south, north and west edges, signals
+       up to M7, power on M9
+   * - Liberty
+     - timing model of the top at SS and FF
+   * - Netlist
+     - the top and the bank partition, with scan inserted
+   * - SPEF
+     - parasitics of the top and the bank
+   * - SDC
+     - one file per mode (``func``, ``shift``, ``capture``, ``mbist``)
+   * - Test definitions
+     - the 16 chains with their lengths and order, and the TAP instructions
+       and data registers
+   * - IR report
+     - static drop per rail at each level
+
+Clocks and resets
+=================
+
+The three clocks are asynchronous to each other, and you may derive them from
+any sources. You give ``core_clk`` 1.25 ns in function, capture and MBIST and
+10 ns in shift, ``ring_clk`` 10 ns, and ``tap_tck`` 40 ns. In shift,
+``core_clk`` and ``ring_clk`` must be in phase. The port budgets assume
+external delays of 560 ps on the core channels, 680 ps on the home agent, 4 ns
+on the ring and 20 ns on the TAP. The TDO budget is counted from the falling
+edge of ``tap_tck``.
+
+Each reset is active low and may be asserted asynchronously. Its clock must run
+while it is low, and it must be held for at least 16 ``core_clk``, 4
+``ring_clk`` or 2 ``tap_tck`` cycles. The L2s' credit state must reset with
+``core_rst_n``. After a core reset the slice initializes its directory and
+raises ``req_ready`` within 600 cycles.
+
+L2 obligations
+==============
+
+Each L2 must:
+
+* accept every snoop in the cycle it arrives, and return exactly one credit
+  (one cycle of ``snp_credit``) for every snoop once it has room again,
+* acknowledge every BACK_INVAL with exactly one BI_ACK, also for a line it
+  has already evicted, and never hold a BI_ACK back behind its own requests,
+* follow the GRANT rule for a BACK_INVAL that meets an outstanding read,
+  acknowledging at once before GRANT and after invalidating the fill once
+  GRANT has arrived,
+* have at most 8 reads outstanding, counted from the request transfer to the
+  fill,
+* send no request for a line while it has a read of that line outstanding,
+  BI_ACK excepted,
+* put its own channel number in the core ID field.
+
+To sustain one GRANT every 8 cycles per channel, an L2 must return each
+credit within a round trip of 32 cycles.
+
+In lock mode pair p uses channel 2p alone, with core ID 2p. The cluster's
+lockstep logic feeds the redundant L2 from channel 2p. Channel 2p+1 is not
+ready, receives no snoop and may leave ``snp_credit`` at any value. Before you
+lock or unlock a pair, you should stop that pair's reads, because reads queued
+across the change are executed under the new pairing.
+
+The home agent supplies the data of every completion. When the completion's
+owner valid bit is set, the named owner core sends the data. ``home_ready``
+may be low at any time, which stalls reads and leaves evictions and BI_ACKs
+flowing.
+
+Ring master obligations
+=======================
+
+The ring master must send at most one request at a time and wait for its
+response before sending the next. A node is addressed by hop count, 0 for the
+first node after the master. The masks must be written after core reset and
+before the first request, because later mask writes are refused.
+``PAIR_LOCK`` must be written only while its bit [8] reads as 0. A write that
+overlapped a core reset must be checked against the returned value and
+repeated if needed.
+
+Scan and MBIST
+==============
+
+Scan uses 16 chains. Chain k enters at ``scan_in[k]`` and leaves at
+``scan_out[k]`` beside bank (k div 4) on the south edge, so the compression
+logic's connections should come from below each bank. For shift, hold
+``test_mode`` and ``scan_en`` high and clock ``core_clk`` and ``ring_clk`` at
+10 ns in phase. For at-speed capture, keep ``test_mode`` high, lower
+``scan_en`` and pulse ``core_clk`` at 1.25 ns. ``test_mode`` bypasses the reset
+synchronizers, so the tester drives the resets directly. The TAP and its
+registers are not on the chains, and the chain lengths are given in the test
+definitions.
+
+MBIST is run through the TAP with ``core_clk`` at 800 MHz and the L2s empty,
+for example after core reset and before the first request. The sequence is:
+
+#. Load MBIST_START, shift in a 1 and pass Update-DR.
+#. Wait about 3,100 ``core_clk`` cycles for the march and 520 for the
+   initialization walk that follows it.
+#. Load MBIST_STATUS, and shift out the 180 bits, LSB first.
+
+A macro has passed when its done bit is 1 and its fail bit is 0. ``STATUS[4]``
+and ``STATUS[5]`` give the same result through the ring. The manufacturer
+field of IDCODE is 0 and must be assigned when the slice joins the chip's TAP
+chain.
+
+Power
+=====
+
+The slice's M9 straps are fed from bumps on a 50 um pitch per rail, with the
+VDD and VSS arrays offset by 25 um in x and y, and each bump feeds the straps
+under its pad. The slice meets 3% static drop per rail from its bumps at 1.25
+times its worst load, and it uses 2.4% at the workload's power, 0.4% in the
+banks and 2.0% at the top. Drops in the package and above the bumps belong to
+the chip's own budget. With no requests, the banks' root clock gates close,
+and the idle power is recorded against its target in the run records.
+
+Estimates
+=========
+
+These figures are estimates and are marked so wherever they appear:
+
+* The macro timing, because the kit's fakeram views are typical only. Every
+  macro path carries a 10% derate.
+* The macro power in IR analysis, counted as 5 mW per ``fakeram_256x128``
+  and 3 mW per two-port macro.
+* The cell counts, about 24,000 per bank and 16,000 in the top, until the
+  first synthesis sets WAYS and the outline.
+* The bank's port budgets, which are derived after the first top placement.
+
+Measured figures (cell counts, slack, power, IR drop and scan wire) are
+recorded in the run records.

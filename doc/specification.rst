@@ -1,0 +1,644 @@
+==============================
+Snoop filter slice
+==============================
+
+The snoop filter slice is an inclusive directory for one eight-core cluster of a
+split-lock automotive SoC. It tracks every line held in the cores' private L2
+caches, sends the snoops and back-invalidations that keep those caches coherent,
+and reports the result of every read to the home agent. The eight cores run
+split or as up to four lockstep pairs. The SoC carries four slices, two per
+cluster, interleaved on address, and each slice serves its share of the
+cluster's lines on its own.
+
+A slice is a top level with four copies of one hardened bank partition. Each
+bank holds 256 sets of WAYS entries, and at the planned WAYS of 8 a slice
+tracks 8,192 lines. The design is
+implemented in ASAP7 at 800 MHz (SS, 0.63 V, 100 C). The ports, frame formats
+and registers are specified in the interface specification, and this document
+covers what lies behind them.
+
+Levels and names
+================
+
+==============  ================  ==============================  ==============================
+Level           Module            Sign-off configuration          Copies
+==============  ================  ==============================  ==============================
+Top             ``snoop_filter``  ``signoff/snoop_filter.toml``   1
+Bank partition  ``filter_bank``   ``signoff/filter_bank.toml``    4 (``u_bank_0`` to
+                                                                  ``u_bank_3``), one master
+==============  ================  ==============================  ==============================
+
+The locked limits of each level use the clock, mode and port names below, so
+these names must not change.
+
+============  ========================  =====================================
+Clock         Period                    Logic in the domain
+============  ========================  =====================================
+``core_clk``  1.25 ns (10 ns in shift)  directory, crossbars, queues, MBIST,
+                                        active configuration
+``ring_clk``  10 ns                     register ring node
+``tap_tck``   40 ns                     TAP controller and its data registers
+============  ========================  =====================================
+
+===========  ===============================  ==============================
+Mode         Case analysis                    Clocks (ns)
+===========  ===============================  ==============================
+``func``     ``test_mode`` 0, ``scan_en`` 0   1.25, 10, 40
+``shift``    ``test_mode`` 1, ``scan_en`` 1   10 and 10 in phase, 40
+``capture``  ``test_mode`` 1, ``scan_en`` 0   1.25, 10, 40
+``mbist``    MBIST select registers 1         1.25, 10, 40
+===========  ===============================  ==============================
+
+The clocks are listed in the order ``core_clk``, ``ring_clk``, ``tap_tck``.
+
+Each mode has its own sign-off SDC per level (``snoop_filter_func.sdc`` and
+``filter_bank_func.sdc`` for ``func``, and so on). Every mode defines all
+three clocks. The flow uses a fifth file (``*_flow.sdc``) that leaves
+``scan_en`` and ``test_mode`` free, so that repair in the flow sees the shift
+paths through the clock gates. The sign-off modes hold those two pins by case
+analysis.
+
+Address map and directory entry
+===============================
+
+A slice sees the line address LA[40:0]. LA[2:1] selects the bank and LA[10:3]
+the set. The other 31 bits form the tag, {LA[40:11], LA[0]}.
+
+Every entry is a 64-bit SEC-DED codeword of 57 data bits and 7 check bits. Two
+entries share one 128-bit macro word, so macro m of a bank holds way 2m in bits
+[63:0] and way 2m+1 in bits [127:64]. A bank has WAYS/2 macros, one word of each
+per set, and a lookup reads all of them in one access (512 bits at WAYS = 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Codeword bits
+     - Content
+   * - [30:0]
+     - tag
+   * - [32:31]
+     - state (00 invalid, 01 shared, 10 unique). The value 11 is never
+       written, and it is read as invalid and counted as an uncorrectable
+       error.
+   * - [40:33]
+     - sharer vector, one bit per core (bit 2p for a locked pair p)
+   * - [56:41]
+     - zero
+   * - [62:57]
+     - Hamming check bits c[5:0]
+   * - [63]
+     - overall parity, even over all 64 bits
+
+The Hamming code places the data bits at codeword positions 1 to 63 that are
+not powers of two, in increasing order, so d[0] is at position 3, d[1] at 5,
+d[2] at 6 and d[3] at 7. Check bit c[i] is the XOR of the data bits whose
+position has bit i set. On a read the decoder forms the syndrome (recomputed
+check bits XOR stored) and the parity of all 64 bits. A zero syndrome with
+even parity is a clean word. Odd parity is a single error, which is corrected
+at the position given by the syndrome (a zero syndrome points at the parity bit
+itself). A nonzero syndrome with even parity is a double error, which cannot be
+corrected.
+
+An all-zero word is a valid codeword, so a cleared macro holds invalid entries.
+An uncorrectable entry is treated as invalid and flagged in the result. Note
+that the lines it tracked are then no longer covered by the directory, so the
+system must treat an uncorrectable error (``STATUS[3]``) as fatal to coherence.
+
+WAYS is the sizing parameter of ``filter_bank``. It is planned at 8 and may be
+set to any even value from 6 to 12 after the first synthesis, to come nearest
+24,000 cells per bank. The lookup rate does not depend on it, and coverage
+scales with it. The floorplan below serves WAYS of 6 or 8 only.
+
+Ways, groups and lock mode
+==========================
+
+``PAIR_LOCK[p]`` locks cores 2p and 2p+1. A locked pair uses channel 2p alone
+for requests, snoops and credits, and its sharer bit is 2p. Channel 2p+1 is
+idle, with ``req_ready[2p+1]`` low, no snoops and no credits counted. The
+cluster's lockstep logic feeds the redundant L2.
+
+Locked pairs form the lock group and split cores the split group.
+``WAY_MASK_LOCK`` and ``WAY_MASK_SPLIT`` give each group its own ways, and a
+mask write that makes them overlap is refused. An entry belongs to the group
+whose ways hold it and records only that group's sharers. A line used by both
+groups has one entry in each.
+
+Every lookup compares its tag against all ways of the set. A hit in the
+requester's own group, allocation and victim choice are confined to that
+group's ways, so neither group can evict the other's entries. A read still
+snoops the holders recorded in the other group's entry and changes that
+entry's state as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Request
+     - Directory action
+   * - READ_SHARED
+     - On an own-group hit the requester's bit is added. If that entry is
+       unique with another owner, the owner gets SNP_SHARED and the entry
+       becomes shared. If the other group's entry is unique, its owner also
+       gets SNP_SHARED and that entry becomes shared. On an own-group miss a
+       shared entry with the requester's bit is allocated in the own group.
+   * - READ_UNIQUE
+     - Every other sharer in both groups gets SNP_INVALIDATE, the other
+       group's entry is cleared, and the own entry becomes unique with the
+       requester's bit alone (allocated on a miss).
+   * - EVICT
+     - The requester's bit is cleared in its own group's entry, which becomes
+       invalid when no sharer remains. A miss is ignored.
+
+Allocation takes the lowest invalid way in the group's mask. When there is
+none, the victim is the first way in the mask at or after a 4-bit round-robin
+pointer, wrapping to way 0. The bank has one such pointer for all sets, and it
+advances by one on every victimization of a valid entry. Every sharer of the
+victim gets BACK_INVAL.
+
+A group whose mask is empty cannot record lines. Its reads still send their
+snoops to other holders and get a completion (hit 0, sharers 0), but no GRANT.
+You must therefore give ways to every group that has members.
+
+Top level
+=========
+
+The top (``snoop_filter``, about 16,000 cells) contains these units:
+
+* Eight request ingress units. Each has an ingress register and a two-entry
+  queue per bank, so a request for a busy bank never blocks one for an idle
+  bank. A BI_ACK is taken from the ingress register straight to the race table
+  and never waits behind another request.
+* The request crossbar (8 to 4), with a round-robin arbiter per bank over the
+  eight queue heads, the parked reads of that bank and the walk steps of the
+  rebuild sequencer. Banks 0 and 2 issue in even cycles and banks 1 and 3 in
+  odd cycles of a free-running phase counter that is never gated.
+* Request staging, 64 parked reads in a ``fakeregfile_64x64``, eight per
+  channel. A read that cannot issue is moved here, so its channel keeps
+  flowing.
+* The race table, 32 entries of line address and pending-acknowledge vector.
+  It serializes core evictions against back-invalidations of the same line.
+* The back-invalidation queue, 128 multicast entries (line, opcode, target
+  vector, GRANT target) in a ``fakeregfile_128x64``. An empty queue is
+  bypassed.
+* The return crossbar (4 to 8) and the snoop ports, with one credit counter and
+  output register per channel.
+* The completion queue and the completion output register.
+* The configuration unit, with the ring node in the ring domain and the
+  active configuration, status and counters in the core domain.
+* The rebuild sequencer, the TAP controller, the MBIST engines of the two top
+  macros, the reset synchronizers and the pipelined reset, wake and command
+  signals to the banks.
+
+A read issues only when a race-table entry, a completion-queue slot and two
+back-invalidation queue slots (one for its snoops and GRANT, one for a
+victim's BACK_INVAL) can be reserved, and when no race-table entry holds its
+line with acknowledgements pending. Otherwise it is moved to staging, and it
+returns to arbitration when the blocking entry retires or resources free. A
+bank result of retry also returns the read to staging. The race-table entry is
+released at the bank result, unless the result carries a back-invalidation.
+The entry then takes the victim's line and target vector and retires when
+every target has sent its BI_ACK.
+
+An eviction needs no reservation and never waits on the race table. If the
+table holds a pending back-invalidation of the same line to the same core, the
+eviction is dropped, because the directory no longer lists that core for the
+line. The core still acknowledges the back-invalidation.
+
+Bank partition
+==============
+
+The bank (``filter_bank``, about 24,000 cells at WAYS = 8) contains:
+
+* the lookup pipeline below, with one way slice per macro that decodes,
+  corrects, compares, updates and encodes its two entries,
+* victim choice inside the requester's group mask, and the victim hold
+  registers,
+* the walker for the initialization after reset and MBIST and for the
+  pairing change,
+* one MBIST engine per macro, all running in parallel,
+* the root clock gate at the partition's clock pin.
+
+The root clock gate is enabled by the bank's pipelined reset, by
+``lookup_wake`` and by the bank's own busy state (a lookup in any stage, a walk
+or MBIST). The top asserts ``lookup_wake`` one cycle before every lookup, walk
+start, MBIST start and configuration load. A register group with synchronous
+reset is clock-gated only where the reset is part of the gate's enable,
+because otherwise a closed gate would hold it out of reset.
+
+Bank pipeline
+=============
+
+The single-port macros alternate a read slot and a write slot, so a bank
+accepts one lookup every two cycles. The top drives ``lookup_valid`` only in
+cycles in which ``issue_slot`` is high. The walker and MBIST keep the same
+phase, so no read and write ever share an edge of a macro.
+
+=====  =====  ==================================================================
+Stage  Cycle  Work
+=====  =====  ==================================================================
+L0     t+1    boundary register, set compared with the update in flight
+L1     t+2    macro read, address and chip enable registered at the macro
+L2     t+3    macro data, SEC-DED check and correction, register
+L3     t+4    forward, tag compare, hit and victim choice, sharer update, register
+L4     t+5    SEC-DED encode, macro write, result register to the top
+=====  =====  ==================================================================
+
+Cycle t is the cycle in which ``lookup_valid`` is high, and ``result_valid``
+is high for one cycle in t+6. Every lookup and walk step gives exactly one
+result.
+
+Pipeline stage L2 starts from the macro's clock-to-output time of 218 ps plus the
+10% derate, which leaves 1,250 - 35 - 240 = 975 ps for the check, correction
+and the register setup.
+
+A lookup two cycles behind reads its set in L1 (t+4) before the lookup ahead
+writes in L4 (t+5). The L3 update register is therefore forwarded to the L3
+input when the sets match. Because a bank takes a lookup only every second
+cycle, only the lookup directly ahead can hold an unwritten update, so one
+forward register suffices. The forward replaces all WAYS entries of the set
+and is the single-cycle path from the L3 register through compare and update
+back to the same register.
+
+Victim hold window
+------------------
+
+A victim's tag must stay guarded from its choice in L3 until its race-table
+entry can stop later reads at issue. For a lookup with ``lookup_valid`` in
+cycle t:
+
+* the victim is chosen in L3 in cycle t+4,
+* the result is registered in the top and the race table updated, so the entry
+  is visible to the issue check from cycle t+7,
+* the issue check in cycle t+7 decides the lookup of this bank in cycle t+8,
+  so the lookups in t+2, t+4 and t+6 passed the check without seeing the
+  entry. They reach L3 in t+6, t+8 and t+10.
+
+The last unguarded lookup reaches L3 six cycles after the victim's own L3.
+The bank holds each victim's set and tag for 8 cycles after its L3, which
+covers four later lookups (L3 in t+6 to t+12) and leaves one lookup slot as
+margin. A lookup of any group whose set and tag match a held victim returns
+retry. The top parks a read that gets retry and ignores the result of an
+eviction, which is correct because the victimization already removed the
+entry that the eviction would clear.
+
+Latency and throughput
+======================
+
+The latency from a request to its snoop port without contention is counted
+from the cycle n in which the request is transferred.
+
+============  ================================================================
+Cycle         Step
+============  ================================================================
+n+1           ingress register, race check and bank arbitration
+n+2 (n+3)     issue register (``lookup_valid``), later when the phase differs
+n+3 to n+7    L0 to L4
+n+8           bank result register
+n+9           top result register, race table updated
+n+10          snoop target decode register (queue bypassed)
+n+11 (n+12)   snoop output register, ``snp_valid`` high
+============  ================================================================
+
+The snoop or GRANT is at the port in cycle n+11 or n+12, which meets the limit
+in the interface specification (section Latency) with two cycles to spare.
+
+A bank accepts one lookup every two cycles, 500 per 1,000 cycles, so the four
+banks together take two lookups per cycle. Every read produces one completion,
+and the completion channel carries one per cycle, so the slice sustains at most
+one read per cycle. All four banks therefore run at full rate only when reads
+are at most half of the lookups and the home agent is always ready. Evictions
+and BI_ACKs need no completion. The workload run measures this case (see
+Verification).
+
+The other resources are sized from the same figures:
+
+* A read holds its race-table entry from issue (t) until its result is
+  registered (t+7). A bank issues at most four lookups in that time, so reads
+  in flight occupy at most 16 entries and at least 16 remain for entries that
+  wait for BI_ACK.
+* Every read reserves two queue slots at issue. The 128 entries hold the two
+  slots of all 32 race-table entries with 64 to spare for the backlog of
+  slow channels.
+* Each channel owns 8 staging entries, and each core may have at most 8 reads
+  outstanding, so a parked read always finds an entry.
+* A snoop channel has 4 credits. With reads at one per cycle spread over eight
+  channels, each channel receives one GRANT every 8 cycles, so the L2 must
+  return credits within a round trip of 32 cycles to keep that rate.
+
+Pairing change
+==============
+
+Writing ``PAIR_LOCK`` with a new value starts a pairing change, which the
+rebuild sequencer runs in five steps:
+
+#. Reads stop issuing and park in their queues or in staging. Evictions and
+   BI_ACKs keep flowing, and every channel stays ready as under the old
+   pairing. Evictions from the changing pairs' cores are dropped from now on
+   until the switch. The directory may then list a core that no longer holds
+   the line, which is safe because every BACK_INVAL is acknowledged.
+#. The sequencer waits until no read is in flight in the race table and the
+   banks are idle. Entries that wait for BI_ACK may stay.
+#. The walkers of all four banks visit sets 0 to 255, one walk step per bank
+   slot. A step reserves one race-table entry and one queue slot, then reads
+   and rewrites the set.
+#. The active pairing switches.
+#. Reads resume and issue under the new pairing.
+
+A locking walk folds the pair (bit 2p+1 is ORed into bit 2p). An unlocking walk
+unfolds it, copying bit 2p into 2p+1 for shared entries. A unique entry of the
+pair is not copied, because two unique owners would result, so it is dropped
+with BACK_INVAL to channel 2p. The pair's bits then move into an entry in the
+new group's ways, merging with an entry of the same tag or taking a free way.
+Where the new group has no free way, the pair's bits are dropped with
+BACK_INVAL to the pair's cores under the pairing active during the walk.
+
+A step drops at most one line, because it owns one race-table entry and one
+queue slot. When more drops remain in the set, the result is ``again`` and the
+step repeats the set. Without drops, a bank's walk takes 256 steps of two
+cycles plus 7 cycles of pipeline, 519 cycles, within the required 600. With
+drops, each drop adds a step, and the walk waits for a free race-table entry
+when all 32 wait for BI_ACK, so its length is then bounded by the cores'
+acknowledgements.
+
+The initialization walk after core reset and after MBIST writes every set to
+zero in the same way and takes the same 519 cycles.
+
+Memories
+========
+
+=======================  ========================  ==========  ============  ===============
+Use                      Macro                     Count       Size (um)     Wrapper
+=======================  ========================  ==========  ============  ===============
+directory                ``fakeram_256x128``       4 per bank  16.72 x 84.0  ``dir_ram``
+back-invalidation queue  ``fakeregfile_128x64``    1           8.36 x 33.6   ``biq_ram``
+request staging          ``fakeregfile_64x64``     1           8.36 x 28.0   ``staging_ram``
+=======================  ========================  ==========  ============  ===============
+
+At WAYS = 8 the slice has 16 directory macros and 18 in all. Every macro sits
+behind its wrapper, which contains the MBIST multiplexer. The kit's fakeram
+model ORs writes into the word and its register-file models have the wrong
+ports, so the project simulates with its own behavioural models of the three
+macros. The kit's fakeram timing views are typical only, so every macro path
+carries a 10% derate, and every figure that rests on them is an estimate.
+
+Resets
+======
+
+Each clock has its own active-low reset. A reset is asserted asynchronously
+and released through a two-flop synchronizer (``reset_sync``) in the top. In
+``test_mode`` the synchronizer is bypassed, so the tester controls the reset
+directly. All other flip-flops have synchronous reset, because the ASAP7 scan
+flip-flop has no reset pin. ``req_ready``, ``snp_valid`` and ``home_valid``
+are also forced low by a gate after their registers while ``core_rst_n`` is
+low, so that no transfer happens in the cycle a reset starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - The longest chain is 6 cycles, made of the 3-stage reset pipeline to
+       each bank, one cycle for the bank's root clock gate to open, one for
+       the register-group gates and the edge that applies the reset. The
+       ring and TAP toggle synchronizers in the core domain settle within 2
+       cycles in parallel. 16 cycles leave 10 to spare.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The 2-flop synchronizer of the returning acknowledge, the edge that
+       applies the reset, and one spare.
+   * - ``tap_trst_n``
+     - 2 ``tap_tck`` cycles
+     - One rising edge resets the controller and instruction register, and
+       the falling edge after it resets the TDO register. The second cycle is
+       spare.
+
+``core_clk`` and ``ring_clk`` must run throughout their resets. When a reset is
+asserted alone, it does the following:
+
+* ``core_rst_n`` restores every configuration register, clears the queues,
+  staging, race table, counters and the phase counter, and sets every credit
+  counter to 4. After release every bank runs its initialization walk, and
+  ``req_ready`` stays low until all four have finished (``STATUS[0]``).
+* ``ring_rst_n`` resets the ring node only. The frame in progress is dropped
+  and the handshake returns to idle. The configuration is unchanged, because
+  it lives in the core domain.
+* ``tap_trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. An
+  MBIST run already started continues, and its status stays readable.
+
+When resets are asserted together, each has the effect it has alone. What each
+reset looks like at the ports is given in the interface specification, section
+Resets.
+
+Clocks and crossings
+====================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 35 ps and
+hold uncertainty 8 ps on every clock, and hold is met at both SS and FF.
+Crossings are bounded by ``set_max_delay`` of 1.25 ns (one ``core_clk``
+period) on the data and the toggles, not by clock groups, so held data settles
+before the synchronized toggle is seen two destination cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Crossing
+     - Method
+   * - ring to core, core to ring
+     - Request and acknowledge toggles through ``sync_bits``. The frame's
+       address and data are held in ring-domain registers, and the response
+       in core-domain registers, until the other side has acknowledged.
+   * - TAP to core
+     - MBIST start as a toggle through ``sync_bits``.
+   * - core to TAP
+     - MBIST status, stable once its done bit is set. Capture-DR uses the
+       synchronized done bits to qualify each macro's fields.
+
+Test
+====
+
+Scan has 16 chains at the top boundary. Each bank has four chains of equal
+length, and top chain k is a top segment followed by chain (k mod 4) of bank
+(k div 4). The top segments are of equal length, so the chains balance within
+2% by construction. The scan ports of bank b's chains (``scan_in[4b+3:4b]``
+and ``scan_out[4b+3:4b]``) are placed on the south edge beside that bank, with
+their top segments next to them. Chains are ordered by placement. A lockup
+latch (``DLLx1_ASAP7_75t_R``) sits wherever a chain crosses a partition
+boundary or a clock domain. The TAP controller and its TCK-domain registers
+stay off the chains, so that the TAP keeps control of test. Every clock gate
+takes ``scan_en`` as its test enable.
+
+MBIST runs a March C- test, up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0), on all 18 macros at once at 800 MHz. It is started by the
+TAP instruction MBIST_START, and the per-macro done, fail and first failing
+address are read through MBIST_STATUS. Reads use only the read slot and writes
+only the write slot, so each element costs two cycles per address and a
+256-word macro finishes in about 12 x 256 = 3,072 cycles. Each bank then runs
+its initialization walk again. MBIST overwrites the directory, so you run it
+only while the L2s hold no lines, for example after core reset and before the
+first request.
+
+Clock and power plan
+====================
+
+``core_clk`` enters at the south edge under the spine's midpoint. A top trunk
+delivers it with equal latency to the four bank clock pins and to the top's
+registers. In each bank the pin feeds the root clock gate and then the bank's
+own tree. Register groups are clock-gated by Yosys in both levels, and the
+phase counter is never gated. Gating at each partition's root is needed to
+meet the idle-power target (standard-cell power with no requests at most 15%
+of full load). It widens the skew between partition trees in shift, and the
+lockup latches at the partition boundaries absorb it.
+
+The partitions use M1 to M6 for signals and power, with power pins on M6. The
+top routes signals up to M7. M7 carries top straps that reach the partitions'
+M6 pins, and M8 and M9 carry power from the bumps. Each rail's bumps lie on a
+50 um pitch, the VDD and VSS arrays offset by 25 um in x and y, and each bump
+feeds the M9 straps under its pad.
+
+Static IR drop must stay within 3% per rail at 1.25 times the larger of
+full-rate lookups and concurrent MBIST. Drop is linear in current, so the
+analysis runs at the workload's own power against 3% / 1.25 = 2.4%. The drops
+of the two levels add, and the budget is split as follows.
+
+=======================  =====  ===========================================================
+Level                    Share  Reason
+=======================  =====  ===========================================================
+Bank (M1 to M6)          0.4%   short local grid from the M6 pins
+Top (M6 pins to bumps)   2.0%   thin M9, and the banks' macro strips draw about 2.4 W/mm2
+Total                    2.4%   3% at 1.25 times the load
+=======================  =====  ===========================================================
+
+For the analysis each ``fakeram_256x128`` counts 5 mW and each two-port macro
+3 mW. Four directory macros in a strip of about 9,000 um2 give 2.2 W/mm2
+before their way slices. The measured drop of each level is recorded in the run
+records.
+
+Floorplan
+=========
+
+The four banks stand in a row above a horizontal spine along the south edge,
+all in orientation R0, with 8 um channels between them (12 um allowed). Each
+bank is a 1.6:1 rectangle, taller than wide, with all its pins on the south
+edge that faces the spine. The crossbars, race table, staging and
+back-invalidation queue sit in the spine's middle, and each bank's issue and
+result registers sit under its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Size
+     - Derivation
+   * - macro area per bank
+     - 4 x 16.72 x 84.0 = 5,618 um2
+   * - cell area per bank
+     - about 3,000 um2 (24,000 cells at about 0.125 um2)
+   * - bank core
+     - (5,618 + 3,000) / 0.54 = 16,000 um2, which at 1.6:1 is 100 x 160 um
+   * - spine height
+     - the back-invalidation queue macro stands upright (33.6 um) with a
+       3.2 um halo above and below, 40 um
+   * - die width
+     - 4 x 100 + 3 x 8 + 2 x 10 (west and east margins) = 444 um
+   * - die height
+     - 40 (spine) + 160 (bank) + 15 (north band) = 215 um
+
+Utilization is cells and macros over the core area. The bank outline is set
+from the placed cell area of the first full synthesis, and the die follows from
+it. The macros are not rotated, because their pins are on M4, which runs
+horizontally.
+
+Inside a bank the macros stand in the north part in two facing pairs. The
+macros' pins are on their west edge, so the first macro of each pair is
+mirrored (MY) and the pins of both face a shared column that holds that pair's
+way slices. With four macros taking 66.9 um of the 100 um width, a 2 um halo
+at each outer edge and 4 um between the pairs leave two columns of about
+12.5 um. The lookup pipeline, walker, MBIST engines and boundary registers fill
+the south part next to the pins. At WAYS of 10 the macros cannot pair, and at
+12 six macros take the whole width, so a larger WAYS needs a new arrangement
+before placement.
+
+The pins are placed as follows:
+
+* The 768 core-channel pins (eight channels of 96) sit on the south edge under
+  the two middle banks, in channel order. Across 208 um that is one pin every
+  0.27 um, more than five M5 tracks.
+* ``core_clk`` and ``core_rst_n`` sit at the spine's midpoint, and the scan
+  ports of each bank's chains beside that bank.
+* The home agent's 74 pins are on the north edge above the channel between
+  banks 1 and 2. The completion output register and its ``home_ready``
+  fan-out are placed in the north band under them, and the completion queue
+  reaches the register over the banks on M7.
+* The ring, TAP, ``scan_en`` and ``test_mode`` pins are on the west edge at
+  the spine's height.
+* Each bank has about 250 signal pins on its 100 um south edge, one every
+  0.4 um.
+
+Scan connection wire may use at most 3% of the total routed wire. The total is
+estimated at 450 to 500 mm, so scan may use about 13 to 15 mm. Chains that
+start and end beside their own bank keep well inside that.
+
+Port budgets
+------------
+
+The top's port budgets follow from the required input and output delays. Every
+top input goes straight into a register and every output comes from one.
+
+=====================  ==================  ==================================
+Ports                  External delay      Left inside, less 35 ps uncertainty
+=====================  ==================  ==================================
+``req_*``, ``snp_*``   560 ps              655 ps of 1.25 ns
+``home_*``             680 ps              535 ps of 1.25 ns
+``ring_*``             4 ns                5.97 ns of 10 ns
+``tap_*``              20 ns               20 ns of 40 ns
+scan ports             40% of the period   6 ns of 10 ns in shift
+=====================  ==================  ==================================
+
+``home_ready`` drives the load enable of the completion output register
+directly, within its 535 ps, because a registered ready would halve the
+channel's rate. ``tap_tdo`` is launched on the falling edge of ``tap_tck``, so
+its output delay is stated against the falling edge, and TDO must be valid at
+the rising edge that samples it.
+
+Both ends of every bank port are registers, except ``lookup_wake``, which
+reaches the root clock gate's enable. The bank's budgets are therefore derived
+from the top's registers at the bank pins after the first top placement.
+
+=============================================================  ================  ================
+Bank ports                                                     Input delay       Output delay
+=============================================================  ================  ================
+``lookup_*``, ``issue_slot``, ``cfg_*``, ``mbist_start``       not yet derived
+``lookup_wake``, ``bank_reset``                                not yet derived
+``result_*``, ``busy``, ``mbist_done``, ``mbist_fail*``                          not yet derived
+``scan_in``, ``scan_out``                                      4 ns in shift     4 ns in shift
+=============================================================  ================  ================
+
+Verification
+============
+
+The coherence protocol is model-checked in Murphi before its RTL is written,
+with two models at the smallest size at which requests collide. The message
+model treats any message that a state does not expect as an error. The
+pipeline model follows the bank cycle by cycle, with the forward, the victim
+hold window and the issue phases. Both check ownership, data, order and
+deadlock, and each counterexample becomes a directed test. ``make model`` runs
+them.
+
+A Python reference model implements this specification, including the SEC-DED
+code and the victim pointer. The self-checking top testbench is written from
+the interface specification. Its workload run keeps all eight channels
+offering requests spread over the four banks, half reads and half evictions,
+with no back-invalidation in the window and the home agent always ready. It
+prints ``FIGURE bank_lookups_per_kcycle N``, the lowest bank's accepted
+lookups per 1,000 ``core_clk`` cycles in the steady-state window, against a
+goal of at least 500. The same run gives the activity for power and IR
+analysis.
+
+The cases found in review and the tests that cover them are listed in the
+design review table.

@@ -1,0 +1,119 @@
+{
+  "top": "snoop_filter",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/mbist_march.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/secded_decode.sv",
+    "rtl/common/secded_encode.sv",
+    "rtl/common/sync_bits.sv",
+    "rtl/bank/bank_sequencer.sv",
+    "rtl/bank/dir_ram.sv",
+    "rtl/bank/filter_bank.sv",
+    "rtl/bank/rebuild_select.sv",
+    "rtl/bank/way_select.sv",
+    "rtl/bank/way_slice.sv",
+    "rtl/top/bank_issue.sv",
+    "rtl/top/biq_ram.sv",
+    "rtl/top/completion_queue.sv",
+    "rtl/top/config_regs.sv",
+    "rtl/top/race_table.sv",
+    "rtl/top/rebuild_sequencer.sv",
+    "rtl/top/request_ingress.sv",
+    "rtl/top/result_stage.sv",
+    "rtl/top/ring_node.sv",
+    "rtl/top/round_robin_arbiter.sv",
+    "rtl/top/snoop_filter.sv",
+    "rtl/top/snoop_port.sv",
+    "rtl/top/snoop_queue.sv",
+    "rtl/top/staging_buffer.sv",
+    "rtl/top/staging_ram.sv",
+    "rtl/top/tap_controller.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "snoop_filter_tb",
+    "files": [
+      "tb/sf_tb_pkg.sv",
+      "tb/directory_scoreboard.sv",
+      "tb/home_agent.sv",
+      "tb/l2_agent.sv",
+      "tb/ring_master.sv",
+      "tb/snoop_filter_tb.sv",
+      "tb/tap_driver.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=lock",
+      "+test=races",
+      "+test=ecc",
+      "+test=credits",
+      "+test=reset_core",
+      "+test=reset_ring_tap",
+      "+test=reset_min",
+      "+test=reset_transfer",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/snoop_filter_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/snoop_filter/config.mk",
+    "sdc": [
+      "constraints/snoop_filter_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,201 @@
+// Directory way slice
+
+module way_slice
+    import sf_pkg::*;
+(
+    input  logic              clk,
+
+    // L2 read and check
+    input  logic              load_read,
+    input  logic              read_valid,
+    input  logic [127:0]      read_data,
+
+    // L3 compare and update
+    input  logic              load_update,
+    input  logic              forward,
+    input  logic [30:0]       lookup_tag,
+    input  logic              op_read_shared,
+    input  logic              op_read_unique,
+    input  logic              op_evict,
+    input  logic              op_walk,
+    input  logic              clear_all,
+    input  logic              hold,
+    input  logic [7:0]        requester_bit,
+    input  logic [7:0]        pair_old,
+    input  logic [7:0]        pair_new,
+    input  logic [1:0]        own_hit,
+    input  logic [1:0]        other_hit,
+    input  logic [1:0]        allocate,
+    input  logic [1:0]        remove,
+    input  logic [1:0]        merge,
+    input  logic [1:0]        move_in,
+    input  logic [1:0][30:0]  move_tag,
+    input  logic [1:0]        move_unique,
+
+    // L3 entry view
+    output logic [1:0]        entry_valid,
+    output logic [1:0]        entry_unique,
+    output logic [1:0][30:0]  entry_tag,
+    output logic [1:0][7:0]   entry_sharers,
+    output logic [1:0]        tag_match,
+    output logic [1:0]        corrected,
+    output logic [1:0]        uncorrectable,
+
+    // L3 entries as read, without the forward
+    output logic [1:0]        read_valid_entry,
+    output logic [1:0]        read_unique_entry,
+    output logic [1:0][30:0]  read_tag_entry,
+    output logic [1:0][7:0]   read_sharers_entry,
+
+    // L4 write
+    input  logic              flip_first,
+    input  logic              flip_second,
+    output logic [127:0]      write_data
+);
+
+    logic [1:0][56:0] decoded;
+    logic [1:0]       single_error;
+    logic [1:0]       double_error;
+
+    logic [1:0][1:0]  read_state;
+    logic [1:0][30:0] read_tag;
+    logic [1:0][7:0]  read_sharers;
+
+    logic [1:0][1:0]  update_state;
+    logic [1:0][30:0] update_tag;
+    logic [1:0][7:0]  update_sharers;
+
+    logic [1:0][1:0]  next_state;
+    logic [1:0][30:0] next_tag;
+    logic [1:0][7:0]  next_sharers;
+
+    logic [1:0][1:0]  view_state;
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+
+        logic [1:0]  checked_state;
+        logic        bad_state;
+        logic [7:0]  walk_sharers;
+        logic [7:0]  evict_sharers;
+        logic        read_alone;
+        logic [63:0] codeword;
+
+        // Correct the entry
+        secded_decode u_decode (
+            .word         (read_data[64*e+63:64*e]),
+            .data         (decoded[e]),
+            .single_error (single_error[e]),
+            .double_error (double_error[e])
+        );
+
+        // Treat an uncorrectable entry or state 2'b11 as invalid
+        assign checked_state = decoded[e][32:31];
+        assign bad_state     = checked_state == 2'b11;
+
+        always_ff @(posedge clk) begin
+            if (load_read) begin
+                corrected[e]     <= read_valid && single_error[e];
+                uncorrectable[e] <= read_valid && (double_error[e] || bad_state);
+                if (!read_valid || double_error[e] || bad_state || checked_state == STATE_INVALID) begin
+                    read_state[e]   <= STATE_INVALID;
+                    read_tag[e]     <= '0;
+                    read_sharers[e] <= '0;
+                end else begin
+                    read_state[e]   <= checked_state;
+                    read_tag[e]     <= decoded[e][30:0];
+                    read_sharers[e] <= decoded[e][40:33];
+                end
+            end
+        end
+
+        // Take the set from the previous lookup when it wrote the same set
+        always_comb begin
+            view_state[e]    = forward ? update_state[e] : read_state[e];
+            entry_tag[e]     = forward ? update_tag[e] : read_tag[e];
+            entry_sharers[e] = forward ? update_sharers[e] : read_sharers[e];
+        end
+
+        assign read_valid_entry[e]   = read_state[e] != STATE_INVALID;
+        assign read_unique_entry[e]  = read_state[e] == STATE_UNIQUE;
+        assign read_tag_entry[e]     = read_tag[e];
+        assign read_sharers_entry[e] = read_sharers[e];
+
+        assign entry_valid[e]  = view_state[e] != STATE_INVALID;
+        assign entry_unique[e] = view_state[e] == STATE_UNIQUE;
+        assign tag_match[e]    = entry_valid[e] && entry_tag[e] == lookup_tag;
+
+        // Build the updated entry
+        assign read_alone    = (entry_sharers[e] & ~requester_bit) == 8'd0;
+        assign evict_sharers = entry_sharers[e] & ~requester_bit;
+        assign walk_sharers  = (remove[e] ? entry_sharers[e] & ~pair_old : entry_sharers[e])
+                             | (merge[e] ? pair_new : 8'd0);
+
+        always_comb begin
+            next_state[e]   = view_state[e];
+            next_tag[e]     = entry_tag[e];
+            next_sharers[e] = entry_sharers[e];
+
+            if (clear_all) begin
+                next_state[e] = STATE_INVALID;
+            end else if (hold) begin
+                next_state[e] = view_state[e];
+            end else if (allocate[e]) begin
+                next_state[e]   = op_read_unique ? STATE_UNIQUE : STATE_SHARED;
+                next_tag[e]     = lookup_tag;
+                next_sharers[e] = requester_bit;
+            end else if (move_in[e]) begin
+                next_state[e]   = move_unique[e] ? STATE_UNIQUE : STATE_SHARED;
+                next_tag[e]     = move_tag[e];
+                next_sharers[e] = pair_new;
+            end else if (own_hit[e]) begin
+                if (op_read_shared) begin
+                    next_state[e]   = (entry_unique[e] && read_alone) ? STATE_UNIQUE : STATE_SHARED;
+                    next_sharers[e] = entry_sharers[e] | requester_bit;
+                end else if (op_read_unique) begin
+                    next_state[e]   = STATE_UNIQUE;
+                    next_sharers[e] = requester_bit;
+                end else if (op_evict) begin
+                    next_sharers[e] = evict_sharers;
+                    if (evict_sharers == 8'd0) begin
+                        next_state[e] = STATE_INVALID;
+                    end
+                end
+            end else if (other_hit[e]) begin
+                if (op_read_unique) begin
+                    next_state[e] = STATE_INVALID;
+                end else if (op_read_shared) begin
+                    next_state[e] = STATE_SHARED;
+                end
+            end else if (op_walk && (remove[e] || merge[e])) begin
+                next_sharers[e] = walk_sharers;
+                if (walk_sharers == 8'd0) begin
+                    next_state[e] = STATE_INVALID;
+                end
+            end
+        end
+
+        // Register the updated entry, all zero when invalid
+        always_ff @(posedge clk) begin
+            if (load_update) begin
+                update_state[e] <= next_state[e];
+                if (next_state[e] == STATE_INVALID) begin
+                    update_tag[e]     <= '0;
+                    update_sharers[e] <= '0;
+                end else begin
+                    update_tag[e]     <= next_tag[e];
+                    update_sharers[e] <= next_sharers[e];
+                end
+            end
+        end
+
+        // Encode and inject errors for the write
+        secded_encode u_encode (
+            .data ({16'd0, update_sharers[e], update_state[e], update_tag[e]}),
+            .word (codeword)
+        );
+
+        assign write_data[64*e+63:64*e] = codeword ^ {62'd0, flip_second, flip_first};
+
+    end
+
+endmodule

@@ -1,0 +1,107 @@
+// Completion queue to the home agent
+
+module completion_queue
+    import sf_pkg::*;
+#(
+    parameter int DEPTH = 16
+) (
+    input  logic              clk,
+    input  logic              reset,
+    input  logic              reserve,
+    input  logic              cancel,
+    input  logic              retry,
+    output logic              reserve_ok,
+    input  logic              write_valid,
+    input  logic [HOME_W-1:0] write_payload,
+    output logic              home_valid,
+    output logic [HOME_W-1:0] home_payload,
+    input  logic              home_ready
+);
+
+    localparam int POINTER_W = $clog2(DEPTH);
+
+    logic [DEPTH-1:0][HOME_W-1:0] entries;
+    logic [POINTER_W-1:0]         write_pointer;
+    logic [POINTER_W-1:0]         read_pointer;
+    logic [POINTER_W:0]           stored;
+    logic [POINTER_W:0]           reserved;
+    logic [POINTER_W:0]           reserved_next;
+    logic                         output_load;
+    logic                         fifo_empty;
+    logic                         pop;
+    logic                         direct;
+    logic                         push;
+    logic                         home_ready_seen;
+    logic                         home_valid_seen;
+
+    // Let home_ready load the output register directly
+    assign output_load = home_ready || !home_valid;
+    assign fifo_empty  = stored == '0;
+    assign pop         = output_load && !fifo_empty;
+    assign direct      = output_load && fifo_empty && write_valid;
+    assign push        = write_valid && !direct;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            home_valid <= 1'b0;
+        end else if (output_load) begin
+            home_valid <= !fifo_empty || write_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            home_payload <= entries[read_pointer];
+        end else if (direct) begin
+            home_payload <= write_payload;
+        end
+    end
+
+    // Store completions behind the output register
+    always_ff @(posedge clk) begin
+        if (push) begin
+            entries[write_pointer] <= write_payload;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            stored        <= '0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer + POINTER_W'(1);
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + POINTER_W'(1);
+            end
+            stored <= stored + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
+        end
+    end
+
+    // Release a reservation one cycle after its transfer, from registered copies of the handshake
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            home_ready_seen <= 1'b0;
+            home_valid_seen <= 1'b0;
+        end else begin
+            home_ready_seen <= home_ready;
+            home_valid_seen <= home_valid;
+        end
+    end
+
+    assign reserved_next = reserved + (POINTER_W + 1)'(reserve) - (POINTER_W + 1)'(cancel) - (POINTER_W + 1)'(retry)
+                         - (POINTER_W + 1)'(home_ready_seen && home_valid_seen);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reserved   <= '0;
+            reserve_ok <= 1'b0;
+        end else begin
+            reserved   <= reserved_next;
+            reserve_ok <= reserved_next < (POINTER_W + 1)'(DEPTH);
+        end
+    end
+
+endmodule

@@ -1,0 +1,220 @@
+// Race table
+
+module race_table
+    import sf_pkg::*;
+#(
+    parameter int ENTRIES = 32
+) (
+    input  logic                         clk,
+    input  logic                         reset,
+    output logic                         free_ok,
+    output logic [4:0]                   free_low_index,
+    output logic [4:0]                   free_high_index,
+    input  logic [1:0]                   pending_valid,
+    input  logic [1:0][4:0]              pending_index,
+    input  logic [1:0]                   allocate_valid,
+    input  logic [1:0][5:0]              allocate_staging,
+    input  logic [1:0]                   check_valid,
+    input  logic [1:0]                   check_is_read,
+    input  logic [1:0][LINE_W-1:0]       check_line,
+    input  logic [1:0][2:0]              check_core,
+    output logic [1:0]                   check_conflict,
+    output logic [1:0][4:0]              check_index,
+    input  logic [1:0]                   result_valid,
+    input  logic [1:0][4:0]              result_index,
+    input  logic [1:0]                   result_victim,
+    input  logic [1:0][LINE_W-1:0]       result_victim_line,
+    input  logic [1:0][CORES-1:0]        result_victim_vector,
+    input  logic [4:0]                   lookup_index,
+    output logic [5:0]                   lookup_staging,
+    output logic                         push_valid,
+    output logic [LINE_W-1:0]            push_line,
+    output logic [CORES-1:0]             push_vector,
+    input  logic                         push_accept,
+    input  logic                         ack_valid,
+    input  logic [LINE_W-1:0]            ack_line,
+    input  logic [2:0]                   ack_channel,
+    output logic                         retire_valid,
+    output logic [4:0]                   retire_index,
+    output logic                         no_reads,
+    output logic [CORES-1:0]             pending_channels
+);
+
+    localparam logic [1:0] STATE_FREE = 2'd0;
+    localparam logic [1:0] STATE_READ = 2'd1;
+    localparam logic [1:0] STATE_PUSH = 2'd2;
+    localparam logic [1:0] STATE_WAIT = 2'd3;
+
+    logic [ENTRIES-1:0][1:0]        state;
+    logic [ENTRIES-1:0][LINE_W-1:0] line;
+    logic [ENTRIES-1:0][CORES-1:0]  vector;
+    logic [ENTRIES-1:0][5:0]        staging;
+
+    logic [ENTRIES-1:0] free;
+    logic [ENTRIES-1:0] pending;
+    logic [5:0]         free_count;
+    logic [ENTRIES-1:0] reading;
+    logic [ENTRIES-1:0] holding;
+    logic [ENTRIES-1:0] pushing;
+    logic [ENTRIES-1:0] push_select;
+    logic [ENTRIES-1:0] ack_match;
+    logic [ENTRIES-1:0] retire;
+    logic [1:0][ENTRIES-1:0] check_match;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_status
+        assign pending[entry] = (pending_valid[0] && pending_index[0] == 5'(entry)) ||
+                                (pending_valid[1] && pending_index[1] == 5'(entry));
+        assign free[entry]    = state[entry] == STATE_FREE && !pending[entry];
+        assign reading[entry] = state[entry] == STATE_READ;
+        assign holding[entry] = state[entry] == STATE_PUSH || state[entry] == STATE_WAIT;
+        assign pushing[entry] = state[entry] == STATE_PUSH;
+    end
+
+    // Find free entries from both ends
+    always_comb begin
+        free_low_index  = '0;
+        free_high_index = '0;
+        for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+            if (free[entry]) begin
+                free_low_index = 5'(entry);
+            end
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (free[entry]) begin
+                free_high_index = 5'(entry);
+            end
+        end
+    end
+
+    // Require four free entries, since the flag is a cycle old and up to two are claimed meanwhile
+    always_comb begin
+        free_count = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            free_count = free_count + 6'(free[entry]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            free_ok <= 1'b0;
+        end else begin
+            free_ok <= free_count >= 6'd4;
+        end
+    end
+
+    // Compare the lines about to issue
+    for (genvar port = 0; port < 2; port++) begin : g_check
+        for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+            assign check_match[port][entry] = holding[entry] && line[entry] == check_line[port] &&
+                                              (check_is_read[port] ? vector[entry] != '0
+                                                                   : vector[entry][check_core[port]]);
+        end
+
+        assign check_conflict[port] = check_valid[port] && check_match[port] != '0;
+
+        always_comb begin
+            check_index[port] = '0;
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                if (check_match[port][entry]) begin
+                    check_index[port] = 5'(entry);
+                end
+            end
+        end
+    end
+
+    // Offer the lowest back-invalidation still to send
+    priority_select #(
+        .WIDTH (ENTRIES),
+        .GROUP (8)
+    ) u_push_select (
+        .request (pushing),
+        .select  (push_select)
+    );
+
+    always_comb begin
+        push_line   = '0;
+        push_vector = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            push_line   = push_line   | ({LINE_W{push_select[entry]}} & line[entry]);
+            push_vector = push_vector | ({CORES{push_select[entry]}} & vector[entry]);
+        end
+    end
+
+    assign push_valid = pushing != '0;
+
+    // Match acknowledges and retire emptied entries
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ack
+        assign ack_match[entry] = ack_valid && holding[entry] && line[entry] == ack_line &&
+                                  vector[entry][ack_channel];
+        assign retire[entry]    = ack_match[entry] && (vector[entry] & ~(CORES'(1) << ack_channel)) == '0;
+    end
+
+    assign retire_valid = retire != '0;
+
+    always_comb begin
+        retire_index = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (retire[entry]) begin
+                retire_index = 5'(entry);
+            end
+        end
+    end
+
+    assign lookup_staging = staging[lookup_index];
+
+    // Update the entries
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        logic low_hit;
+        logic high_hit;
+        logic [1:0] result_hit;
+
+        assign low_hit       = allocate_valid[0] && pending_index[0] == 5'(entry);
+        assign high_hit      = allocate_valid[1] && pending_index[1] == 5'(entry);
+        assign result_hit[0] = result_valid[0] && result_index[0] == 5'(entry);
+        assign result_hit[1] = result_valid[1] && result_index[1] == 5'(entry);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                state[entry] <= STATE_FREE;
+            end else if (low_hit || high_hit) begin
+                state[entry] <= STATE_READ;
+            end else if (result_hit[0]) begin
+                state[entry] <= result_victim[0] ? STATE_PUSH : STATE_FREE;
+            end else if (result_hit[1]) begin
+                state[entry] <= result_victim[1] ? STATE_PUSH : STATE_FREE;
+            end else if (retire[entry]) begin
+                state[entry] <= STATE_FREE;
+            end else if (push_select[entry] && push_accept) begin
+                state[entry] <= STATE_WAIT;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (low_hit) begin
+                staging[entry] <= allocate_staging[0];
+            end else if (high_hit) begin
+                staging[entry] <= allocate_staging[1];
+            end
+            if (result_hit[0]) begin
+                line[entry]   <= result_victim_line[0];
+                vector[entry] <= result_victim_vector[0];
+            end else if (result_hit[1]) begin
+                line[entry]   <= result_victim_line[1];
+                vector[entry] <= result_victim_vector[1];
+            end else if (ack_match[entry]) begin
+                vector[entry] <= vector[entry] & ~(CORES'(1) << ack_channel);
+            end
+        end
+    end
+
+    // Report what the pairing change waits for
+    assign no_reads = reading == '0;
+
+    always_comb begin
+        pending_channels = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            pending_channels = pending_channels | ({CORES{holding[entry]}} & vector[entry]);
+        end
+    end
+
+endmodule

@@ -1,0 +1,208 @@
+// Staging of parked reads
+
+module staging_buffer
+    import sf_pkg::*;
+(
+    input  logic                        clk,
+    input  logic                        reset,
+    output logic [CORES-1:0]            channel_free,
+    output logic [CORES-1:0][2:0]       free_slot,
+    input  logic                        outcome_valid,
+    input  logic [5:0]                  outcome_index,
+    input  logic                        outcome_write,
+    input  logic [LINE_W:0]             outcome_payload,
+    input  logic                        outcome_park,
+    input  logic [4:0]                  outcome_park_index,
+    input  logic                        result_valid,
+    input  logic [5:0]                  result_index,
+    input  logic                        result_retry,
+    input  logic                        retire_valid,
+    input  logic [4:0]                  retire_index,
+    output logic [BANKS-1:0]            head_valid,
+    output logic [BANKS-1:0]            head_unique,
+    output logic [BANKS-1:0][TAG_W-1:0] head_tag,
+    output logic [BANKS-1:0][SET_W-1:0] head_set,
+    output logic [BANKS-1:0][5:0]       head_index,
+    input  logic [BANKS-1:0]            head_take,
+    output logic                        ram_write_enable,
+    output logic [5:0]                  ram_write_address,
+    output logic [63:0]                 ram_write_data,
+    output logic                        ram_read_enable,
+    output logic [5:0]                  ram_read_address,
+    input  logic [63:0]                 ram_read_data
+);
+
+    localparam int ENTRIES = 64;
+
+    localparam logic [1:0] STATE_FREE     = 2'd0;
+    localparam logic [1:0] STATE_INFLIGHT = 2'd1;
+    localparam logic [1:0] STATE_PARKED   = 2'd2;
+    localparam logic [1:0] STATE_HEAD     = 2'd3;
+
+    logic [ENTRIES-1:0][1:0] state;
+    logic [ENTRIES-1:0][1:0] bank;
+    logic [ENTRIES-1:0]      blocked;
+    logic [ENTRIES-1:0][4:0] block_index;
+
+    logic [ENTRIES-1:0] ready;
+    logic [ENTRIES-1:0] load_select;
+    logic [BANKS-1:0]   head_loading;
+    logic [BANKS-1:0]   bank_wants;
+    logic [5:0]         load_index;
+    logic               load_valid;
+    logic               load_pending;
+    logic [5:0]         pending_index;
+    logic [1:0]         load_bank;
+    logic [1:0]         pending_bank;
+    logic               park_blocked;
+
+    // Find a free entry per channel, skipping the one claimed at pre-issue
+    for (genvar channel = 0; channel < CORES; channel++) begin : g_free
+        logic [7:0] slot_free;
+        logic [3:0] free_count;
+
+        for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+            assign slot_free[slot] = state[8 * channel + slot] == STATE_FREE &&
+                                     !(outcome_valid && outcome_write && outcome_index == 6'(8 * channel + slot));
+        end
+
+        always_comb begin
+            free_slot[channel] = '0;
+            free_count         = '0;
+            for (int slot = 7; slot >= 0; slot--) begin
+                if (slot_free[slot]) begin
+                    free_slot[channel] = 3'(slot);
+                end
+                free_count = free_count + 4'(slot_free[slot]);
+            end
+        end
+
+        // Offer reads from a channel with two free entries, since the flag is a cycle old
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                channel_free[channel] <= 1'b0;
+            end else begin
+                channel_free[channel] <= free_count >= 4'd2;
+            end
+        end
+    end
+
+    // Pick one ready entry for a bank whose head register is empty
+    assign bank_wants = ~head_valid & ~head_loading;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
+        assign ready[entry] = state[entry] == STATE_PARKED && !blocked[entry] && bank_wants[bank[entry]];
+    end
+
+    priority_select #(
+        .WIDTH (ENTRIES),
+        .GROUP (8)
+    ) u_load_select (
+        .request (ready),
+        .select  (load_select)
+    );
+
+    assign load_valid  = ready != '0;
+
+    always_comb begin
+        load_index = '0;
+        load_bank  = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            load_index = load_index | ({6{load_select[entry]}} & 6'(entry));
+            load_bank  = load_bank  | ({2{load_select[entry]}} & bank[entry]);
+        end
+    end
+
+    assign ram_read_enable  = load_valid;
+    assign ram_read_address = load_index;
+
+    // Write every read that leaves a channel queue
+    assign ram_write_enable  = outcome_valid && outcome_write;
+    assign ram_write_address = outcome_index;
+    assign ram_write_data    = {{(63 - LINE_W){1'b0}}, outcome_payload};
+
+    // Skip the block when its race entry retires in the same cycle
+    assign park_blocked = !(retire_valid && retire_index == outcome_park_index);
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        logic outcome_hit;
+        logic result_hit;
+
+        assign outcome_hit  = outcome_valid && outcome_index == 6'(entry);
+        assign result_hit   = result_valid && result_index == 6'(entry);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                state[entry]   <= STATE_FREE;
+                blocked[entry] <= 1'b0;
+            end else begin
+                if (outcome_hit) begin
+                    state[entry] <= outcome_park ? STATE_PARKED : STATE_INFLIGHT;
+                end else if (result_hit) begin
+                    state[entry] <= result_retry ? STATE_PARKED : STATE_FREE;
+                end else if (load_select[entry]) begin
+                    state[entry] <= STATE_HEAD;
+                end
+                if (outcome_hit) begin
+                    blocked[entry] <= outcome_park && park_blocked;
+                end else if (result_hit) begin
+                    blocked[entry] <= 1'b0;
+                end else if (retire_valid && block_index[entry] == retire_index) begin
+                    blocked[entry] <= 1'b0;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (outcome_hit) begin
+                block_index[entry] <= outcome_park_index;
+                if (outcome_write) begin
+                    bank[entry] <= line_bank(outcome_payload[LINE_W-1:0]);
+                end
+            end
+        end
+    end
+
+    // Fill the head register one cycle after the read
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            load_pending <= 1'b0;
+        end else begin
+            load_pending <= load_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_valid) begin
+            pending_index <= load_index;
+            pending_bank  <= load_bank;
+        end
+    end
+
+    for (genvar head = 0; head < BANKS; head++) begin : g_head
+        logic fill;
+
+        assign head_loading[head] = load_pending && pending_bank == 2'(head);
+        assign fill               = head_loading[head];
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                head_valid[head] <= 1'b0;
+            end else if (fill) begin
+                head_valid[head] <= 1'b1;
+            end else if (head_take[head]) begin
+                head_valid[head] <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (fill) begin
+                head_unique[head] <= ram_read_data[LINE_W];
+                head_tag[head]    <= line_tag(ram_read_data[LINE_W-1:0]);
+                head_set[head]    <= line_set(ram_read_data[LINE_W-1:0]);
+                head_index[head]  <= pending_index;
+            end
+        end
+    end
+
+endmodule

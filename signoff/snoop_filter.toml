@@ -1,0 +1,39 @@
+include = "signoff/snoop_filter.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow_top/results/asap7/snoop_filter/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/snoop_filter/base/6_final.odb"
+gds = "build/flow_top/results/asap7/snoop_filter/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/snoop_filter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snoop_filter_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/snoop_filter_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/snoop_filter_mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[power]
+workload = "test=workload"

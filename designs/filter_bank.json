@@ -36,6 +36,7 @@
       "rtl/top/biq_ram.sv",
       "rtl/top/completion_queue.sv",
       "rtl/top/config_regs.sv",
+      "rtl/top/priority_select.sv",
       "rtl/top/race_table.sv",
       "rtl/top/rebuild_sequencer.sv",
       "rtl/top/request_ingress.sv",
@@ -63,15 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=lock",
+      "+test=pairing",
       "+test=races",
       "+test=ecc",
       "+test=credits",
       "+test=reset_core",
-      "+test=reset_ring_tap",
-      "+test=reset_min",
-      "+test=reset_transfer",
-      "+test=mbist"
+      "+test=reset_ring",
+      "+test=reset_tap",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=mbist",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

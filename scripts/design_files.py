@@ -23,15 +23,16 @@ bench = [name for name in sources("tb") if name not in bench_package]
 plusargs = [
     "+test=workload",
     "+test=idle",
-    "+test=lock",
+    "+test=pairing",
     "+test=races",
     "+test=ecc",
     "+test=credits",
     "+test=reset_core",
-    "+test=reset_ring_tap",
-    "+test=reset_min",
-    "+test=reset_transfer",
+    "+test=reset_ring",
+    "+test=reset_tap",
+    "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
     "+test=mbist",
+    "+test=stress",
 ]
 
 clocks = [

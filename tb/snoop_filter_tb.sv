@@ -1,0 +1,1180 @@
+// Snoop filter top testbench
+
+`timescale 1ns/1ps
+
+module snoop_filter_tb;
+
+    import sf_tb_pkg::*;
+
+    logic [7:0]   req_valid;
+    logic [7:0]   req_ready;
+    logic [383:0] req_payload;
+    logic [7:0]   snp_valid;
+    logic [351:0] snp_payload;
+    logic [7:0]   snp_credit;
+    logic         core_clk = 1'b0;
+    logic         core_rst_n = 1'b0;
+    logic [15:0]  scan_in = '0;
+    logic [15:0]  scan_out;
+    logic         home_valid;
+    logic         home_ready;
+    logic [71:0]  home_payload;
+    logic         ring_clk = 1'b0;
+    logic         ring_rst_n = 1'b0;
+    logic         ring_in_valid;
+    logic [7:0]   ring_in_data;
+    logic         ring_out_valid;
+    logic [7:0]   ring_out_data;
+    logic         tap_tck = 1'b0;
+    logic         tap_trst_n = 1'b0;
+    logic         tap_tms;
+    logic         tap_tdi;
+    logic         tap_tdo;
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic         fill_valid;
+    logic [2:0]   fill_core;
+    logic [40:0]  fill_line;
+
+    real          period_ns = 1.25;
+    string        test_name = "workload";
+    int           ways = 8;
+
+    snoop_filter dut (
+        .req_valid      (req_valid),
+        .req_ready      (req_ready),
+        .req_payload    (req_payload),
+        .snp_valid      (snp_valid),
+        .snp_payload    (snp_payload),
+        .snp_credit     (snp_credit),
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .home_valid     (home_valid),
+        .home_ready     (home_ready),
+        .home_payload   (home_payload),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .tap_tck        (tap_tck),
+        .tap_trst_n     (tap_trst_n),
+        .tap_tms        (tap_tms),
+        .tap_tdi        (tap_tdi),
+        .tap_tdo        (tap_tdo),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode)
+    );
+
+    for (genvar c = 0; c < CORES; c++) begin : g_l2
+        l2_agent #(.CHANNEL(c)) u_agent (
+            .core_clk    (core_clk),
+            .core_rst_n  (core_rst_n),
+            .req_valid   (req_valid[c]),
+            .req_ready   (req_ready[c]),
+            .req_payload (req_payload[48 * c +: 48]),
+            .snp_valid   (snp_valid[c]),
+            .snp_payload (snp_payload[44 * c +: 44]),
+            .snp_credit  (snp_credit[c]),
+            .fill_valid  (fill_valid),
+            .fill_core   (fill_core),
+            .fill_line   (fill_line)
+        );
+    end
+
+    home_agent u_home (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .home_valid   (home_valid),
+        .home_ready   (home_ready),
+        .home_payload (home_payload),
+        .fill_valid   (fill_valid),
+        .fill_core    (fill_core),
+        .fill_line    (fill_line)
+    );
+
+    ring_master u_ring (
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data)
+    );
+
+    tap_driver u_tap (
+        .tap_tck (tap_tck),
+        .tap_tms (tap_tms),
+        .tap_tdi (tap_tdi),
+        .tap_tdo (tap_tdo)
+    );
+
+    directory_scoreboard u_board (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .req_valid    (req_valid),
+        .req_ready    (req_ready),
+        .req_payload  (req_payload),
+        .snp_valid    (snp_valid),
+        .snp_payload  (snp_payload),
+        .home_valid   (home_valid),
+        .home_ready   (home_ready),
+        .home_payload (home_payload)
+    );
+
+    // Clocks on unrelated phases
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        #0.31;
+        forever #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin
+        #1.77;
+        forever #5.0 ring_clk = ~ring_clk;
+    end
+
+    initial begin
+        #3.13;
+        forever #20.0 tap_tck = ~tap_tck;
+    end
+
+    always @(negedge core_clk) begin
+        cycle = cycle + 1;
+    end
+
+    // Ports fall at once when their reset asserts
+    always @(negedge core_rst_n) begin
+        #0.02;
+        if (req_ready !== 8'h00 || snp_valid !== 8'h00 || home_valid !== 1'b0) begin
+            fail($sformatf("core reset did not clear req_ready %b snp_valid %b home_valid %b at once",
+                           req_ready, snp_valid, home_valid));
+        end
+    end
+
+    // Lookups per bank for the throughput figure
+    bit     counting = 0;
+    longint bank_lookups [4];
+    longint last_completion = 0;
+    longint completion_gap = 0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && counting) begin
+            for (int c = 0; c < CORES; c++) begin
+                logic [3:0] opcode;
+                opcode = req_payload[48 * c + 44 +: 4];
+                if (req_valid[c] && req_ready[c]
+                    && (opcode == OP_READ_SHARED || opcode == OP_READ_UNIQUE || opcode == OP_EVICT)) begin
+                    bank_lookups[req_payload[48 * c + 1 +: 2]]++;
+                end
+            end
+        end
+        if (core_rst_n && home_valid && home_ready) begin
+            if (counting && cycle - last_completion > completion_gap) begin
+                completion_gap = cycle - last_completion;
+            end
+            last_completion = cycle;
+        end
+    end
+
+    // Steps shared by the tests
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic core_reset(int length);
+        @(posedge core_clk);
+        #(period_ns * $urandom_range(90, 10) / 100.0);
+        core_rst_n = 1'b0;
+        repeat (length) @(posedge core_clk);
+        #(period_ns * 0.3);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset(int length);
+        @(posedge ring_clk);
+        #2.9;
+        ring_rst_n = 1'b0;
+        repeat (length) @(posedge ring_clk);
+        #3.3;
+        ring_rst_n = 1'b1;
+    endtask
+
+    task automatic tap_reset(int length);
+        @(posedge tap_tck);
+        #7.0;
+        tap_trst_n = 1'b0;
+        repeat (length) @(posedge tap_tck);
+        #11.0;
+        tap_trst_n = 1'b1;
+    endtask
+
+    // Wait for the initialization walk to open the request channels
+    task automatic wait_init(string where);
+        longint start = cycle;
+        while (req_ready[0] !== 1'b1 && req_ready[2] !== 1'b1) begin
+            @(posedge core_clk);
+            if (cycle - start > 3000) begin
+                fail($sformatf("%s: request channels still not ready %0d cycles after reset", where, cycle - start));
+            end
+        end
+        $display("%s: channels ready %0d cycles after core reset release", where, cycle - start);
+    endtask
+
+    task automatic read_reg(logic [7:0] address, output logic [31:0] value);
+        u_ring.read_reg(address, value);
+    endtask
+
+    task automatic write_reg(logic [7:0] address, logic [31:0] value, logic [5:0] want);
+        logic [5:0] status;
+        u_ring.write_reg(address, value, status);
+        if (status != want) begin
+            fail($sformatf("write of register %h with %h returned status %0d, expected %0d", address, value, status, want));
+        end
+    endtask
+
+    function automatic void compare_reg(logic [7:0] address, logic [31:0] value, logic [31:0] mask, logic [31:0] want);
+        if ((value & mask) != want) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, want, mask));
+        end
+    endfunction
+
+    task automatic expect_reg(logic [7:0] address, logic [31:0] mask, logic [31:0] want);
+        logic [31:0] value;
+        read_reg(address, value);
+        compare_reg(address, value, mask, want);
+    endtask
+
+    // Read the identity and masks that the slice starts with
+    task automatic check_config_reset();
+        logic [31:0] value;
+        read_reg(REG_ID, value);
+        if (value[31:8] != 24'h534601 || value[7:0] < 6 || value[7:0] > 12 || value[0]) begin
+            fail($sformatf("ID register reads %h", value));
+        end
+        ways = value[7:0];
+        expect_reg(REG_WAY_MASK_LOCK, 32'hFFFF_FFFF, (32'd1 << (ways / 2)) - 1);
+        expect_reg(REG_WAY_MASK_SPLIT, 32'hFFFF_FFFF, ((32'd1 << ways) - 1) & ~((32'd1 << (ways / 2)) - 1));
+        expect_reg(REG_PAIR_LOCK, 32'h1FF, 32'h0);
+        expect_reg(REG_STATUS, 32'h7, 32'h1);
+        mask_lock = 8'((32'd1 << (ways / 2)) - 1);
+        mask_split = 8'(((32'd1 << ways) - 1) & ~((32'd1 << (ways / 2)) - 1));
+        active_lock = 4'h0;
+    endtask
+
+    task automatic start_slice(string where);
+        core_reset(20);
+        wait_init(where);
+        check_config_reset();
+    endtask
+
+    // Stop the traffic and let every request finish, served by one process
+    string quiesce_where;
+    bit    quiesce_busy = 0;
+    event  quiesce_start;
+
+    function automatic bit slice_busy();
+        bit busy = (req_valid != 0) || (snp_valid != 0) || home_valid;
+        for (int c = 0; c < CORES; c++) begin
+            busy |= reads_pending(c) != 0 || directed[c].size() != 0 || bi_received[c] != bi_acked[c];
+        end
+        return busy;
+    endfunction
+
+    function automatic void report_stuck();
+        for (int c = 0; c < CORES; c++) begin
+            $display("core %0d: reads pending %0d, directed %0d, BACK_INVAL %0d acknowledged %0d",
+                     c, reads_pending(c), directed[c].size(), bi_received[c], bi_acked[c]);
+        end
+        fail($sformatf("%s: traffic did not drain", quiesce_where));
+    endfunction
+
+    function automatic void stop_traffic();
+        for (int c = 0; c < CORES; c++) begin
+            traffic_on[c] = 0;
+            credit_hold[c] = 0;
+            ack_hold[c] = 0;
+        end
+        home_ready_pct = 100;
+    endfunction
+
+    always begin
+        longint start;
+        int     quiet;
+        @(quiesce_start);
+        start = cycle;
+        quiet = 0;
+        stop_traffic();
+        while (quiet < 64) begin
+            quiet = slice_busy() ? 0 : quiet + 1;
+            @(posedge core_clk);
+            if (cycle - start > 20000) begin
+                report_stuck();
+            end
+        end
+        u_board.drain_check(quiesce_where);
+        $display("%s: drained and checked at cycle %0d, %0d completions so far", quiesce_where, cycle, u_board.reads_checked);
+        quiesce_busy = 0;
+    end
+
+    task automatic quiesce(string where);
+        quiesce_where = where;
+        quiesce_busy = 1;
+        ->quiesce_start;
+        wait (!quiesce_busy);
+    endtask
+
+    function automatic void send(int core, logic [3:0] opcode, line_t line);
+        directed_t order;
+        order.opcode = opcode;
+        order.line = line;
+        directed[core].push_back(order);
+    endfunction
+
+    task automatic wait_idle_core(int core);
+        longint start = cycle;
+        while (directed[core].size() != 0 || reads_pending(core) != 0 || req_valid[core]) begin
+            @(posedge core_clk);
+            if (cycle - start > 4000) begin
+                fail($sformatf("core %0d did not finish its directed requests", core));
+            end
+        end
+    endtask
+
+    // Address sets
+    // Loop bounds stay in variables, because Verilator unrolls constant loops into one very large function.
+    int pool_lines;
+    int pool_sets;
+    int pool_tag_base;
+
+    function automatic void build_private_pools();
+        for (int c = 0; c < CORES; c++) begin
+            pool[c].delete();
+            for (int b = 0; b < 4; b++) begin
+                for (int i = 0; i < pool_lines; i++) begin
+                    pool[c].push_back(make_line(31'(4096 + c * 1024 + b * 256 + i), 8'((c * pool_lines + i) % 256), 2'(b)));
+                end
+            end
+        end
+    endfunction
+
+    function automatic void build_shared_pools();
+        for (int c = 0; c < CORES; c++) begin
+            pool[c].delete();
+        end
+        for (int b = 0; b < 4; b++) begin
+            for (int i = 0; i < pool_lines; i++) begin
+                line_t line = make_line(31'(pool_tag_base + b * 256 + i), 8'((i % pool_sets) * 7 + 3), 2'(b));
+                for (int c = 0; c < CORES; c++) begin
+                    pool[c].push_back(line);
+                end
+            end
+        end
+    endfunction
+
+    task automatic pools_private(int per_bank);
+        pool_lines = per_bank;
+        build_private_pools();
+    endtask
+
+    task automatic pools_shared(int per_bank, int sets_used, int tag_base);
+        pool_lines = per_bank;
+        pool_sets = sets_used;
+        pool_tag_base = tag_base;
+        build_shared_pools();
+    endtask
+
+    function automatic void all_traffic(bit on);
+        for (int c = 0; c < CORES; c++) begin
+            traffic_on[c] = on;
+        end
+    endfunction
+
+    // Fold or unfold the L2 copies of a pair as the lockstep logic does
+    function automatic void merge_pair(int pair);
+        line_t lines [$];
+        foreach (l2_line[2 * pair + 1][line]) lines.push_back(line);
+        foreach (lines[i]) begin
+            line_state_t odd = l2_line[2 * pair + 1][lines[i]];
+            line_state_t even = '0;
+            if (l2_line[2 * pair].exists(lines[i])) even = l2_line[2 * pair][lines[i]];
+            if (odd.held) begin
+                even.unique_copy = even.held ? (even.unique_copy | odd.unique_copy) : odd.unique_copy;
+                even.held = 1;
+                l2_line[2 * pair][lines[i]] = even;
+            end
+        end
+        l2_line[2 * pair + 1].delete();
+        foreach (pool[2 * pair + 1][i]) pool[2 * pair].push_back(pool[2 * pair + 1][i]);
+        pool[2 * pair + 1] = pool[2 * pair];
+    endfunction
+
+    function automatic void split_pair(int pair);
+        foreach (l2_line[2 * pair][line]) begin
+            line_state_t state = l2_line[2 * pair][line];
+            if (state.held && !state.unique_copy) begin
+                l2_line[2 * pair + 1][line] = state;
+            end
+        end
+    endfunction
+
+    bit without_drops = 0;
+
+    // Change the pairing from a quiet slice and wait for the walk
+    task automatic change_pairing(logic [3:0] next_lock, bit traffic_during, output longint change_cycles);
+        logic [31:0] value;
+        longint      start;
+        for (int pair = 0; pair < 4; pair++) begin
+            if (active_lock[pair] != next_lock[pair] && next_lock[pair]) merge_pair(pair);
+            if (active_lock[pair] != next_lock[pair] && !next_lock[pair]) split_pair(pair);
+        end
+        if (traffic_during) begin
+            for (int c = 0; c < CORES; c++) begin
+                traffic_on[c] = (active_lock[c / 2] == next_lock[c / 2]) && !(next_lock[c / 2] && c % 2 == 1);
+                read_pct[c] = 100;
+            end
+        end
+        u_board.change_pairing(next_lock);
+        u_board.walk_window = 1;
+        without_drops = (u_board.drops_expected.size() == 0);
+        completion_gap = 0;
+        last_completion = cycle;
+        counting = 1;
+        start = cycle;
+        write_reg(REG_PAIR_LOCK, {28'd0, next_lock}, 0);
+        do begin
+            read_reg(REG_PAIR_LOCK, value);
+            if (cycle - start > 6000) begin
+                fail($sformatf("pairing change to %b still in progress after %0d cycles (PAIR_LOCK %h)", next_lock, cycle - start, value));
+            end
+        end while (value[8] || value[3:0] != next_lock);
+        if (value[7:4] != next_lock) begin
+            fail($sformatf("PAIR_LOCK reads requested pairing %b, expected %b", value[7:4], next_lock));
+        end
+        change_cycles = cycle - start;
+        counting = 0;
+        wait_cycles(40);
+        u_board.walk_window = 0;
+        for (int c = 0; c < CORES; c++) begin
+            read_pct[c] = 50;
+        end
+        $display("pairing %b active after %0d cycles, widest completion gap %0d cycles", next_lock, change_cycles, completion_gap);
+
+        // Hold a change without drops to the walk limit, plus the read latency around it
+        if (traffic_during && without_drops && completion_gap > 640) begin
+            fail($sformatf("reads stopped for %0d cycles over the change to pairing %b without drops, limit 600 plus 40 of read latency",
+                           completion_gap, next_lock));
+        end
+    endtask
+
+    // Sustained workload for the throughput figure
+    task automatic test_workload();
+        longint lowest;
+        longint window = 3000;
+        longint window_start;
+        start_slice("workload");
+        u_board.no_victims = 1;
+        pools_private(64);
+        for (int c = 0; c < CORES; c++) begin
+            read_pct[c] = 50;
+            unique_pct[c] = 50;
+            offer_pct[c] = 100;
+            credit_delay[c] = 1;
+        end
+        home_ready_pct = 100;
+        all_traffic(1);
+        wait_cycles(1200);
+        $display("workload: steady-state window opens at cycle %0d", cycle);
+        window_start = longint'($realtime);
+        foreach (bank_lookups[b]) bank_lookups[b] = 0;
+        counting = 1;
+        wait_cycles(int'(window));
+        counting = 0;
+        $display("FIGURE window_start_ns %0d", window_start);
+        $display("FIGURE window_end_ns %0d", longint'($realtime));
+        lowest = bank_lookups[0];
+        foreach (bank_lookups[b]) begin
+            $display("workload: bank %0d accepted %0d lookups in %0d cycles", b, bank_lookups[b], window);
+            if (bank_lookups[b] < lowest) lowest = bank_lookups[b];
+        end
+        $display("FIGURE bank_lookups_per_kcycle %0d", lowest * 1000 / window);
+        if (lowest * 1000 / window < 500) begin
+            $display("workload: lowest bank below the goal of 500 lookups per 1000 cycles");
+        end
+        quiesce("workload");
+    endtask
+
+    // No requests after initialization
+    task automatic test_idle();
+        longint start;
+        start_slice("idle");
+        start = cycle;
+        $display("FIGURE idle_start_ns %0d", longint'($realtime));
+        while (cycle - start < 4000) begin
+            @(posedge core_clk);
+            if (snp_valid != 0 || home_valid !== 1'b0) begin
+                fail("snoop or completion sent while idle");
+            end
+            if (req_ready !== 8'hFF) begin
+                fail($sformatf("req_ready %b dropped while idle", req_ready));
+            end
+        end
+        $display("FIGURE idle_end_ns %0d", longint'($realtime));
+        expect_reg(REG_STATUS, 32'h3F, 32'h1);
+        expect_reg(REG_BAD_REQUEST, 32'hFFFF, 32'h0);
+        quiesce("idle");
+    endtask
+
+    // Lock mode and pairing changes with traffic queued
+    task automatic test_pairing();
+        longint change_cycles;
+        start_slice("pairing");
+        u_board.no_victims = 1;
+        pools_private(32);
+        all_traffic(1);
+        wait_cycles(1500);
+        quiesce("split traffic");
+
+        change_pairing(4'b0001, 1, change_cycles);
+        $display("FIGURE pairing_change_cycles %0d", completion_gap);
+        all_traffic(1);
+        wait_cycles(1500);
+        quiesce("lock traffic");
+
+        change_pairing(4'b1011, 1, change_cycles);
+        all_traffic(1);
+        wait_cycles(1200);
+        quiesce("three pairs locked");
+
+        change_pairing(4'b0010, 1, change_cycles);
+        all_traffic(1);
+        wait_cycles(1200);
+        quiesce("pair 1 locked");
+        expect_reg(REG_STATUS, 32'h3E, 32'h0);
+    endtask
+
+    // Fill one set of a bank for a core
+    task automatic fill_set(int core, logic [1:0] bank, logic [7:0] set, int tag_base, int count, logic [3:0] opcode);
+        for (int i = 0; i < count; i++) begin
+            send(core, opcode, make_line(31'(tag_base + i), set, bank));
+        end
+        wait_idle_core(core);
+    endtask
+
+    // Races at the race table and the victim window
+    task automatic test_races();
+        line_t  line;
+        start_slice("races");
+        for (int c = 0; c < CORES; c++) begin
+            pool[c].delete();
+        end
+
+        // Check latency of a lone read on every channel and bank
+        u_board.latency_check = 1;
+        for (int c = 0; c < CORES; c++) begin
+            for (int b = 0; b < 4; b++) begin
+                send(c, OP_READ_UNIQUE, make_line(31'(200 + c * 4 + b), 8'(40 + c), 2'(b)));
+                wait_idle_core(c);
+                wait_cycles(4);
+            end
+        end
+        u_board.latency_check = 0;
+        $display("races: worst request to GRANT latency %0d cycles", u_board.latency_worst);
+        for (int c = 0; c < CORES; c++) begin
+            for (int b = 0; b < 4; b++) begin
+                send(c, OP_EVICT, make_line(31'(200 + c * 4 + b), 8'(40 + c), 2'(b)));
+            end
+        end
+        quiesce("latency probes");
+
+        // Evictions crossing back-invalidations
+        for (int round = 0; round < 4; round++) begin
+            logic [7:0] set = 8'(60 + round);
+            fill_set(1, 2'd1, set, 300, 4, round % 2 ? OP_READ_UNIQUE : OP_READ_SHARED);
+            ack_delay[1] = round * 6;
+            for (int i = 0; i < 4; i++) begin
+                send(1, OP_EVICT, make_line(31'(300 + (i + round) % 4), set, 2'd1));
+            end
+            send(2, OP_READ_SHARED, make_line(31'(400), set, 2'd1));
+            send(3, OP_READ_UNIQUE, make_line(31'(401), set, 2'd1));
+            quiesce($sformatf("evictions crossing victims, round %0d", round));
+            flush_all();
+        end
+        ack_delay[1] = 0;
+
+        // Reads of the victim two and four cycles behind the victimizing read
+        for (int round = 0; round < 4; round++) begin
+            logic [7:0] set = 8'(90 + round);
+            fill_set(3, 2'd2, set, 500, 4, OP_READ_UNIQUE);
+            wait_cycles(20);
+            @(posedge core_clk);
+            send(4, OP_READ_SHARED, make_line(31'(600), set, 2'd2));
+            wait_cycles(2);
+            send(5, OP_READ_UNIQUE, make_line(31'(500 + round % 4), set, 2'd2));
+            send(6, OP_READ_SHARED, make_line(31'(500 + (round + 1) % 4), set, 2'd2));
+            wait_cycles(2);
+            send(7, OP_READ_UNIQUE, make_line(31'(500 + (round + 2) % 4), set, 2'd2));
+            send(0, OP_READ_UNIQUE, make_line(31'(500 + (round + 3) % 4), set, 2'd2));
+            quiesce($sformatf("victim reads behind, round %0d", round));
+            flush_all();
+        end
+
+        // Fill the race table with back-invalidations held unacknowledged
+        for (int s = 0; s < 16; s++) begin
+            fill_set(1, 2'(s % 4), 8'(120 + s), 700, 4, OP_READ_SHARED);
+        end
+        ack_hold[1] = 1;
+        for (int round = 0; round < 8 && bi_received[1] - bi_acked[1] < 32; round++) begin
+            for (int s = 0; s < 16; s++) begin
+                send(2 + (s + round) % 6, OP_READ_SHARED, make_line(31'(800 + round), 8'(120 + s), 2'(s % 4)));
+            end
+            wait_cycles(300);
+        end
+        for (int s = 0; s < 16; s++) begin
+            send(2 + s % 6, OP_READ_UNIQUE, make_line(31'(700 + s % 4), 8'(120 + s), 2'(s % 4)));
+            send(1, OP_EVICT, make_line(31'(700 + (s + 1) % 4), 8'(120 + s), 2'(s % 4)));
+        end
+        wait_cycles(400);
+        begin
+            int parked = 0;
+            for (int c = 2; c < CORES; c++) parked += reads_pending(c);
+            $display("races: %0d BACK_INVAL wait for core 1 with acknowledges held, %0d reads held back", bi_received[1] - bi_acked[1], parked);
+            if (bi_received[1] - bi_acked[1] > 32) begin
+                fail($sformatf("%0d back-invalidations wait for core 1, more than the 32 race-table entries", bi_received[1] - bi_acked[1]));
+            end
+            if (parked == 0) begin
+                fail("no read held back while core 1 withholds its acknowledges, race table never filled");
+            end
+        end
+        ack_hold[1] = 0;
+        quiesce("full race table");
+        flush_all();
+
+        // A line shared by a locked pair and a split core
+        begin
+            longint change_cycles;
+            change_pairing(4'b0001, 0, change_cycles);
+        end
+        line = make_line(31'(900), 8'd150, 2'd3);
+        send(0, OP_READ_SHARED, line);
+        wait_idle_core(0);
+        send(4, OP_READ_SHARED, line);
+        wait_idle_core(4);
+        fill_set(0, 2'd3, 8'd150, 901, 4, OP_READ_SHARED);
+        quiesce("lock group victims");
+        for (int c = 2; c < 8; c++) begin
+            send(c, OP_READ_SHARED, make_line(31'(920 + c), 8'd150, 2'd3));
+        end
+        quiesce("split group victims");
+        line = make_line(31'(950), 8'd151, 2'd0);
+        send(0, OP_READ_UNIQUE, line);
+        wait_idle_core(0);
+        send(5, OP_READ_SHARED, line);
+        wait_idle_core(5);
+        send(6, OP_READ_UNIQUE, line);
+        wait_idle_core(6);
+        line = make_line(31'(951), 8'd151, 2'd0);
+        send(0, OP_READ_SHARED, line);
+        wait_idle_core(0);
+        send(3, OP_READ_UNIQUE, line);
+        wait_idle_core(3);
+        line = make_line(31'(952), 8'd151, 2'd0);
+        send(5, OP_READ_UNIQUE, line);
+        wait_idle_core(5);
+        send(0, OP_READ_SHARED, line);
+        wait_idle_core(0);
+        quiesce("pair and split sharing");
+        begin
+            longint change_cycles;
+            change_pairing(4'b0000, 0, change_cycles);
+        end
+        quiesce("unlocked");
+        $display("races: %0d victims and %0d walk drops matched", u_board.victims_matched, u_board.drops_seen);
+    endtask
+
+    // Evict every line the L2s hold
+    task automatic flush_all();
+        for (int c = 0; c < CORES; c++) begin
+            foreach (l2_line[c][line]) begin
+                if (l2_line[c][line].held && !(is_locked(c) && c % 2 == 1)) begin
+                    send(c, OP_EVICT, line);
+                end
+            end
+        end
+        quiesce("flush");
+    endtask
+
+    // ECC errors injected over the ring
+    task automatic test_ecc();
+        logic [31:0] value;
+        completion_t last;
+        start_slice("ecc");
+
+        // Program masks before traffic, and see an overlap refused
+        write_reg(REG_WAY_MASK_LOCK, 32'h1F, 2);
+        expect_reg(REG_STATUS, 32'h4, 32'h4);
+        write_reg(REG_CLEAR, 32'h1, 0);
+        expect_reg(REG_STATUS, 32'h4, 32'h0);
+        write_reg(REG_WAY_MASK_LOCK, 32'h07, 0);
+        write_reg(REG_WAY_MASK_SPLIT, 32'hF8, 0);
+        mask_lock = 8'h07;
+        mask_split = 8'hF8;
+        expect_reg(REG_WAY_MASK_SPLIT, 32'hFF, 32'hF8);
+
+        // Single error: inject on one lookup, correct on the next of that set
+        u_board.ecc_allowed = 1;
+        send(2, OP_READ_SHARED, make_line(31'd10, 8'd5, 2'd1));
+        wait_idle_core(2);
+        write_reg(REG_ECC_INJECT, 32'h5, 0);
+        expect_reg(REG_ECC_INJECT, 32'hF, 32'h5);
+        send(2, OP_READ_SHARED, make_line(31'd11, 8'd5, 2'd1));
+        wait_idle_core(2);
+        expect_reg(REG_ECC_INJECT, 32'h3, 32'h0);
+        completions.delete();
+        send(3, OP_READ_SHARED, make_line(31'd10, 8'd5, 2'd1));
+        wait_idle_core(3);
+        wait_cycles(10);
+        last = completions[$];
+        if (!last.payload[67] || last.payload[68]) begin
+            fail($sformatf("lookup after a single-bit injection flags corrected %0d uncorrectable %0d", last.payload[67], last.payload[68]));
+        end
+        read_reg(REG_ECC_CORRECTED, value);
+        $display("ecc: %0d entries corrected", value[15:0]);
+        if (value[15:0] != ways) fail($sformatf("ECC_CORRECTED counts %0d after one bit flipped in each of %0d ways", value[15:0], ways));
+        completions.delete();
+        send(4, OP_READ_SHARED, make_line(31'd11, 8'd5, 2'd1));
+        wait_idle_core(4);
+        wait_cycles(10);
+        if (completions[$].payload[68:67] != 0) fail("set still flags ECC after correction");
+        expect_reg(REG_STATUS, 32'h8, 32'h0);
+
+        // Double error: the set is lost and flagged
+        send(2, OP_READ_SHARED, make_line(31'd20, 8'd9, 2'd1));
+        wait_idle_core(2);
+        write_reg(REG_ECC_INJECT, 32'h6, 0);
+        send(2, OP_READ_SHARED, make_line(31'd21, 8'd9, 2'd1));
+        wait_idle_core(2);
+        completions.delete();
+        send(5, OP_READ_SHARED, make_line(31'd22, 8'd9, 2'd1));
+        wait_idle_core(5);
+        wait_cycles(10);
+        if (!completions[$].payload[68]) fail("lookup after a double-bit injection does not flag uncorrectable");
+        l2_line[2].delete(make_line(31'd20, 8'd9, 2'd1));
+        l2_line[2].delete(make_line(31'd21, 8'd9, 2'd1));
+        expect_reg(REG_STATUS, 32'h8, 32'h8);
+        read_reg(REG_ECC_UNCORRECTABLE, value);
+        $display("ecc: %0d entries uncorrectable", value[15:0]);
+        if (value[15:0] != ways) fail($sformatf("ECC_UNCORRECTABLE counts %0d after two bits flipped in each of %0d ways", value[15:0], ways));
+        send(6, OP_READ_SHARED, make_line(31'd22, 8'd9, 2'd1));
+        wait_idle_core(6);
+        quiesce("ecc errors");
+        u_board.ecc_allowed = 0;
+
+        // Clear the flags and counters
+        write_reg(REG_CLEAR, 32'h2, 0);
+        expect_reg(REG_STATUS, 32'h8, 32'h0);
+        expect_reg(REG_ECC_CORRECTED, 32'hFFFF, 32'h0);
+        expect_reg(REG_ECC_UNCORRECTABLE, 32'hFFFF, 32'h0);
+
+        // Reserved opcodes are dropped and counted, and masks are locked after traffic
+        send(3, 4'h0, make_line(31'd30, 8'd12, 2'd0));
+        send(3, 4'h7, make_line(31'd31, 8'd12, 2'd0));
+        wait_idle_core(3);
+        wait_cycles(20);
+        expect_reg(REG_BAD_REQUEST, 32'hFFFF, 32'h2);
+        write_reg(REG_WAY_MASK_LOCK, 32'h03, 2);
+        expect_reg(REG_STATUS, 32'h4, 32'h4);
+        expect_reg(REG_WAY_MASK_LOCK, 32'hFF, 32'h07);
+        pools_shared(12, 12, 3000);
+        all_traffic(1);
+        wait_cycles(1500);
+        quiesce("traffic with programmed masks");
+    endtask
+
+    // Credit starvation and a random home agent
+    task automatic test_credits();
+        start_slice("credits");
+        u_board.no_victims = 1;
+        pools_shared(16, 16, 5000);
+        for (int c = 0; c < CORES; c++) begin
+            unique_pct[c] = 40;
+            credit_delay[c] = (c % 3) * 7 + 1;
+        end
+        home_ready_pct = 35;
+        fill_delay = 6;
+        all_traffic(1);
+        wait_cycles(800);
+        credit_hold[3] = 1;
+        credit_hold[6] = 1;
+        wait_cycles(400);
+        credit_hold[3] = 0;
+        credit_hold[6] = 0;
+        home_ready_pct = 0;
+        wait_cycles(300);
+        for (int c = 0; c < CORES; c++) credit_hold[c] = 1;
+        home_ready_pct = 60;
+        wait_cycles(300);
+        for (int c = 0; c < CORES; c++) credit_hold[c] = 0;
+        wait_cycles(800);
+        quiesce("credits and home stalls");
+    endtask
+
+    // Core reset in mid-traffic and in each cycle of a request
+    task automatic test_reset_core();
+        logic [31:0] value;
+        start_slice("reset_core");
+        pools_shared(16, 16, 6000);
+        all_traffic(1);
+        wait_cycles(700);
+
+        // Reset alone in mid-traffic, offering a request across the reset
+        offer_in_reset = 1;
+        core_reset(16);
+        offer_in_reset = 0;
+        active_lock = 0;
+        wait_init("core reset in traffic");
+        check_config_reset();
+        wait_cycles(600);
+        quiesce("after core reset");
+
+        // Reset in each cycle of a read's way to its snoop port
+        for (int offset = 0; offset < 16; offset++) begin
+            longint start;
+            send(2, OP_READ_UNIQUE, make_line(31'(7000 + offset), 8'(offset), 2'(offset % 4)));
+            start = cycle;
+            while (!(req_valid[2] && req_ready[2])) begin
+                @(posedge core_clk);
+                if (cycle - start > 200) fail("directed read not accepted");
+            end
+            wait_cycles(offset);
+            offer_in_reset = (offset % 2 == 0);
+            core_reset(16);
+            offer_in_reset = 0;
+            wait_init($sformatf("core reset %0d cycles into a read", offset));
+            quiesce("after reset in a read");
+        end
+
+        // Core reset alone while a ring access is in flight
+        fork
+            begin
+                bit          seen;
+                logic [5:0]  status;
+                u_ring.access(0, REG_WAY_MASK_SPLIT, '0, seen, status, value);
+                if (seen && status != 0) fail($sformatf("ring access across a core reset returned status %0d", status));
+                $display("reset_core: ring read across core reset %s", seen ? "completed" : "dropped");
+            end
+            begin
+                #45.0;
+                core_reset(16);
+            end
+        join
+        wait_init("core reset under a ring access");
+        check_config_reset();
+        pools_shared(16, 16, 6000);
+        all_traffic(1);
+        wait_cycles(800);
+        quiesce("traffic after core resets");
+    endtask
+
+    // Ring reset alone, mid-traffic and in each byte of a frame
+    task automatic test_reset_ring();
+        logic [31:0]  value;
+        logic [7:0]   bytes [6];
+        bit           seen;
+        logic [5:0]   status;
+        longint       change_cycles;
+        start_slice("reset_ring");
+        change_pairing(4'b0100, 0, change_cycles);
+        pools_private(16);
+        all_traffic(1);
+        wait_cycles(300);
+
+        // Reset the ring alone while requests flow
+        ring_reset(4);
+        wait_cycles(300);
+        expect_reg(REG_PAIR_LOCK, 32'h1FF, 32'h044);
+        expect_reg(REG_WAY_MASK_LOCK, 32'hFF, {24'd0, mask_lock});
+        quiesce("ring reset in traffic");
+
+        // Forward frames addressed past this node
+        fork
+            u_ring.send_frame(8'h41, REG_STATUS, 32'h1234_5678);
+            u_ring.wait_frame(60, seen, bytes);
+        join
+        if (!seen || bytes[0] != 8'h40 || bytes[1] != REG_STATUS || {bytes[5], bytes[4], bytes[3], bytes[2]} != 32'h1234_5678) begin
+            fail($sformatf("request with hop count 1 forwarded as %h %h", bytes[0], bytes[1]));
+        end
+        fork
+            u_ring.send_frame(8'hC0, 8'h33, 32'h0BAD_F00D);
+            u_ring.wait_frame(60, seen, bytes);
+        join
+        if (!seen || bytes[0] != 8'hC0 || bytes[1] != 8'h33) begin
+            fail("response frame not forwarded unchanged");
+        end
+
+        // Unmapped register and a short frame
+        u_ring.access(0, 8'h3F, '0, seen, status, value);
+        if (!seen || status != 1) fail($sformatf("read of an unmapped register returned status %0d", status));
+        u_ring.send_frame(8'h80, REG_ECC_INJECT, 32'h5, 4);
+        u_ring.wait_frame(100, seen, bytes);
+        if (seen) fail("a short frame was answered");
+        expect_reg(REG_ECC_INJECT, 32'hF, 32'h0);
+
+        // Reset in each ring cycle of an access, then access in the first cycle after
+        for (int offset = 0; offset < 14; offset++) begin
+            fork
+                begin
+                    u_ring.access(1, REG_ECC_INJECT, 32'h0, seen, status, value, 40);
+                end
+                begin
+                    repeat (offset + 1) @(posedge ring_clk);
+                    #2.9;
+                    ring_rst_n = 1'b0;
+                    repeat (4) @(posedge ring_clk);
+                    #3.3;
+                    ring_rst_n = 1'b1;
+                end
+            join
+            wait_cycles(200);
+            u_ring.access(0, REG_PAIR_LOCK, '0, seen, status, value, 60);
+            if (seen && (status != 0 || value[8:0] != 9'h044)) begin
+                fail($sformatf("first ring read after a ring reset at cycle %0d returned status %0d data %h", offset, status, value));
+            end
+            expect_reg(REG_PAIR_LOCK, 32'h1FF, 32'h044);
+        end
+        all_traffic(1);
+        wait_cycles(400);
+        quiesce("ring resets");
+        change_pairing(4'b0000, 0, change_cycles);
+        quiesce("unlocked");
+    endtask
+
+    // Shift IDCODE from Test-Logic-Reset
+    task automatic check_idcode(string where);
+        logic [255:0] captured;
+        u_tap.clock(1, 1'b0);
+        u_tap.scan_dr(32, '0, captured);
+        if (captured[31:0] != 32'h0534_6001) begin
+            fail($sformatf("%s: IDCODE reads %h", where, captured[31:0]));
+        end
+    endtask
+
+    // TAP reset alone, mid-traffic and in each cycle of a shift
+    task automatic test_reset_tap();
+        logic [255:0] captured;
+        start_slice("reset_tap");
+        tap_reset(2);
+        u_tap.clock(5, 1'b1);
+        check_idcode("after power-up");
+        pools_shared(16, 16, 8000);
+        all_traffic(1);
+
+        // BYPASS is one bit long
+        u_tap.load_ir(4'b1111);
+        u_tap.scan_dr(8, 256'hA5, captured);
+        if (captured[7:0] != 8'h4A) fail($sformatf("BYPASS shifted %h for A5", captured[7:0]));
+        u_tap.load_ir(4'b0110);
+        u_tap.scan_dr(8, 256'h3C, captured);
+        if (captured[7:0] != 8'h78) fail($sformatf("unused instruction shifted %h for 3C, expected BYPASS", captured[7:0]));
+
+        // Reset in each TCK cycle of an instruction and data shift
+        for (int offset = 0; offset < 24; offset += (offset < 12 ? 1 : 4)) begin
+            fork
+                begin
+                    u_tap.shift(1, 4, 256'hF, captured);
+                    u_tap.scan_dr(8, 256'hFF, captured);
+                end
+                begin
+                    repeat (offset + 1) @(negedge tap_tck);
+                    #3.0;
+                    tap_trst_n = 1'b0;
+                    repeat (2) @(posedge tap_tck);
+                    #11.0;
+                    tap_trst_n = 1'b1;
+                end
+            join
+            u_tap.clock(5, 1'b1);
+            check_idcode($sformatf("after TAP reset at cycle %0d", offset));
+        end
+
+        // Access in the first cycle after the reset ends
+        tap_reset(2);
+        check_idcode("first cycle after TAP reset");
+        quiesce("TAP resets in traffic");
+    endtask
+
+    // Read every macro's MBIST status
+    task automatic read_mbist(output logic [179:0] status);
+        logic [255:0] captured;
+        u_tap.load_ir(4'b1001);
+        u_tap.scan_dr(180, '0, captured);
+        status = captured[179:0];
+    endtask
+
+    task automatic run_mbist(string where, bit reset_tap_midway);
+        logic [179:0] status;
+        longint       start = cycle;
+        bit           done;
+        u_tap.load_ir(4'b1000);
+        begin
+            logic [255:0] captured;
+            u_tap.scan_dr(1, 256'h1, captured);
+        end
+        if (reset_tap_midway) begin
+            wait_cycles(1500);
+            tap_reset(2);
+            u_tap.clock(5, 1'b1);
+            u_tap.clock(1, 1'b0);
+        end
+        do begin
+            wait_cycles(2000);
+            read_mbist(status);
+            done = 1;
+            for (int k = 0; k < 18; k++) begin
+                done &= status[10 * k];
+            end
+            if (cycle - start > 40000) fail($sformatf("%s: MBIST not done after %0d cycles", where, cycle - start));
+        end while (!done);
+        for (int k = 0; k < 18; k++) begin
+            if (status[10 * k + 1] || status[10 * k + 2 +: 8] != 0) begin
+                fail($sformatf("%s: MBIST macro %0d fails at address %0d", where, k, status[10 * k + 2 +: 8]));
+            end
+        end
+        $display("%s: MBIST of 18 macros passed within %0d cycles", where, cycle - start);
+    endtask
+
+    // MBIST through the TAP
+    task automatic test_mbist();
+        start_slice("mbist");
+        tap_reset(2);
+        u_tap.clock(5, 1'b1);
+        check_idcode("mbist");
+        expect_reg(REG_STATUS, 32'h30, 32'h00);
+        run_mbist("mbist", 1);
+        expect_reg(REG_STATUS, 32'h31, 32'h11);
+        wait_init("after MBIST");
+        pools_private(16);
+        all_traffic(1);
+        wait_cycles(800);
+        quiesce("traffic after MBIST");
+    endtask
+
+    // Each reset at its minimum length, alone and together, from a random state
+    task automatic test_reset_min();
+        logic [255:0] captured;
+        fork
+            begin
+                repeat (16) @(posedge core_clk);
+                #(period_ns * 0.3);
+                core_rst_n = 1'b1;
+            end
+            begin
+                repeat (4) @(posedge ring_clk);
+                #3.3;
+                ring_rst_n = 1'b1;
+            end
+            begin
+                repeat (2) @(posedge tap_tck);
+                #11.0;
+                tap_trst_n = 1'b1;
+            end
+        join
+        wait_init("minimum resets from a random start");
+        check_config_reset();
+        u_tap.clock(5, 1'b1);
+        check_idcode("minimum resets from a random start");
+        pools_shared(16, 16, 9000);
+        all_traffic(1);
+        wait_cycles(500);
+
+        // Core reset alone at its minimum length
+        core_reset(16);
+        active_lock = 0;
+        wait_init("minimum core reset");
+        check_config_reset();
+        wait_cycles(300);
+
+        // Ring and TAP resets alone at their minimum lengths
+        ring_reset(4);
+        expect_reg(REG_STATUS, 32'h1, 32'h1);
+        tap_reset(2);
+        u_tap.clock(5, 1'b1);
+        check_idcode("minimum TAP reset");
+        wait_cycles(300);
+
+        // All three together in mid-traffic
+        fork
+            core_reset(16);
+            ring_reset(4);
+            tap_reset(2);
+        join
+        wait_init("minimum resets together");
+        check_config_reset();
+        u_tap.clock(5, 1'b1);
+        check_idcode("minimum resets together");
+        wait_cycles(500);
+        quiesce("minimum resets");
+    endtask
+
+    // Random reads with set overflow and back-invalidations
+    // Reads only, because an eviction racing a victim leaves the set occupancy uncertain in the model
+    task automatic test_stress();
+        start_slice("stress");
+        pools_shared(24, 4, 11000);
+        for (int c = 0; c < CORES; c++) begin
+            unique_pct[c] = 35;
+            read_pct[c] = 100;
+            offer_pct[c] = 40;
+            credit_delay[c] = c % 4;
+            ack_delay[c] = (c % 3) * 5;
+        end
+        home_ready_pct = 70;
+        all_traffic(1);
+        wait_cycles(2500);
+        quiesce("overflowing sets");
+        $display("stress: %0d victims matched", u_board.victims_matched);
+        if (u_board.victims_matched == 0) fail("stress traffic caused no victims");
+    endtask
+
+    // Watchdog
+    initial begin
+        #400us;
+        fail("watchdog: run did not finish in 400 us of simulated time");
+    end
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        tap_trst_n = 1'b0;
+        if (test_name != "reset_min") begin
+            #100.0;
+            ring_rst_n = 1'b1;
+            tap_trst_n = 1'b1;
+            u_tap.go_idle();
+        end
+        case (test_name)
+            "workload":   test_workload();
+            "idle":       test_idle();
+            "pairing":    test_pairing();
+            "races":      test_races();
+            "ecc":        test_ecc();
+            "credits":    test_credits();
+            "reset_core": test_reset_core();
+            "reset_ring": test_reset_ring();
+            "reset_tap":  test_reset_tap();
+            "reset_min":  test_reset_min();
+            "mbist":      test_mbist();
+            "stress":     test_stress();
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+        $display("test %s finished at cycle %0d, %0d completions checked", test_name, cycle, u_board.reads_checked);
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule

@@ -353,11 +353,11 @@ zero.
    * - 0x05
      - ``ECC_CORRECTED``
      - RO
-     - [15:0] corrected entries, saturating
+     - [15:0] lookups in which at least one entry was corrected, saturating
    * - 0x06
      - ``ECC_UNCORRECTABLE``
      - RO
-     - [15:0] uncorrectable entries, saturating
+     - [15:0] lookups that found at least one uncorrectable entry, saturating
    * - 0x07
      - ``BAD_REQUEST``
      - RO
@@ -382,6 +382,10 @@ A ``PAIR_LOCK`` write with a value different from the requested pairing
 starts a pairing change. Bit [8] stays high until the new pairing is active,
 which takes at most 600 cycles after the reads in flight have drained when no
 line must be dropped. You write ``PAIR_LOCK`` only while bit [8] is low.
+A write that changes several pairs is carried out as one change per pair, in
+ascending pair order. Each change walks every bank once, in at most 600
+cycles without drops, so reads stop for up to 600 cycles for each changed
+pair.
 
 ``ECC_INJECT`` stays armed until used. The next lookup write in the selected
 bank flips data bit 0 (and bit 1 for code 2) of every way's codeword in that
@@ -466,11 +470,16 @@ derived in the specification, section Resets.
    * - ``ring_rst_n``
      - 4 ``ring_clk``
      - The frame in progress is dropped and ``ring_out_valid`` is low. No
-       register changes.
+       register changes. The release passes a two-stage synchronizer, so the
+       node takes its first byte on the third rising edge of ``ring_clk``
+       after ``ring_rst_n`` rises. A ring master must start no frame earlier.
    * - ``tap_trst_n``
      - 2 ``tap_tck``
      - The TAP enters Test-Logic-Reset with IDCODE selected. A running MBIST
-       continues, and its status stays readable.
+       continues, and its status stays readable. The reset acts on the TAP
+       directly, without a synchronizer, so the first rising edge of
+       ``tap_tck`` after release is already used. As IEEE 1149.1 requires,
+       ``tap_tms`` must be high while ``tap_trst_n`` rises.
 
 A ring access in flight when ``core_rst_n`` alone is asserted still gets one
 response, with status 0 and the register value read after the reset. A write

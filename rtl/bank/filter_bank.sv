@@ -271,12 +271,16 @@ module filter_bank
     logic [WAYS-1:0] l2_after_pointer;
     logic [7:0]      l2_pair_one;
     logic [7:0]      l2_pair_both;
+    logic [7:0]      l2_walk_pair;
+    logic [WAYS-1:0] l2_walk_from;
 
     assign l2_walk        = l2_opcode == LOOKUP_WALK_LOCK || l2_opcode == LOOKUP_WALK_UNLOCK;
     assign l2_target_lock = l2_walk ? l2_opcode == LOOKUP_WALK_LOCK : l2_locked;
     assign l2_own_mask    = l2_target_lock ? mask_lock : mask_split;
     assign l2_pair_one    = 8'b01 << {l2_pair, 1'b0};
     assign l2_pair_both   = 8'b11 << {l2_pair, 1'b0};
+    assign l2_walk_pair   = (l2_opcode == LOOKUP_WALK_LOCK) ? l2_pair_both : l2_pair_one;
+    assign l2_walk_from   = l2_walk ? (l2_target_lock ? mask_split : mask_lock) : '0;
 
     always_comb begin
         for (int w = 0; w < WAYS; w++) begin
@@ -337,7 +341,7 @@ module filter_bank
             l3_victim_way  <= (l2_after_pointer != '0) ? lowest_way(l2_after_pointer) : lowest_way(l2_own_mask);
             if (l2_walk) begin
                 l3_requester_bit <= (l2_opcode == LOOKUP_WALK_LOCK) ? l2_pair_one : l2_pair_both;
-                l3_pair_old      <= (l2_opcode == LOOKUP_WALK_LOCK) ? l2_pair_both : l2_pair_one;
+                l3_pair_old      <= l2_walk_pair;
             end else begin
                 l3_requester_bit <= 8'd1 << l2_core;
                 l3_pair_old      <= '0;
@@ -357,6 +361,7 @@ module filter_bank
     logic [WAYS-1:0]        read_unique;
     logic [WAYS-1:0][30:0]  read_tag;
     logic [WAYS-1:0][7:0]   read_sharers;
+    logic [WAYS-1:0]        read_mover;
     logic                   walk_step;
     logic                   walk_blocked;
 
@@ -397,6 +402,8 @@ module filter_bank
             .load_read          (l2_valid),
             .read_valid         (l2_read),
             .read_data          (read_data),
+            .walk_pair          (l2_walk_pair),
+            .walk_from          (l2_walk_from[2*m+1:2*m]),
             .load_update        (l3_valid),
             .forward            (l3_forward),
             .lookup_tag         (l3_tag),
@@ -428,6 +435,7 @@ module filter_bank
             .read_unique_entry  (read_unique[2*m+1:2*m]),
             .read_tag_entry     (read_tag[2*m+1:2*m]),
             .read_sharers_entry (read_sharers[2*m+1:2*m]),
+            .read_mover         (read_mover[2*m+1:2*m]),
             .flip_first         (l4_inject != 2'd0),
             .flip_second        (l4_inject[1]),
             .write_data         (write_data)
@@ -545,9 +553,9 @@ module filter_bank
         .entry_unique  (read_unique),
         .entry_tag     (read_tag),
         .entry_sharers (read_sharers),
-        .from_mask     (l3_other_mask),
         .to_mask       (l3_own_mask),
         .pair_old      (l3_pair_old),
+        .read_mover    (read_mover),
         .remove        (remove),
         .merge         (merge),
         .move_in       (move_in),

@@ -9,9 +9,9 @@ module rebuild_select #(
     input  logic [WAYS-1:0]        entry_unique,
     input  logic [WAYS-1:0][30:0]  entry_tag,
     input  logic [WAYS-1:0][7:0]   entry_sharers,
-    input  logic [WAYS-1:0]        from_mask,
     input  logic [WAYS-1:0]        to_mask,
     input  logic [7:0]             pair_old,
+    input  logic [WAYS-1:0]        read_mover,
 
     output logic [WAYS-1:0]        remove,
     output logic [WAYS-1:0]        merge,
@@ -62,12 +62,8 @@ module rebuild_select #(
     logic [WAYS-1:0]            candidates;
     logic [WAYS-1:0]            drop_way;
 
-    // Find the entries that hold the pair
-    always_comb begin
-        for (int w = 0; w < WAYS; w++) begin
-            mover[w] = op_walk && entry_valid[w] && from_mask[w] && (entry_sharers[w] & pair_old) != 8'd0;
-        end
-    end
+    // Take the entries that hold the pair, found in L2
+    assign mover = op_walk ? read_mover : '0;
 
     // Unfolding a unique entry drops it
     assign forced_drop = unlock ? mover & entry_unique : '0;

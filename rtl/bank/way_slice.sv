@@ -9,6 +9,8 @@ module way_slice
     input  logic              load_read,
     input  logic              read_valid,
     input  logic [127:0]      read_data,
+    input  logic [7:0]        walk_pair,
+    input  logic [1:0]        walk_from,
 
     // L3 compare and update
     input  logic              load_update,
@@ -46,6 +48,7 @@ module way_slice
     output logic [1:0]        read_unique_entry,
     output logic [1:0][30:0]  read_tag_entry,
     output logic [1:0][7:0]   read_sharers_entry,
+    output logic [1:0]        read_mover,
 
     // L4 write
     input  logic              flip_first,
@@ -75,6 +78,7 @@ module way_slice
 
         logic [1:0]  checked_state;
         logic        bad_state;
+        logic        entry_ok;
         logic [7:0]  walk_sharers;
         logic [7:0]  evict_sharers;
         logic        read_alone;
@@ -88,15 +92,17 @@ module way_slice
             .double_error (double_error[e])
         );
 
-        // Treat an uncorrectable entry or state 2'b11 as invalid
+        // Treat an uncorrectable entry or state 2'b11 as invalid, and mark the entries a walk moves
         assign checked_state = decoded[e][32:31];
         assign bad_state     = checked_state == 2'b11;
+        assign entry_ok      = read_valid && !double_error[e] && !bad_state && checked_state != STATE_INVALID;
 
         always_ff @(posedge clk) begin
             if (load_read) begin
                 corrected[e]     <= read_valid && single_error[e];
                 uncorrectable[e] <= read_valid && (double_error[e] || bad_state);
-                if (!read_valid || double_error[e] || bad_state || checked_state == STATE_INVALID) begin
+                read_mover[e] <= entry_ok && walk_from[e] && (decoded[e][40:33] & walk_pair) != 8'd0;
+                if (!entry_ok) begin
                     read_state[e]   <= STATE_INVALID;
                     read_tag[e]     <= '0;
                     read_sharers[e] <= '0;

@@ -634,7 +634,11 @@ A Python reference model implements this specification, including the SEC-DED
 code and the victim pointer. The self-checking top testbench is written from
 the interface specification. Its workload run keeps all eight channels
 offering requests spread over the four banks, half reads and half evictions,
-with no back-invalidation in the window and the home agent always ready. It
+with no back-invalidation in the window and the home agent always ready.
+Each channel visits the banks in rotation, starting at bank (c mod 4), and
+keeps within the limit of 8 reads outstanding. With independent random banks
+the cycle model reaches only about 470 per bank, because a request for a full
+bank queue holds its channel's ingress register. It
 prints ``FIGURE bank_lookups_per_kcycle N``, the lowest bank's accepted
 lookups per 1,000 ``core_clk`` cycles in the steady-state window, against a
 goal of at least 500. The same run gives the activity for power and IR

@@ -76,10 +76,12 @@ module directory_scoreboard
     back_inval_t bi_wait [$];
     victim_t     victim_wait [$];
     drop_t       drops_expected [$];
+    drop_t       victims_settled [$];
     int          bi_open [CORES][line_t];
     int          grant_count [CORES][line_t];
     int          read_count [CORES][line_t];
     longint      accept_cycle [CORES][line_t];
+    longint      bi_ack_cycle [CORES][line_t];
     longint      seq = 0;
 
     // Switches set by the tests
@@ -507,6 +509,15 @@ module directory_scoreboard
             end
         end
 
+        // Match a victim that a test settled before its BACK_INVAL left
+        foreach (victims_settled[i]) begin
+            if (victims_settled[i].line == line && victims_settled[i].targets == targets) begin
+                victims_settled.delete(i);
+                victims_matched++;
+                return;
+            end
+        end
+
         // Match a drop of the pairing walk
         if (walk_window) begin
             foreach (drops_expected[i]) begin
@@ -517,10 +528,11 @@ module directory_scoreboard
                 end
             end
             for (int group = 0; group < 2; group++) begin
-                entry_t entry = get_entry(group, line);
-                if (entry.valid && (targets & ~(entry.sure | entry.maybe)) == 0) begin
-                    entry.sure &= ~targets;
-                    entry.maybe &= ~targets;
+                entry_t     entry = get_entry(group, line);
+                logic [7:0] bits = walk_bits(targets);
+                if (entry.valid && (bits & ~(entry.sure | entry.maybe)) == 0) begin
+                    entry.sure &= ~bits;
+                    entry.maybe &= ~bits;
                     put_entry(group, line, entry);
                     drops_seen++;
                     return;
@@ -576,14 +588,16 @@ module directory_scoreboard
                     evictions[me][line_bank(line)].push_back(eviction);
                 end
             end
+            // Match the acknowledge by channel, since a pairing change may be under way
             OP_BI_ACK: begin
-                if (!bi_open[me].exists(line) || bi_open[me][line] == 0) begin
-                    fail($sformatf("BI_ACK from core %0d for line %h without an open BACK_INVAL", me, line));
+                if (!bi_open[channel].exists(line) || bi_open[channel][line] == 0) begin
+                    fail($sformatf("BI_ACK from core %0d for line %h without an open BACK_INVAL", channel, line));
                 end else begin
-                    bi_open[me][line]--;
-                    if (bi_open[me][line] == 0) begin
-                        bi_open[me].delete(line);
+                    bi_open[channel][line]--;
+                    if (bi_open[channel][line] == 0) begin
+                        bi_open[channel].delete(line);
                     end
+                    bi_ack_cycle[channel][line] = cycle;
                 end
             end
             default: begin
@@ -672,7 +686,9 @@ module directory_scoreboard
             grant_count[core].delete();
             read_count[core].delete();
             accept_cycle[core].delete();
+            bi_ack_cycle[core].delete();
         end
+        victims_settled.delete();
         completion_wait.delete();
         multicast_wait.delete();
         bi_wait.delete();
@@ -717,6 +733,9 @@ module directory_scoreboard
         if (drops_expected.size() != 0) begin
             fail($sformatf("%s: pairing walk did not drop line %h", where, drops_expected[0].line));
         end
+        if (victims_settled.size() != 0) begin
+            fail($sformatf("%s: BACK_INVAL of victim %h never sent", where, victims_settled[0].line));
+        end
         compare_with_caches(where);
     endfunction
 
@@ -755,8 +774,56 @@ module directory_scoreboard
         end
     endfunction
 
+    // Map the channels of a walk drop, sent under the old pairing, to sharer bits of the new one
+    logic [3:0] walk_from = 4'h0;
+
+    function automatic logic [7:0] walk_bits(logic [7:0] targets);
+        logic [7:0] bits = targets;
+        for (int pair = 0; pair < 4; pair++) begin
+            if (walk_from[pair] == active_lock[pair]) continue;
+            if (active_lock[pair]) begin
+                bits[2 * pair] = targets[2 * pair] | targets[2 * pair + 1];
+                bits[2 * pair + 1] = 0;
+            end else begin
+                bits[2 * pair + 1] = targets[2 * pair];
+            end
+        end
+        return bits;
+    endfunction
+
+    // Take a victim out of the model before its BACK_INVAL leaves
+    // A test that holds the BACK_INVAL across a pairing change calls this first, because the walk no
+    // longer sees the victim and the model must not fold it.
+    function automatic void settle_victim(int group, line_t line, logic [7:0] targets);
+        entry_t entry = get_entry(group, line);
+        drop_t  settled;
+        bit     found = 0;
+        foreach (victim_wait[i]) begin
+            if (victim_wait[i].group == group && victim_wait[i].bank == line_bank(line)
+                && victim_wait[i].set == line_set(line) && victim_wait[i].line != line) begin
+                victim_wait.delete(i);
+                found = 1;
+                break;
+            end
+        end
+        if (!found) begin
+            fail($sformatf("no allocation waits for victim %h", line));
+        end
+        if (!entry.valid || (entry.sure | entry.maybe) != targets) begin
+            fail($sformatf("victim %h to %b, directory holds sure %b maybe %b", line, targets, entry.sure, entry.maybe));
+        end
+        for (int core = 0; core < CORES; core++) begin
+            if (targets[core]) drop_eviction(core, line, 0);
+        end
+        put_entry(group, line, '0);
+        settled.line = line;
+        settled.targets = targets;
+        victims_settled.push_back(settled);
+    endfunction
+
     // Rebuild the model for a new pairing, as the walk will
     function automatic void change_pairing(logic [3:0] next_lock);
+        walk_from = active_lock;
         for (int pair = 0; pair < 4; pair++) begin
             line_t lines [$];
             logic [7:0] pair_bits = 8'(3) << (2 * pair);

@@ -60,11 +60,13 @@ module l2_agent
     endfunction
 
     // Finish a read once both GRANT and fill have arrived
+    // A group without ways records no line and sends no GRANT, so its read ends at the fill and keeps no copy.
     function automatic void try_complete(line_t line);
         line_state_t state = state_of(line);
-        if (state.read_pending && state.granted && state.filled) begin
+        bit          untracked = ways_in(group_of(CHANNEL)) == 0;
+        if (state.read_pending && (state.granted || untracked) && state.filled) begin
             state.read_pending = 0;
-            state.held = 1;
+            state.held = !untracked;
             state.unique_copy = state.read_unique && !state.share_on_fill;
             if (state.drop_on_fill || state.ack_owed) begin
                 state.held = 0;
@@ -73,6 +75,10 @@ module l2_agent
             if (state.ack_owed) begin
                 queue_ack(line);
             end
+
+            // Answer the snoops held for the fill
+            repeat (state.answers_owed) answer_snoop(CHANNEL, line);
+            state.answers_owed = 0;
             state.granted = 0;
             state.filled = 0;
             state.ack_owed = 0;
@@ -99,19 +105,23 @@ module l2_agent
                 try_complete(line);
             end
             SNOOP_SHARED: begin
-                if (state.held) begin
-                    state.unique_copy = 0;
-                end else if (state.read_pending && state.granted) begin
+                if (state.read_pending && state.granted) begin
                     state.share_on_fill = 1;
+                    state.answers_owed++;
+                end else begin
+                    state.unique_copy = 0;
+                    answer_snoop(CHANNEL, line);
                 end
                 store(line, state);
             end
             SNOOP_INVALIDATE: begin
-                if (state.held) begin
+                if (state.read_pending && state.granted) begin
+                    state.drop_on_fill = 1;
+                    state.answers_owed++;
+                end else begin
                     state.held = 0;
                     state.unique_copy = 0;
-                end else if (state.read_pending && state.granted) begin
-                    state.drop_on_fill = 1;
+                    answer_snoop(CHANNEL, line);
                 end
                 store(line, state);
             end
@@ -143,8 +153,11 @@ module l2_agent
         if (pool[CHANNEL].size() == 0) begin
             return 0;
         end
-        for (int attempt = 0; attempt < 6; attempt++) begin
+        for (int attempt = 0; attempt < (bank_spread[CHANNEL] ? 32 : 6); attempt++) begin
             line = pool[CHANNEL][$urandom_range(pool[CHANNEL].size() - 1)];
+            if (bank_spread[CHANNEL] && line[2:1] != spread_bank) begin
+                continue;
+            end
             state = state_of(line);
             if (want_read && !state.held && !state.read_pending) begin
                 return 1;
@@ -156,9 +169,9 @@ module l2_agent
         return 0;
     endfunction
 
-    function automatic void present(logic [3:0] opcode, line_t line);
+    function automatic void present(logic [3:0] opcode, line_t line, logic [2:0] core_id = CHANNEL[2:0]);
         req_valid <= 1'b1;
-        req_payload <= {opcode, CHANNEL[2:0], line};
+        req_payload <= {opcode, core_id, line};
     endfunction
 
     function automatic void start_read(logic [3:0] opcode, line_t line);
@@ -179,6 +192,13 @@ module l2_agent
         present(OP_EVICT, line);
     endfunction
 
+    // Bank order of the balanced spread, a rotation that starts at the channel's own bank
+    logic [1:0] spread_bank = CHANNEL[1:0];
+
+    function automatic void advance_spread();
+        spread_bank = spread_bank + 2'd1;
+    endfunction
+
     // Choose the next request: acknowledges first, then directed, then random
     function automatic void choose_request();
         line_t     line;
@@ -193,7 +213,11 @@ module l2_agent
         if (directed[CHANNEL].size() > 0 && !((directed[CHANNEL][0].opcode == OP_READ_SHARED
              || directed[CHANNEL][0].opcode == OP_READ_UNIQUE) && reads_pending(CHANNEL) >= MAX_READS)) begin
             order = directed[CHANNEL].pop_front();
-            if (order.opcode == OP_READ_SHARED || order.opcode == OP_READ_UNIQUE) begin
+
+            // Send a request with a foreign core ID as it is, since the slice drops it
+            if (order.core_id != CHANNEL[2:0]) begin
+                present(order.opcode, order.line, order.core_id);
+            end else if (order.opcode == OP_READ_SHARED || order.opcode == OP_READ_UNIQUE) begin
                 start_read(order.opcode, order.line);
             end else if (order.opcode == OP_EVICT) begin
                 start_evict(order.line);
@@ -202,7 +226,7 @@ module l2_agent
             end
             return;
         end
-        if (!traffic_on[CHANNEL] || is_locked(CHANNEL) && CHANNEL % 2 == 1) begin
+        if (!traffic_on[CHANNEL] || port_idle(CHANNEL)) begin
             return;
         end
         if ($urandom_range(99) >= offer_pct[CHANNEL]) begin
@@ -214,6 +238,18 @@ module l2_agent
                 return;
             end
             want_read = 0;
+        end
+        if (bank_spread[CHANNEL]) begin
+            if (pick_line(want_read, line) || pick_line(!want_read, line)) begin
+                if (!state_of(line).held && reads_pending(CHANNEL) < MAX_READS) begin
+                    start_read($urandom_range(99) < unique_pct[CHANNEL] ? OP_READ_UNIQUE : OP_READ_SHARED, line);
+                    advance_spread();
+                end else if (state_of(line).held) begin
+                    start_evict(line);
+                    advance_spread();
+                end
+            end
+            return;
         end
         if (pick_line(want_read, line)) begin
             if (want_read) begin
@@ -249,7 +285,7 @@ module l2_agent
             if (in_reset) begin
                 in_reset = 0;
                 req_valid <= 1'b0;
-                if (offer_in_reset && pool[CHANNEL].size() > 0 && !(is_locked(CHANNEL) && CHANNEL % 2 == 1)) begin
+                if (offer_in_reset && pool[CHANNEL].size() > 0 && !port_idle(CHANNEL)) begin
                     start_read(OP_READ_SHARED, pool[CHANNEL][0]);
                 end
             end
@@ -268,7 +304,7 @@ module l2_agent
 
             // Take a snoop against the credit count
             if (snp_valid) begin
-                if (is_locked(CHANNEL) && CHANNEL % 2 == 1) begin
+                if (port_idle(CHANNEL)) begin
                     fail($sformatf("snoop on channel %0d of a locked pair", CHANNEL));
                 end
                 if (credits == 0) begin
@@ -293,7 +329,7 @@ module l2_agent
 
             // Return one credit per cycle when due
             snp_credit <= 1'b0;
-            if (is_locked(CHANNEL) && CHANNEL % 2 == 1) begin
+            if (port_idle(CHANNEL)) begin
                 credits = CREDITS;
                 credit_due.delete();
             end else if (credit_due.size() > 0 && !credit_hold[CHANNEL] && credit_due[0] <= cycle) begin

@@ -60,6 +60,11 @@ module ring_master
     end
 
     // Send one frame, optionally cut short after some bytes
+    // Drive each byte shortly after the edge, as the input delay allows. Verilator resumes a task
+    // waiting on the edge in the same pass as the node's flops, and a nonblocking drive from it reached
+    // some of them at that edge and not others.
+    localparam real DRIVE_DELAY_NS = 1.0;
+
     task automatic send_frame(logic [7:0] header, logic [7:0] address, logic [31:0] data, int length = 6);
         logic [7:0] bytes [6];
         bytes[0] = header;
@@ -70,12 +75,14 @@ module ring_master
         bytes[5] = data[31:24];
         for (int i = 0; i < length; i++) begin
             @(posedge ring_clk);
-            ring_in_valid <= 1'b1;
-            ring_in_data <= bytes[i];
+            #(DRIVE_DELAY_NS);
+            ring_in_valid = 1'b1;
+            ring_in_data = bytes[i];
         end
         @(posedge ring_clk);
-        ring_in_valid <= 1'b0;
-        ring_in_data <= '0;
+        #(DRIVE_DELAY_NS);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
     endtask
 
     // Wait for the next whole frame, or give up after a number of ring cycles

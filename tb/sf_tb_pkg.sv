@@ -47,10 +47,12 @@ package sf_tb_pkg;
         logic ack_owed;
         logic drop_on_fill;
         logic share_on_fill;
+        logic [1:0] answers_owed;
     } line_state_t;
 
     typedef struct packed {
         logic [3:0] opcode;
+        logic [2:0] core_id;
         line_t      line;
     } directed_t;
 
@@ -64,7 +66,9 @@ package sf_tb_pkg;
     bit     finishing = 0;
 
     // Pairing and way masks as the bench expects them
+    // The directory model takes a new pairing when it is written, the ports when the change is seen done.
     logic [3:0] active_lock = 4'h0;
+    logic [3:0] port_lock   = 4'h0;
     logic [7:0] mask_lock   = 8'h0F;
     logic [7:0] mask_split  = 8'hF0;
 
@@ -83,11 +87,13 @@ package sf_tb_pkg;
     int        ack_delay    [CORES] = '{default: 0};
     bit        ack_hold     [CORES] = '{default: 0};
     bit        offer_in_reset = 0;
+    bit        bank_spread  [CORES] = '{default: 0};
 
     // Observed traffic
     int          bi_received [CORES] = '{default: 0};
     int          bi_acked    [CORES] = '{default: 0};
     int          grants      [CORES] = '{default: 0};
+    int          snoop_answers [CORES][line_t];
     completion_t completions [$];
     line_t       changed_lines [$];
 
@@ -119,6 +125,11 @@ package sf_tb_pkg;
         return active_lock[core / 2];
     endfunction
 
+    // Channel idle at the ports as the odd core of a locked pair
+    function automatic bit port_idle(int core);
+        return port_lock[core / 2] && core % 2 == 1;
+    endfunction
+
     // Requester identity in the directory: a locked pair acts as its even core
     function automatic int requester(int core);
         return is_locked(core) ? (core & ~1) : core;
@@ -145,6 +156,15 @@ package sf_tb_pkg;
     function automatic void clear_core(int core);
         l2_line[core].delete();
         directed[core].delete();
+        snoop_answers[core].delete();
+    endfunction
+
+    // Count a snoop answered by an L2, which the home agent waits for
+    function automatic void answer_snoop(int core, line_t line);
+        if (!snoop_answers[core].exists(line)) begin
+            snoop_answers[core][line] = 0;
+        end
+        snoop_answers[core][line]++;
     endfunction
 
 endpackage

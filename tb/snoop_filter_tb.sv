@@ -194,6 +194,8 @@ module snoop_filter_tb;
         core_rst_n = 1'b1;
     endtask
 
+    // Return one edge after the release, so that a frame started next has its first byte on the
+    // third edge, the first one that the node takes
     task automatic ring_reset(int length);
         @(posedge ring_clk);
         #2.9;
@@ -201,15 +203,18 @@ module snoop_filter_tb;
         repeat (length) @(posedge ring_clk);
         #3.3;
         ring_rst_n = 1'b1;
+        @(posedge ring_clk);
     endtask
 
     task automatic tap_reset(int length);
         @(posedge tap_tck);
         #7.0;
         tap_trst_n = 1'b0;
+        u_tap.hold_tms_high(1);
         repeat (length) @(posedge tap_tck);
         #11.0;
         tap_trst_n = 1'b1;
+        u_tap.hold_tms_high(0);
     endtask
 
     // Wait for the initialization walk to open the request channels
@@ -263,6 +268,7 @@ module snoop_filter_tb;
         mask_lock = 8'((32'd1 << (ways / 2)) - 1);
         mask_split = 8'(((32'd1 << ways) - 1) & ~((32'd1 << (ways / 2)) - 1));
         active_lock = 4'h0;
+        port_lock = 4'h0;
     endtask
 
     task automatic start_slice(string where);
@@ -327,11 +333,37 @@ module snoop_filter_tb;
         wait (!quiesce_busy);
     endtask
 
-    function automatic void send(int core, logic [3:0] opcode, line_t line);
+    function automatic void send(int core, logic [3:0] opcode, line_t line, int core_id = core);
         directed_t order;
         order.opcode = opcode;
+        order.core_id = 3'(core_id);
         order.line = line;
         directed[core].push_back(order);
+    endfunction
+
+    // Latest completion of a line for a core
+    function automatic completion_t completion_of(int core, line_t line);
+        for (int i = completions.size() - 1; i >= 0; i--) begin
+            if (completions[i].payload[40:0] == line && completions[i].payload[43:41] == core) begin
+                return completions[i];
+            end
+        end
+        fail($sformatf("no completion of line %h for core %0d", line, core));
+        return '0;
+    endfunction
+
+    // Compare the fields of a completion that a case decides
+    function automatic void expect_completion(string where, int core, line_t line, logic [7:0] snooped,
+                                              bit owner_valid, int owner, logic [7:0] sharers, bit hit, bit other);
+        completion_t found = completion_of(core, line);
+        logic [71:0] payload = found.payload;
+        if (payload[53:46] != snooped || payload[54] != owner_valid || payload[57:55] != 3'(owner)
+            || payload[65:58] != sharers || payload[66] != hit || payload[71] != other) begin
+            fail($sformatf("%s: completion of line %h for core %0d gives snoops %b owner %0d/%0d sharers %b hit %0d other %0d, expected %b %0d/%0d %b %0d %0d",
+                           where, line, core, payload[53:46], payload[54], payload[57:55], payload[65:58], payload[66],
+                           payload[71], snooped, owner_valid, owner, sharers, hit, other));
+        end
+        $display("%s: completion of line %h for core %0d as expected at cycle %0d", where, line, core, found.cycle);
     endfunction
 
     task automatic wait_idle_core(int core);
@@ -421,16 +453,13 @@ module snoop_filter_tb;
         end
     endfunction
 
-    bit without_drops = 0;
+    bit     without_drops = 0;
+    int     changed_pairs = 0;
+    longint pairing_start = 0;
 
-    // Change the pairing from a quiet slice and wait for the walk
-    task automatic change_pairing(logic [3:0] next_lock, bit traffic_during, output longint change_cycles);
-        logic [31:0] value;
-        longint      start;
-        for (int pair = 0; pair < 4; pair++) begin
-            if (active_lock[pair] != next_lock[pair] && next_lock[pair]) merge_pair(pair);
-            if (active_lock[pair] != next_lock[pair] && !next_lock[pair]) split_pair(pair);
-        end
+    // Start a pairing change from a quiet slice
+    task automatic start_pairing(logic [3:0] next_lock, bit traffic_during);
+        changed_pairs = $countones(active_lock ^ next_lock);
         if (traffic_during) begin
             for (int c = 0; c < CORES; c++) begin
                 traffic_on[c] = (active_lock[c / 2] == next_lock[c / 2]) && !(next_lock[c / 2] && c % 2 == 1);
@@ -443,8 +472,14 @@ module snoop_filter_tb;
         completion_gap = 0;
         last_completion = cycle;
         counting = 1;
-        start = cycle;
+        pairing_start = cycle;
         write_reg(REG_PAIR_LOCK, {28'd0, next_lock}, 0);
+    endtask
+
+    // Wait for the walk, then fold or unfold the L2 copies as the switch does
+    task automatic finish_pairing(logic [3:0] next_lock, bit traffic_during, output longint change_cycles);
+        logic [31:0] value;
+        longint      start = pairing_start;
         do begin
             read_reg(REG_PAIR_LOCK, value);
             if (cycle - start > 6000) begin
@@ -456,6 +491,11 @@ module snoop_filter_tb;
         end
         change_cycles = cycle - start;
         counting = 0;
+        for (int pair = 0; pair < 4; pair++) begin
+            if (port_lock[pair] != next_lock[pair] && next_lock[pair]) merge_pair(pair);
+            if (port_lock[pair] != next_lock[pair] && !next_lock[pair]) split_pair(pair);
+        end
+        port_lock = next_lock;
         wait_cycles(40);
         u_board.walk_window = 0;
         for (int c = 0; c < CORES; c++) begin
@@ -463,11 +503,16 @@ module snoop_filter_tb;
         end
         $display("pairing %b active after %0d cycles, widest completion gap %0d cycles", next_lock, change_cycles, completion_gap);
 
-        // Hold a change without drops to the walk limit, plus the read latency around it
-        if (traffic_during && without_drops && completion_gap > 640) begin
-            fail($sformatf("reads stopped for %0d cycles over the change to pairing %b without drops, limit 600 plus 40 of read latency",
-                           completion_gap, next_lock));
+        // Hold a change without drops to the walk limit, plus the read latency, for each changed pair
+        if (traffic_during && without_drops && completion_gap > changed_pairs * 640) begin
+            fail($sformatf("reads stopped for %0d cycles over the change to pairing %b without drops, limit %0d x (600 plus 40 of read latency)",
+                           completion_gap, next_lock, changed_pairs));
         end
+    endtask
+
+    task automatic change_pairing(logic [3:0] next_lock, bit traffic_during, output longint change_cycles);
+        start_pairing(next_lock, traffic_during);
+        finish_pairing(next_lock, traffic_during, change_cycles);
     endtask
 
     // Sustained workload for the throughput figure
@@ -483,6 +528,7 @@ module snoop_filter_tb;
             unique_pct[c] = 50;
             offer_pct[c] = 100;
             credit_delay[c] = 1;
+            bank_spread[c] = 1;
         end
         home_ready_pct = 100;
         all_traffic(1);
@@ -503,6 +549,9 @@ module snoop_filter_tb;
         $display("FIGURE bank_lookups_per_kcycle %0d", lowest * 1000 / window);
         if (lowest * 1000 / window < 500) begin
             $display("workload: lowest bank below the goal of 500 lookups per 1000 cycles");
+        end
+        for (int c = 0; c < CORES; c++) begin
+            bank_spread[c] = 0;
         end
         quiesce("workload");
     endtask
@@ -554,6 +603,120 @@ module snoop_filter_tb;
         wait_cycles(1200);
         quiesce("pair 1 locked");
         expect_reg(REG_STATUS, 32'h3E, 32'h0);
+        pairing_cases();
+    endtask
+
+    // Check that a pairing change still waits, with the old pairing active
+    task automatic expect_change_waiting(string where, logic [3:0] active);
+        logic [31:0] value;
+        read_reg(REG_PAIR_LOCK, value);
+        if (!value[8] || value[3:0] != active) begin
+            fail($sformatf("%s: PAIR_LOCK reads %h while a BACK_INVAL to the pair is outstanding", where, value[8:0]));
+        end
+        $display("%s: change still waiting at cycle %0d, PAIR_LOCK %h", where, cycle, value[8:0]);
+    endtask
+
+    // Use up a channel's credits with GRANTs, so that its next snoop stays in the slice
+    task automatic spend_credits(int core, int count, int tag_base, logic [1:0] bank, logic [7:0] set_base);
+        credit_hold[core] = 1;
+        for (int i = 0; i < count; i++) begin
+            send(core, OP_READ_SHARED, make_line(31'(tag_base + i), 8'(set_base + i), bank));
+        end
+        wait_idle_core(core);
+    endtask
+
+    // Pairing changes with a back-invalidation to the changing pair held back
+    task automatic pairing_cases();
+        line_t       line_a;
+        line_t       line_b;
+        longint      change_cycles;
+        int          received;
+        start_slice("pairing cases");
+        u_board.no_victims = 0;
+        write_reg(REG_WAY_MASK_LOCK, 32'h01, 0);
+        write_reg(REG_WAY_MASK_SPLIT, 32'h80, 0);
+        mask_lock = 8'h01;
+        mask_split = 8'h80;
+
+        // Case lock with a back-invalidation pending on channel 1
+        line_a = make_line(31'(1000), 8'd30, 2'd0);
+        line_b = make_line(31'(1001), 8'd30, 2'd0);
+        spend_credits(1, 3, 1010, 2'd0, 8'd31);
+        send(1, OP_READ_SHARED, line_b);
+        wait_idle_core(1);
+        received = bi_received[1];
+        send(0, OP_READ_SHARED, line_a);
+        wait_idle_core(0);
+        wait_cycles(40);
+        if (bi_received[1] != received) fail("case lock with a back-invalidation pending: BACK_INVAL left without a credit");
+        u_board.settle_victim(GROUP_SPLIT, line_b, 8'h02);
+        start_pairing(4'b0001, 0);
+        wait_cycles(1200);
+        expect_change_waiting("case lock with a back-invalidation pending", 4'b0000);
+        if (req_ready[1] !== 1'b1) fail("case lock with a back-invalidation pending: channel 1 not ready during the change");
+        credit_hold[1] = 0;
+        finish_pairing(4'b0001, 0, change_cycles);
+        if (bi_received[1] != received + 1 || !u_board.bi_ack_cycle[1].exists(line_b)) begin
+            fail("case lock with a back-invalidation pending: switched before BI_ACK returned on channel 1");
+        end
+        send(0, OP_READ_SHARED, line_b);
+        wait_idle_core(0);
+        $display("case lock with a back-invalidation pending: BI_ACK at cycle %0d, switch after %0d cycles, read of the victim issued",
+                 u_board.bi_ack_cycle[1][line_b], change_cycles);
+        quiesce("case lock with a back-invalidation pending");
+
+        // Case unlock with a back-invalidation pending on channel 0
+        line_a = make_line(31'(1100), 8'd40, 2'd1);
+        line_b = make_line(31'(1101), 8'd40, 2'd1);
+        credit_hold[0] = 1;
+        send(0, OP_READ_SHARED, line_a);
+        spend_credits(0, 2, 1110, 2'd1, 8'd41);
+        send(0, OP_READ_SHARED, line_b);
+        wait_idle_core(0);
+        received = bi_received[0];
+        wait_cycles(40);
+        if (bi_received[0] != received) fail("case unlock with a back-invalidation pending: BACK_INVAL left without a credit");
+        u_board.settle_victim(GROUP_LOCK, line_a, 8'h01);
+        start_pairing(4'b0000, 0);
+        wait_cycles(1200);
+        expect_change_waiting("case unlock with a back-invalidation pending", 4'b0001);
+        credit_hold[0] = 0;
+        finish_pairing(4'b0000, 0, change_cycles);
+        if (bi_received[0] != received + 1 || !u_board.bi_ack_cycle[0].exists(line_a)) begin
+            fail("case unlock with a back-invalidation pending: switched before BI_ACK returned on channel 0");
+        end
+        send(2, OP_READ_UNIQUE, line_b);
+        wait_idle_core(2);
+        send(3, OP_READ_SHARED, line_a);
+        wait_idle_core(3);
+        wait_cycles(10);
+        expect_completion("case unlock with a back-invalidation pending", 2, line_b, 8'h03, 0, 0, 8'h04, 1, 0);
+        expect_completion("case unlock with a back-invalidation pending", 3, line_a, 8'h00, 0, 0, 8'h08, 0, 0);
+        quiesce("case unlock with a back-invalidation pending");
+        flush_all();
+
+        // Case unlock with a unique line
+        change_pairing(4'b0001, 0, change_cycles);
+        line_a = make_line(31'(1200), 8'd50, 2'd2);
+        credit_hold[0] = 1;
+        send(0, OP_READ_UNIQUE, line_a);
+        spend_credits(0, 3, 1210, 2'd2, 8'd51);
+        received = bi_received[0];
+        start_pairing(4'b0000, 0);
+        wait_cycles(1200);
+        expect_change_waiting("case unlock with a unique line", 4'b0001);
+        ack_hold[0] = 1;
+        credit_hold[0] = 0;
+        wait_cycles(300);
+        if (bi_received[0] != received + 1) fail("case unlock with a unique line: BACK_INVAL of the unique line not sent");
+        expect_change_waiting("case unlock with a unique line", 4'b0001);
+        ack_hold[0] = 0;
+        finish_pairing(4'b0000, 0, change_cycles);
+        send(4, OP_READ_SHARED, line_a);
+        wait_idle_core(4);
+        wait_cycles(10);
+        expect_completion("case unlock with a unique line", 4, line_a, 8'h00, 0, 0, 8'h10, 0, 0);
+        quiesce("case unlock with a unique line");
     endtask
 
     // Fill one set of a bank for a core
@@ -590,6 +753,58 @@ module snoop_filter_tb;
         end
         quiesce("latency probes");
 
+        // Case forward: a lookup two cycles behind an update of its set
+        line = make_line(31'(1500), 8'd70, 2'd0);
+        send(0, OP_READ_SHARED, line);
+        send(1, OP_READ_SHARED, line);
+        wait_idle_core(0);
+        wait_idle_core(1);
+        wait_cycles(10);
+        begin
+            completion_t first = completion_of(0, line);
+            completion_t second = completion_of(1, line);
+            int          later = 1;
+            if (first.cycle > second.cycle) begin
+                completion_t swap = first;
+                first = second;
+                second = swap;
+                later = 0;
+            end
+            if (second.cycle - first.cycle != 2) begin
+                fail($sformatf("case forward: completions %0d cycles apart, so the lookups did not issue in consecutive slots",
+                               second.cycle - first.cycle));
+            end
+            expect_completion("case forward", 1 - later, line, 8'h00, 0, 0, 8'(1) << (1 - later), 0, 0);
+            expect_completion("case forward", later, line, 8'h00, 0, 0, 8'h03, 1, 0);
+        end
+        quiesce("case forward");
+
+        // Case fill order per line: a read behind a downgrade is filled only after the owner's data
+        line = make_line(31'(1510), 8'd71, 2'd1);
+        credit_hold[2] = 1;
+        send(2, OP_READ_UNIQUE, line);
+        for (int i = 0; i < 3; i++) send(2, OP_READ_SHARED, make_line(31'(1520 + i), 8'(72 + i), 2'd1));
+        wait_idle_core(2);
+        send(0, OP_READ_SHARED, line);
+        wait_cycles(30);
+        send(1, OP_READ_SHARED, line);
+        wait_cycles(300);
+        if (reads_pending(0) != 1 || reads_pending(1) != 1) begin
+            fail("case fill order per line: a read of the line finished before the owner answered its snoop");
+        end
+        credit_hold[2] = 0;
+        wait_idle_core(0);
+        wait_idle_core(1);
+        wait_cycles(10);
+        expect_completion("case fill order per line", 0, line, 8'h04, 1, 2, 8'h05, 1, 0);
+        expect_completion("case fill order per line", 1, line, 8'h00, 0, 0, 8'h07, 1, 0);
+        if (completion_of(0, line).cycle >= completion_of(1, line).cycle) begin
+            fail("case fill order per line: completions left out of order");
+        end
+        if (l2_line[2][line].unique_copy) fail("case fill order per line: the owner kept the line unique");
+        quiesce("case fill order per line");
+        flush_all();
+
         // Evictions crossing back-invalidations
         for (int round = 0; round < 4; round++) begin
             logic [7:0] set = 8'(60 + round);
@@ -605,9 +820,12 @@ module snoop_filter_tb;
         end
         ack_delay[1] = 0;
 
-        // Reads of the victim two and four cycles behind the victimizing read
+        // Case victim read behind: reads of the victim two and four cycles behind the victimizing read
+        // The owner acknowledges late, so that a read let through by the hold would complete first.
+        ack_delay[3] = 24;
         for (int round = 0; round < 4; round++) begin
             logic [7:0] set = 8'(90 + round);
+            int         readers [4] = '{5, 6, 7, 0};
             fill_set(3, 2'd2, set, 500, 4, OP_READ_UNIQUE);
             wait_cycles(20);
             @(posedge core_clk);
@@ -618,9 +836,24 @@ module snoop_filter_tb;
             wait_cycles(2);
             send(7, OP_READ_UNIQUE, make_line(31'(500 + (round + 2) % 4), set, 2'd2));
             send(0, OP_READ_UNIQUE, make_line(31'(500 + (round + 3) % 4), set, 2'd2));
-            quiesce($sformatf("victim reads behind, round %0d", round));
+            quiesce($sformatf("case victim read behind, round %0d", round));
+
+            // Check that the read of the victim waited for its BI_ACK, then missed and allocated
+            for (int k = 0; k < 4; k++) begin
+                line_t       victim = make_line(31'(500 + (round + k) % 4), set, 2'd2);
+                completion_t read;
+                if (!u_board.bi_ack_cycle[3].exists(victim)) continue;
+                read = completion_of(readers[k], victim);
+                if (read.cycle <= u_board.bi_ack_cycle[3][victim] || read.payload[66] || read.payload[65:58] != 8'(1) << readers[k]) begin
+                    fail($sformatf("case victim read behind: read of victim %h by core %0d completed at cycle %0d with hit %0d sharers %b, BI_ACK at cycle %0d",
+                                   victim, readers[k], read.cycle, read.payload[66], read.payload[65:58], u_board.bi_ack_cycle[3][victim]));
+                end
+                $display("case victim read behind, round %0d: victim %h read by core %0d completed at cycle %0d, after its BI_ACK at cycle %0d",
+                         round, victim, readers[k], read.cycle, u_board.bi_ack_cycle[3][victim]);
+            end
             flush_all();
         end
+        ack_delay[3] = 0;
 
         // Fill the race table with back-invalidations held unacknowledged
         for (int s = 0; s < 16; s++) begin
@@ -669,11 +902,17 @@ module snoop_filter_tb;
             send(c, OP_READ_SHARED, make_line(31'(920 + c), 8'd150, 2'd3));
         end
         quiesce("split group victims");
+        // Case split read of a lock unique line: the pair is snooped, becomes shared and is named owner
         line = make_line(31'(950), 8'd151, 2'd0);
         send(0, OP_READ_UNIQUE, line);
         wait_idle_core(0);
         send(5, OP_READ_SHARED, line);
         wait_idle_core(5);
+        wait_cycles(10);
+        expect_completion("case split read of a lock unique line", 5, line, 8'h01, 1, 0, 8'h20, 0, 1);
+        if (!l2_line[0].exists(line) || !l2_line[0][line].held || l2_line[0][line].unique_copy) begin
+            fail("case split read of a lock unique line: the pair did not keep a shared copy");
+        end
         send(6, OP_READ_UNIQUE, line);
         wait_idle_core(6);
         line = make_line(31'(951), 8'd151, 2'd0);
@@ -699,7 +938,7 @@ module snoop_filter_tb;
     task automatic flush_all();
         for (int c = 0; c < CORES; c++) begin
             foreach (l2_line[c][line]) begin
-                if (l2_line[c][line].held && !(is_locked(c) && c % 2 == 1)) begin
+                if (l2_line[c][line].held && !port_idle(c)) begin
                     send(c, OP_EVICT, line);
                 end
             end
@@ -742,8 +981,8 @@ module snoop_filter_tb;
             fail($sformatf("lookup after a single-bit injection flags corrected %0d uncorrectable %0d", last.payload[67], last.payload[68]));
         end
         read_reg(REG_ECC_CORRECTED, value);
-        $display("ecc: %0d entries corrected", value[15:0]);
-        if (value[15:0] != ways) fail($sformatf("ECC_CORRECTED counts %0d after one bit flipped in each of %0d ways", value[15:0], ways));
+        $display("ecc: %0d lookups corrected", value[15:0]);
+        if (value[15:0] != 1) fail($sformatf("ECC_CORRECTED counts %0d after one lookup that corrected all %0d ways, expected 1", value[15:0], ways));
         completions.delete();
         send(4, OP_READ_SHARED, make_line(31'd11, 8'd5, 2'd1));
         wait_idle_core(4);
@@ -766,8 +1005,8 @@ module snoop_filter_tb;
         l2_line[2].delete(make_line(31'd21, 8'd9, 2'd1));
         expect_reg(REG_STATUS, 32'h8, 32'h8);
         read_reg(REG_ECC_UNCORRECTABLE, value);
-        $display("ecc: %0d entries uncorrectable", value[15:0]);
-        if (value[15:0] != ways) fail($sformatf("ECC_UNCORRECTABLE counts %0d after two bits flipped in each of %0d ways", value[15:0], ways));
+        $display("ecc: %0d lookups uncorrectable", value[15:0]);
+        if (value[15:0] != 1) fail($sformatf("ECC_UNCORRECTABLE counts %0d after one lookup that found all %0d ways uncorrectable, expected 1", value[15:0], ways));
         send(6, OP_READ_SHARED, make_line(31'd22, 8'd9, 2'd1));
         wait_idle_core(6);
         quiesce("ecc errors");
@@ -782,9 +1021,12 @@ module snoop_filter_tb;
         // Reserved opcodes are dropped and counted, and masks are locked after traffic
         send(3, 4'h0, make_line(31'd30, 8'd12, 2'd0));
         send(3, 4'h7, make_line(31'd31, 8'd12, 2'd0));
+        send(3, OP_READ_SHARED, make_line(31'd32, 8'd12, 2'd0), 5);
+        send(6, OP_EVICT, make_line(31'd33, 8'd12, 2'd0), 1);
         wait_idle_core(3);
+        wait_idle_core(6);
         wait_cycles(20);
-        expect_reg(REG_BAD_REQUEST, 32'hFFFF, 32'h2);
+        expect_reg(REG_BAD_REQUEST, 32'hFFFF, 32'h4);
         write_reg(REG_WAY_MASK_LOCK, 32'h03, 2);
         expect_reg(REG_STATUS, 32'h4, 32'h4);
         expect_reg(REG_WAY_MASK_LOCK, 32'hFF, 32'h07);
@@ -792,6 +1034,36 @@ module snoop_filter_tb;
         all_traffic(1);
         wait_cycles(1500);
         quiesce("traffic with programmed masks");
+        group_without_ways();
+    endtask
+
+    // Reads of a locked pair whose group has no ways: snoops and a completion, but no GRANT
+    task automatic group_without_ways();
+        line_t  line = make_line(31'd40, 8'd20, 2'd2);
+        longint change_cycles;
+        int     grants_before;
+        start_slice("case group without ways");
+        write_reg(REG_WAY_MASK_LOCK, 32'h00, 0);
+        write_reg(REG_WAY_MASK_SPLIT, 32'hFF, 0);
+        mask_lock = 8'h00;
+        mask_split = 8'hFF;
+        change_pairing(4'b0001, 0, change_cycles);
+        send(4, OP_READ_UNIQUE, line);
+        wait_idle_core(4);
+        grants_before = grants[0];
+        send(0, OP_READ_SHARED, line);
+        wait_idle_core(0);
+        wait_cycles(10);
+        expect_completion("case group without ways", 0, line, 8'h10, 1, 4, 8'h00, 0, 1);
+        send(0, OP_READ_UNIQUE, line);
+        wait_idle_core(0);
+        wait_cycles(10);
+        expect_completion("case group without ways", 0, line, 8'h10, 0, 0, 8'h00, 0, 1);
+        if (grants[0] != grants_before) fail("case group without ways: GRANT sent to a group without ways");
+        if (l2_line[4].exists(line)) fail("case group without ways: READ_UNIQUE left the split core's copy");
+        quiesce("case group without ways");
+        change_pairing(4'b0000, 0, change_cycles);
+        quiesce("case group without ways, unlocked");
     endtask
 
     // Credit starvation and a random home agent
@@ -835,6 +1107,7 @@ module snoop_filter_tb;
         core_reset(16);
         offer_in_reset = 0;
         active_lock = 0;
+        port_lock = 0;
         wait_init("core reset in traffic");
         check_config_reset();
         wait_cycles(600);
@@ -924,11 +1197,11 @@ module snoop_filter_tb;
         expect_reg(REG_ECC_INJECT, 32'hF, 32'h0);
 
         // Reset in each ring cycle of an access, then access in the first cycle after
+        // The frame at offset 0 is cut by one byte, because its last byte would fall in the cycle that
+        // the next frame starts, and the node drops all of it in reset anyway.
         for (int offset = 0; offset < 14; offset++) begin
             fork
-                begin
-                    u_ring.access(1, REG_ECC_INJECT, 32'h0, seen, status, value, 40);
-                end
+                u_ring.send_frame(8'h80, REG_ECC_INJECT, 32'h0, offset == 0 ? 5 : 6);
                 begin
                     repeat (offset + 1) @(posedge ring_clk);
                     #2.9;
@@ -936,13 +1209,17 @@ module snoop_filter_tb;
                     repeat (4) @(posedge ring_clk);
                     #3.3;
                     ring_rst_n = 1'b1;
+
+                    // Put the first byte on the third edge after the release
+                    @(posedge ring_clk);
+                    u_ring.access(0, REG_PAIR_LOCK, '0, seen, status, value, 60);
                 end
             join
-            wait_cycles(200);
-            u_ring.access(0, REG_PAIR_LOCK, '0, seen, status, value, 60);
-            if (seen && (status != 0 || value[8:0] != 9'h044)) begin
-                fail($sformatf("first ring read after a ring reset at cycle %0d returned status %0d data %h", offset, status, value));
+            if (!seen || status != 0 || value[8:0] != 9'h044) begin
+                fail($sformatf("read on the third edge after a ring reset at cycle %0d of a write: seen %0d status %0d data %h",
+                               offset, seen, status, value));
             end
+            $display("reset_ring: reset at cycle %0d of a write, read on the third edge after release answered", offset);
             expect_reg(REG_PAIR_LOCK, 32'h1FF, 32'h044);
         end
         all_traffic(1);
@@ -991,9 +1268,11 @@ module snoop_filter_tb;
                     repeat (offset + 1) @(negedge tap_tck);
                     #3.0;
                     tap_trst_n = 1'b0;
+                    u_tap.hold_tms_high(1);
                     repeat (2) @(posedge tap_tck);
                     #11.0;
                     tap_trst_n = 1'b1;
+                    u_tap.hold_tms_high(0);
                 end
             join
             u_tap.clock(5, 1'b1);
@@ -1093,6 +1372,7 @@ module snoop_filter_tb;
         // Core reset alone at its minimum length
         core_reset(16);
         active_lock = 0;
+        port_lock = 0;
         wait_init("minimum core reset");
         check_config_reset();
         wait_cycles(300);

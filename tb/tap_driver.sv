@@ -16,10 +16,20 @@ module tap_driver
         tap_tdi = 1'b0;
     end
 
+    // Hold TMS high around a test reset release, over any shift in progress
+    bit tms_high = 0;
+
+    function automatic void hold_tms_high(bit on);
+        tms_high = on;
+        if (on) begin
+            tap_tms = 1'b1;
+        end
+    endfunction
+
     // Drive on the falling edge, sample on the rising edge
     task automatic step(logic tms, logic tdi, output logic tdo);
         @(negedge tap_tck);
-        tap_tms <= tms;
+        tap_tms <= tms || tms_high;
         tap_tdi <= tdi;
         @(posedge tap_tck);
         tdo = tap_tdo;

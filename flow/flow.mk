@@ -1,0 +1,77 @@
+# Physical design flow targets
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+BANK_WORK = $(PROJECT_ROOT)/build/flow_bank
+TOP_WORK = $(PROJECT_ROOT)/build/flow_top
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has no scan twin.
+BARRED_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BANK_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/filter_bank/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(BANK_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(BARRED_CELLS)"
+TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/snoop_filter/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(TOP_WORK) BANK_WORK=$(BANK_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(BARRED_CELLS)"
+BANK_RESULTS = $(BANK_WORK)/results/asap7/filter_bank/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/snoop_filter/base
+
+.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract top-synth top-floorplan top-place ci-bank-place
+
+# Synthesize the bank and size its outline
+bank-synth:
+	@echo "flow: bank synthesis"
+	$(BANK_MAKE) synth
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/floorplan.py bank $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/filter_bank_floorplan.mk
+
+# Floorplan the bank
+bank-floorplan: bank-synth
+	@echo "flow: bank floorplan"
+	$(BANK_MAKE) floorplan
+
+# Place the bank
+bank-place: bank-floorplan
+	@echo "flow: bank placement"
+	$(BANK_MAKE) place
+	$(BANK_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/filter_bank_flow.sdc \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_report.tcl run
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py bank $(BANK_WORK)
+
+# Bank from a clean folder through global placement, as CI runs it
+ci-bank-place:
+	rm -rf $(BANK_WORK)
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile bank-place
+
+# Abstract of the placed bank for the top
+# Write each corner's view in a session of its own, because with both corners loaded the fast view
+# takes the slow clock-to-output and hides hold misses at the top.
+bank-abstract: bank-place
+	@echo "flow: bank abstract"
+	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+
+# Synthesize the top with the bank as a black box
+top-synth:
+	@echo "flow: top synthesis"
+	$(TOP_MAKE) synth
+
+# Size the top from its netlist and the bank's outline, then floorplan it
+top-floorplan: top-synth bank-abstract
+	@echo "flow: top floorplan"
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/floorplan.py top $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/snoop_filter_floorplan.mk $(BANK_WORK)/filter_bank_floorplan.mk
+	$(TOP_MAKE) floorplan
+
+# Place the top
+top-place: top-floorplan
+	@echo "flow: top placement"
+	$(TOP_MAKE) place
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py top $(TOP_WORK)
+
+# Picture of the placed bank
+bank-image:
+	@echo "flow: bank layout picture"
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/layout_picture.py $(BANK_RESULTS)/3_place.odb $(BANK_WORK)/filter_bank_placed.png

@@ -1,0 +1,50 @@
+# Slice top flow settings
+
+export DESIGN_NAME = snoop_filter
+export DESIGN_NICKNAME = snoop_filter
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+LEVEL_DIR = $(PROJECT_ROOT)/flow/snoop_filter
+BANK_RESULTS = $(BANK_WORK)/results/asap7/filter_bank/base
+
+# Synthesis
+# The bank is hardened once and placed four times, so the top sees it as a black box with its abstract.
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/sf_pkg.sv \
+                       $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/bank/*.sv) \
+                       $(PROJECT_ROOT)/rtl/macros/fakeram_256x128.v
+export SYNTH_BLACKBOXES = filter_bank fakeram_256x128
+export SDC_FILE = $(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(BANK_RESULTS)/filter_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_RESULTS)/filter_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_RESULTS)/filter_bank_fast.lib
+
+# Floorplan
+-include $(WORK_HOME)/snoop_filter_floorplan.mk
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Scan
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = 16
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Final report
+# M8 and M9 have no resistance in the platform, which stops the drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -1,0 +1,5 @@
+# Upper metal resistance
+
+# Give M8 and M9 the extraction rules' sheet values, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

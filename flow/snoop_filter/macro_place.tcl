@@ -1,0 +1,53 @@
+# Bank and spine macro placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set core_west [expr {double([$core xMin]) / $micron}]
+set core_east [expr {double([$core xMax]) / $micron}]
+set core_south [expr {double([$core yMin]) / $micron}]
+set site_width 0.054
+set row_height 0.27
+
+# Stand the banks in a row on the spine, in name order, all in R0 with their pins to the south
+set bank_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "filter_bank"} {
+    lappend bank_names [$inst getName]
+  }
+}
+if {[llength $bank_names] != 4} {
+  utl::error FLW 941 "The top floorplan holds four banks, found [llength $bank_names]"
+}
+set bank_y [expr {$core_south + $row_height * round($::env(SPINE_HEIGHT) / $row_height)}]
+set bank_x $core_west
+foreach name [lsort -dictionary $bank_names] {
+  place_macro -macro_name $name -location [list $bank_x $bank_y] -orientation R0
+  set bank_x [expr {$site_width * ceil(($bank_x + $::env(BANK_WIDTH) + $::env(BANK_CHANNEL)) / $site_width)}]
+}
+
+# Put the two register files in the middle of the spine with their pins facing the central logic between them
+set middle [expr {($core_west + $core_east) / 2}]
+set column 20.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set width [expr {double([[$inst getMaster] getWidth]) / $micron}]
+  set y [expr {$core_south + 4 * $row_height}]
+  if {$master eq "fakeregfile_64x64"} {
+    set x [expr {$site_width * floor(($middle - $column / 2 - $width) / $site_width)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  } elseif {$master eq "fakeregfile_128x64"} {
+    set x [expr {$site_width * ceil(($middle + $column / 2) / $site_width)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  }
+}
+
+# Report the arrangement
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "Macro %s %s at (%.3f %.3f)" [$inst getName] [$inst getOrient] \
+      [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+    $inst setPlacementStatus FIRM
+  }
+}

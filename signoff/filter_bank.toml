@@ -29,3 +29,50 @@ model = ["rtl/macros/fakeram_256x128.v"]
 
 [power]
 workload = "test=workload"
+
+# Port budgets at the bank pins, derived from the top's registers beside them
+[[timing.port]]
+name = ["bank_reset", "issue_slot", "lookup_*", "result_*"]
+modes = ["func", "shift", "capture", "mbist"]
+input_ns = [0.0, 0.15]
+output_ns = [-0.03, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_*", "mbist_start", "busy", "mbist_done*", "mbist_fail*"]
+modes = ["func", "shift", "capture", "mbist"]
+input_ns = [0.0, 0.3]
+output_ns = [-0.03, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# The scan input is launched by the top's lockup latch on the falling edge
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift", "capture", "mbist"]
+input_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [-0.03, 4.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.7]
+output_ns = [-0.03, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["core_clk"]
+modes = ["func", "shift", "capture", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

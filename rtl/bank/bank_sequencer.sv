@@ -32,8 +32,18 @@ module bank_sequencer (
 
     // Start the engines once the pipeline has drained
     assign mbist_run    = state == MBIST_WAIT && pipeline_empty && !lookup_valid;
-    assign mbist_select = state == MBIST_RUN;
     assign busy         = state != IDLE || mbist_pending;
+
+    // Keep the macro select in its own register, so that the MBIST mode can hold it by case analysis
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            mbist_select <= 1'b0;
+        end else if (mbist_run) begin
+            mbist_select <= 1'b1;
+        end else if (state == MBIST_RUN && !mbist_active) begin
+            mbist_select <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -71,8 +71,13 @@ module filter_bank
 
     localparam logic [WAYS-1:0] LOWER_HALF = WAYS'((1 << (WAYS / 2)) - 1);
 
+    // Keep the lowest set bit, with a prefix OR per bit instead of a carry chain
     function automatic logic [WAYS-1:0] lowest_way(input logic [WAYS-1:0] ways);
-        return ways & (~ways + 1'b1);
+        logic [WAYS-1:0] below;
+        for (int w = 0; w < WAYS; w++) begin
+            below[w] = (ways & WAYS'((1 << w) - 1)) != '0;
+        end
+        return ways & ~below;
     endfunction
 
     logic bank_clk;
@@ -209,7 +214,7 @@ module filter_bank
         end
     end
 
-    // Compare the set with the lookup two stages ahead, whose update the L3 forward supplies
+    // Compare the set with the lookup two stages ahead, whose update the L2 register takes in place of the macro data
     always_ff @(posedge bank_clk) begin
         if (l0_valid) begin
             l1_internal <= l0_internal;
@@ -357,10 +362,6 @@ module filter_bank
     logic [WAYS-1:0]        tag_match;
     logic [WAYS-1:0]        corrected;
     logic [WAYS-1:0]        uncorrectable;
-    logic [WAYS-1:0]        read_valid;
-    logic [WAYS-1:0]        read_unique;
-    logic [WAYS-1:0][30:0]  read_tag;
-    logic [WAYS-1:0][7:0]   read_sharers;
     logic [WAYS-1:0]        read_mover;
     logic                   walk_step;
     logic                   walk_blocked;
@@ -404,8 +405,8 @@ module filter_bank
             .read_data          (read_data),
             .walk_pair          (l2_walk_pair),
             .walk_from          (l2_walk_from[2*m+1:2*m]),
+            .forward            (l2_forward),
             .load_update        (l3_valid),
-            .forward            (l3_forward),
             .lookup_tag         (l3_tag),
             .op_read_shared     (l3_read_shared),
             .op_read_unique     (l3_read_unique),
@@ -431,10 +432,6 @@ module filter_bank
             .tag_match          (tag_match[2*m+1:2*m]),
             .corrected          (corrected[2*m+1:2*m]),
             .uncorrectable      (uncorrectable[2*m+1:2*m]),
-            .read_valid_entry   (read_valid[2*m+1:2*m]),
-            .read_unique_entry  (read_unique[2*m+1:2*m]),
-            .read_tag_entry     (read_tag[2*m+1:2*m]),
-            .read_sharers_entry (read_sharers[2*m+1:2*m]),
             .read_mover         (read_mover[2*m+1:2*m]),
             .flip_first         (l4_inject != 2'd0),
             .flip_second        (l4_inject[1]),
@@ -534,8 +531,8 @@ module filter_bank
     );
 
     // L3 pairing change.
-    // A walk step right behind a lookup of the same set changes nothing and returns again, so the
-    // rebuild logic works from the read entries and stays off the forward path.
+    // A walk step right behind a lookup of the same set changes nothing and returns again, because its movers
+    // are marked in L2 from the macro data, which that lookup has not yet written.
     assign walk_blocked = l3_walk && l3_forward;
     assign walk_step    = l3_walk && !l3_forward;
 
@@ -549,10 +546,10 @@ module filter_bank
     ) u_rebuild (
         .op_walk       (walk_step),
         .unlock        (l3_unlock),
-        .entry_valid   (read_valid),
-        .entry_unique  (read_unique),
-        .entry_tag     (read_tag),
-        .entry_sharers (read_sharers),
+        .entry_valid   (entry_valid),
+        .entry_unique  (entry_unique),
+        .entry_tag     (entry_tag),
+        .entry_sharers (entry_sharers),
         .to_mask       (l3_own_mask),
         .pair_old      (l3_pair_old),
         .read_mover    (read_mover),
@@ -638,6 +635,7 @@ module filter_bank
     always @(posedge bank_clk) begin
         if (!bank_reset) begin
             assert (!(read_enable && write_enable));
+            assert (!(l3_valid && (retry || walk_blocked || l3_init) && (allocate != '0 || move_in != '0)));
             assert (!lookup_valid || issue_slot);
             assert (!lookup_valid || accept);
             assert (!lookup_valid || wake);

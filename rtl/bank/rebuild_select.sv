@@ -48,6 +48,15 @@ module rebuild_select #(
         return RANK_W'({1'b0, octets[0]} + {1'b0, octets[1]});
     endfunction
 
+    // Keep the lowest set bit, with a prefix OR per bit instead of a carry chain
+    function automatic logic [WAYS-1:0] lowest_way(input logic [WAYS-1:0] ways);
+        logic [WAYS-1:0] below;
+        for (int w = 0; w < WAYS; w++) begin
+            below[w] = (ways & WAYS'((1 << w) - 1)) != '0;
+        end
+        return ways & ~below;
+    endfunction
+
     logic [WAYS-1:0]            mover;
     logic [WAYS-1:0]            forced_drop;
     logic [WAYS-1:0]            to_valid;
@@ -126,7 +135,7 @@ module rebuild_select #(
     // Drop at most one entry per step and repeat the step for the rest.
     // A step that merged does not drop for lack of a way, because a merged mover may have held one back.
     assign candidates = forced_drop | (mergeable == '0 ? unplaced : '0);
-    assign drop_way   = candidates & (~candidates + 1'b1);
+    assign drop_way   = lowest_way(candidates);
     assign again      = ((forced_drop | unplaced) & ~drop_way) != '0;
     assign remove     = mergeable | placed | drop_way;
     assign drop_valid = drop_way != '0;

@@ -31,6 +31,15 @@ module way_select #(
     output logic [7:0]             victim_vector
 );
 
+    // Keep the lowest set bit, with a prefix OR per bit instead of a carry chain
+    function automatic logic [WAYS-1:0] lowest_way(input logic [WAYS-1:0] ways);
+        logic [WAYS-1:0] below;
+        for (int w = 0; w < WAYS; w++) begin
+            below[w] = (ways & WAYS'((1 << w) - 1)) != '0;
+        end
+        return ways & ~below;
+    endfunction
+
     logic            op_read;
     logic [7:0]      own_sharers;
     logic [7:0]      other_sharers;
@@ -73,7 +82,7 @@ module way_select #(
 
     // Allocate in the lowest free way, else in the round-robin way
     assign free_ways     = own_mask & ~entry_valid;
-    assign free_first    = free_ways & (~free_ways + 1'b1);
+    assign free_first    = lowest_way(free_ways);
     assign miss_allocate = op_read && !hit && (own_mask != '0) && !retry;
     assign victimize     = miss_allocate && (free_ways == '0);
     assign allocate      = miss_allocate ? ((free_ways != '0) ? free_first : victim_way) : '0;

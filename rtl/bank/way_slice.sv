@@ -11,10 +11,10 @@ module way_slice
     input  logic [127:0]      read_data,
     input  logic [7:0]        walk_pair,
     input  logic [1:0]        walk_from,
+    input  logic              forward,
 
     // L3 compare and update
     input  logic              load_update,
-    input  logic              forward,
     input  logic [30:0]       lookup_tag,
     input  logic              op_read_shared,
     input  logic              op_read_unique,
@@ -34,7 +34,7 @@ module way_slice
     input  logic [1:0][30:0]  move_tag,
     input  logic [1:0]        move_unique,
 
-    // L3 entry view
+    // L3 entries
     output logic [1:0]        entry_valid,
     output logic [1:0]        entry_unique,
     output logic [1:0][30:0]  entry_tag,
@@ -42,12 +42,6 @@ module way_slice
     output logic [1:0]        tag_match,
     output logic [1:0]        corrected,
     output logic [1:0]        uncorrectable,
-
-    // L3 entries as read, without the forward
-    output logic [1:0]        read_valid_entry,
-    output logic [1:0]        read_unique_entry,
-    output logic [1:0][30:0]  read_tag_entry,
-    output logic [1:0][7:0]   read_sharers_entry,
     output logic [1:0]        read_mover,
 
     // L4 write
@@ -72,7 +66,7 @@ module way_slice
     logic [1:0][30:0] next_tag;
     logic [1:0][7:0]  next_sharers;
 
-    logic [1:0][1:0]  view_state;
+    logic [1:0]       update_valid;
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
 
@@ -82,6 +76,8 @@ module way_slice
         logic [7:0]  walk_sharers;
         logic [7:0]  evict_sharers;
         logic        read_alone;
+        logic [30:0] write_tag;
+        logic [7:0]  write_sharers;
         logic [63:0] codeword;
 
         // Correct the entry
@@ -97,38 +93,31 @@ module way_slice
         assign bad_state     = checked_state == 2'b11;
         assign entry_ok      = read_valid && !double_error[e] && !bad_state && checked_state != STATE_INVALID;
 
+        // Take the update of the lookup two ahead in place of the macro data when it wrote the same set.
+        // Only the state of an invalid entry is cleared, because tag and sharers are always qualified by it.
         always_ff @(posedge clk) begin
             if (load_read) begin
                 corrected[e]     <= read_valid && single_error[e];
                 uncorrectable[e] <= read_valid && (double_error[e] || bad_state);
-                read_mover[e] <= entry_ok && walk_from[e] && (decoded[e][40:33] & walk_pair) != 8'd0;
-                if (!entry_ok) begin
-                    read_state[e]   <= STATE_INVALID;
-                    read_tag[e]     <= '0;
-                    read_sharers[e] <= '0;
+                read_mover[e]    <= entry_ok && walk_from[e] && (decoded[e][40:33] & walk_pair) != 8'd0;
+                if (forward) begin
+                    read_state[e]   <= update_state[e];
+                    read_tag[e]     <= update_tag[e];
+                    read_sharers[e] <= update_sharers[e];
                 end else begin
-                    read_state[e]   <= checked_state;
+                    read_state[e]   <= entry_ok ? checked_state : STATE_INVALID;
                     read_tag[e]     <= decoded[e][30:0];
                     read_sharers[e] <= decoded[e][40:33];
                 end
             end
         end
 
-        // Take the set from the previous lookup when it wrote the same set
-        always_comb begin
-            view_state[e]    = forward ? update_state[e] : read_state[e];
-            entry_tag[e]     = forward ? update_tag[e] : read_tag[e];
-            entry_sharers[e] = forward ? update_sharers[e] : read_sharers[e];
-        end
-
-        assign read_valid_entry[e]   = read_state[e] != STATE_INVALID;
-        assign read_unique_entry[e]  = read_state[e] == STATE_UNIQUE;
-        assign read_tag_entry[e]     = read_tag[e];
-        assign read_sharers_entry[e] = read_sharers[e];
-
-        assign entry_valid[e]  = view_state[e] != STATE_INVALID;
-        assign entry_unique[e] = view_state[e] == STATE_UNIQUE;
-        assign tag_match[e]    = entry_valid[e] && entry_tag[e] == lookup_tag;
+        // Compare the entry
+        assign entry_valid[e]   = read_state[e] != STATE_INVALID;
+        assign entry_unique[e]  = read_state[e] == STATE_UNIQUE;
+        assign entry_tag[e]     = read_tag[e];
+        assign entry_sharers[e] = read_sharers[e];
+        assign tag_match[e]     = entry_valid[e] && read_tag[e] == lookup_tag;
 
         // Build the updated entry
         assign read_alone    = (entry_sharers[e] & ~requester_bit) == 8'd0;
@@ -136,22 +125,31 @@ module way_slice
         assign walk_sharers  = (remove[e] ? entry_sharers[e] & ~pair_old : entry_sharers[e])
                              | (merge[e] ? pair_new : 8'd0);
 
+        // Select the tag with allocate and move_in alone. Neither is raised in a held or clearing step, and the
+        // tag of an invalid entry is never read, so the longer priority of the state is not needed here.
         always_comb begin
-            next_state[e]   = view_state[e];
-            next_tag[e]     = entry_tag[e];
+            if (allocate[e]) begin
+                next_tag[e] = lookup_tag;
+            end else if (move_in[e]) begin
+                next_tag[e] = move_tag[e];
+            end else begin
+                next_tag[e] = entry_tag[e];
+            end
+        end
+
+        always_comb begin
+            next_state[e]   = read_state[e];
             next_sharers[e] = entry_sharers[e];
 
             if (clear_all) begin
                 next_state[e] = STATE_INVALID;
             end else if (hold) begin
-                next_state[e] = view_state[e];
+                next_state[e] = read_state[e];
             end else if (allocate[e]) begin
                 next_state[e]   = op_read_unique ? STATE_UNIQUE : STATE_SHARED;
-                next_tag[e]     = lookup_tag;
                 next_sharers[e] = requester_bit;
             end else if (move_in[e]) begin
                 next_state[e]   = move_unique[e] ? STATE_UNIQUE : STATE_SHARED;
-                next_tag[e]     = move_tag[e];
                 next_sharers[e] = pair_new;
             end else if (own_hit[e]) begin
                 if (op_read_shared) begin
@@ -180,23 +178,24 @@ module way_slice
             end
         end
 
-        // Register the updated entry, all zero when invalid
+        // Register the updated entry
         always_ff @(posedge clk) begin
             if (load_update) begin
-                update_state[e] <= next_state[e];
-                if (next_state[e] == STATE_INVALID) begin
-                    update_tag[e]     <= '0;
-                    update_sharers[e] <= '0;
-                end else begin
-                    update_tag[e]     <= next_tag[e];
-                    update_sharers[e] <= next_sharers[e];
-                end
+                update_state[e]   <= next_state[e];
+                update_tag[e]     <= next_tag[e];
+                update_sharers[e] <= next_sharers[e];
             end
         end
 
+        // Clear tag and sharers of an invalid entry here, after the register, because an invalid entry is
+        // written as the all-zero codeword.
+        assign update_valid[e] = update_state[e] != STATE_INVALID;
+        assign write_tag     = update_valid[e] ? update_tag[e] : 31'd0;
+        assign write_sharers = update_valid[e] ? update_sharers[e] : 8'd0;
+
         // Encode and inject errors for the write
         secded_encode u_encode (
-            .data ({16'd0, update_sharers[e], update_state[e], update_tag[e]}),
+            .data ({16'd0, write_sharers, update_state[e], write_tag}),
             .word (codeword)
         );
 

@@ -32,7 +32,7 @@ include protocol/model.mk
 include scripts/checks.mk
 
 # Checks of every landing
-ci: lock model-test bench ci-bank-place early floorplan-check
+ci: lock model-test bench ci-bank-place bank-views floorplan-check top-synth early
 	@echo "CI: all steps passed"
 
 clean:

@@ -99,6 +99,7 @@
   "spec": "doc/specification.rst",
   "model": "model/snoop_filter_model.py",
   "macros": [
+    "filter_bank",
     "fakeram_256x128",
     "fakeregfile_64x64",
     "fakeregfile_128x64"

@@ -3,7 +3,9 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before design work, and
-a second reading of it found six further cases (S1 to S6). Every row gives a
+a second reading of it found six further cases (S1 to S6). Three more (T1
+to T3) were found by the protocol models, the testbench and the first
+placement. Every row gives a
 case that fails without the fix. The fixes are part of the specification and
 the interface specification, and each row names the test or run that covers
 it.
@@ -46,14 +48,14 @@ it.
      - serious
      - ``home_ready`` drives the output register's load enable directly,
        within 535 ps.
-     - workload run, testbench run home ready, sign-off timing
+     - workload run, testbench run credits, sign-off timing
    * - R5
      - Two lookups issued three cycles apart put a read and a write of one
        single-port macro on the same edge.
      - serious
      - Banks 0 and 2 issue in even and banks 1 and 3 in odd cycles of a
        never-gated counter. Walker and MBIST keep the phase.
-     - bank assertion, pipeline model
+     - bank assertion on every run, pipeline model
    * - R6
      - The bank's root clock gate is closed at power-up or when a walk or
        MBIST starts with no lookup pending, so the bank never sees the reset
@@ -62,42 +64,42 @@ it.
      - The gate's enable includes the pipelined reset and a wake for every
        command. Reset-gated register groups are gated only where the reset is
        in the enable.
-     - four-state reset simulation, sign-off gate-level runs, testbench run
-       MBIST
+     - testbench run mbist, four-state reset simulation, sign-off
+       gate-level runs
    * - R7
      - TDO is launched on the falling edge, so an output delay of 20 ns
        counted against the rising edge leaves no time for the path.
      - serious
      - The output delay is stated against the falling edge.
-     - sign-off timing
+     - early sign-off runs in CI (port delays as written)
    * - R8
      - A split core's bit in an entry of the lock group is back-invalidated
        when the pair victimizes that way, so the groups evict each other.
      - serious
      - Entries belong to the group whose ways hold them and record only that
        group's sharers. A shared line has one entry per group.
-     - testbench run groups, testbench run pairing
+     - testbench runs races and pairing
    * - R9
      - Four banks take two lookups per cycle, but the completion channel
        carries one, so full bank rate needs reads at no more than half.
      - moderate
      - The bound of one read per cycle is stated, and the workload run is
        defined at half reads with the home agent always ready.
-     - workload run, testbench run read bound
+     - workload run
    * - R10
      - A reset that starts while valid and ready are high lets a transfer
        complete on the edge that clears the logic behind the port.
      - moderate
      - ``req_ready``, ``snp_valid`` and ``home_valid`` are forced low while
        ``core_rst_n`` is low.
-     - testbench run resets
+     - testbench runs reset_core, reset_ring, reset_tap and reset_min
    * - R11
      - A ring reset alone in mid-traffic returns the pairing and masks to
        their reset values.
      - moderate
      - The configuration is in the core domain and reset only by
        ``core_rst_n``.
-     - testbench run resets
+     - testbench runs reset_core, reset_ring, reset_tap and reset_min
    * - R12
      - An eviction or read accepted before a pairing change takes effect
        under the new pairing with the old core numbering.
@@ -110,7 +112,7 @@ it.
        one, either diverge the two L2s or block on missing credits.
      - moderate
      - A locked pair uses channel 2p alone, and channel 2p+1 is idle.
-     - testbench run lock mode
+     - testbench run pairing
    * - R14
      - The shift, capture and MBIST constraints leave the ring and TAP
        registers without a clock.
@@ -151,7 +153,7 @@ it.
      - serious
      - Every lookup compares all ways. A READ_SHARED that finds the other
        group's entry unique snoops its owner and makes the entry shared.
-     - message model, testbench run groups
+     - message model, testbench run races
    * - S2
      - The victim's tag is released while reads that passed the issue check
        before its race entry was visible are still on their way to L3.
@@ -188,3 +190,31 @@ it.
      - Each walk step reserves one race entry and one queue slot, drops at
        most one line and repeats the set while drops remain.
      - testbench run pairing, pipeline model
+   * - T1
+     - The pairing switch follows the walk at once, so a back-invalidation
+       still queued or unacknowledged on the changing pair's channels is
+       lost when a lock idles channel 2p+1, or leaves two owners on unlock.
+     - serious
+     - The switch waits until no race entry, queued snoop or credit of the
+       changing pair's channels is outstanding. Channels stay ready.
+     - message model, testbench run pairing (three directed cases)
+   * - T2
+     - With at most 8 reads outstanding per core, the workload's reads wait
+       about 60 cycles in the bank queues, so channels run out of reads and
+       the banks fall short of 500 lookups per 1,000 cycles.
+     - moderate
+     - None yet. Shorter read latency under load (reads ahead of evictions
+       at the bank arbiters) is the next change.
+     - workload run
+   * - T3
+     - ``core_rst_n`` enters on the south edge and must clear ``home_valid``
+       on the north edge, with 70 ps left between the 40% input budget and
+       the 680 ps output budget.
+     - serious
+     - None yet. The forcing gate must move to the pins with its own reset
+       tree, or the reset's budget be restated for an asynchronous pin.
+     - sign-off timing
+
+Covering items that do not exist yet are the four-state reset simulation, the
+gate-level runs, the IR analysis, the scan-wire script and routed sign-off
+timing. They belong to the first full pass through layout.

@@ -20,7 +20,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 BANK_RESULTS = $(BANK_WORK)/results/asap7/filter_bank/base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/snoop_filter/base
 
-.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract top-synth top-floorplan top-place ci-bank-place
+.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract bank-views top-synth top-floorplan top-place ci-bank-place
 
 # Synthesize the bank and size its outline
 bank-synth:
@@ -47,12 +47,14 @@ ci-bank-place:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile bank-place
 
 # Abstract of the placed bank for the top
-# Write each corner's view in a session of its own, because with both corners loaded the fast view
-# takes the slow clock-to-output and hides hold misses at the top.
-bank-abstract: bank-place
-	@echo "flow: bank abstract"
+bank-abstract: bank-place bank-views
+
+# Write the bank's views, one corner a session, so that the fast view keeps fast delays
+bank-views:
+	@echo "flow: bank views"
 	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
 
 # Synthesize the top with the bank as a black box
 top-synth:

@@ -61,7 +61,7 @@ top_design = {
     },
     "spec": "doc/specification.rst",
     "model": "model/snoop_filter_model.py",
-    "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+    "macros": ["filter_bank", "fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
     "platform": "asap7",
     "flow": {"config": "flow/snoop_filter/config.mk", "sdc": ["constraints/snoop_filter_flow.sdc"]},
     "goal": {"figure": "bench_bank_lookups_per_kcycle", "claimed": None},

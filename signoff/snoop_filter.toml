@@ -24,6 +24,12 @@ name = "mbist"
 sdc = ["constraints/snoop_filter_mbist.sdc"]
 
 [[macro]]
+name = "filter_bank"
+lef = "build/flow_bank/results/asap7/filter_bank/base/filter_bank.lef"
+gds = "build/flow_bank/results/asap7/filter_bank/base/6_final.gds"
+lib = { slow = "build/flow_bank/results/asap7/filter_bank/base/filter_bank_slow.lib", typical = "build/flow_bank/results/asap7/filter_bank/base/filter_bank_typical.lib", fast = "build/flow_bank/results/asap7/filter_bank/base/filter_bank_fast.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
 

@@ -13,20 +13,20 @@ module snoop_filter_tb;
     logic [351:0] snp_payload;
     logic [7:0]   snp_credit;
     logic         core_clk = 1'b0;
-    logic         core_rst_n = 1'b0;
+    logic         core_rst_n = 1'b1;
     logic [15:0]  scan_in = '0;
     logic [15:0]  scan_out;
     logic         home_valid;
     logic         home_ready;
     logic [71:0]  home_payload;
     logic         ring_clk = 1'b0;
-    logic         ring_rst_n = 1'b0;
+    logic         ring_rst_n = 1'b1;
     logic         ring_in_valid;
     logic [7:0]   ring_in_data;
     logic         ring_out_valid;
     logic [7:0]   ring_out_data;
     logic         tap_tck = 1'b0;
-    logic         tap_trst_n = 1'b0;
+    logic         tap_trst_n = 1'b1;
     logic         tap_tms;
     logic         tap_tdi;
     logic         tap_tdo;
@@ -1426,6 +1426,11 @@ module snoop_filter_tb;
     end
 
     initial begin
+        // Assert the resets just after time 0, so that asynchronous flops see the edge from a random start
+        #0.001;
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        tap_trst_n = 1'b0;
         void'($value$plusargs("test=%s", test_name));
         $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
         core_rst_n = 1'b0;

@@ -57,6 +57,7 @@ module bank_issue
     output logic                        outcome_write,
     output logic [LINE_W:0]             outcome_payload,
     output logic                        outcome_park,
+    output logic                        outcome_block,
     output logic [4:0]                  outcome_park_index,
     output logic                        cancel_valid,
     output logic                        lookup_valid,
@@ -78,6 +79,7 @@ module bank_issue
     logic             open_slot;
     logic             walk_go;
     logic [CORES:0]   read_request;
+    logic [CORES:0]   hold_request;
     logic [CORES:0]   evict_request;
     logic [CORES:0]   class_request;
     logic [CORES:0]   waiting_request;
@@ -104,6 +106,7 @@ module bank_issue
     logic [4:0]       pre_race;
     logic [5:0]       pre_staging;
     logic [1:0]       pre_pair;
+    logic             pre_hold;
 
     logic pre_is_read;
     logic park;
@@ -121,17 +124,22 @@ module bank_issue
     assign read_request[CORES]  = staged_valid;
     assign evict_request[CORES] = 1'b0;
 
+    // Move queued reads to staging while their resources are short, so that evictions and BI_ACKs behind them flow
+    assign hold_request = {1'b0, read_request[CORES-1:0]};
+
     // Give walk steps the slot first, then reads when allowed, then evictions
     assign open_slot = arbitrate && bank_open;
-    assign has_read  = open_slot && read_resources_ok && read_request != '0;
+    assign has_read  = open_slot && (read_resources_ok ? read_request != '0 : hold_request != '0);
     assign has_evict = open_slot && evict_request != '0;
     assign walk_go   = open_slot && walk_valid && walk_resources_ok;
 
     always_comb begin
         if (walk_go || !open_slot) begin
             class_request = '0;
-        end else if (read_go) begin
+        end else if (read_go && read_resources_ok) begin
             class_request = read_request;
+        end else if (read_go) begin
+            class_request = hold_request | evict_request;
         end else begin
             class_request = evict_request;
         end
@@ -155,7 +163,7 @@ module bank_issue
     assign staged_take  = grant[CORES];
     assign walk_take    = walk_go;
     assign grant_any    = walk_go || grant != '0;
-    assign read_reserve = !walk_go && read_go;
+    assign read_reserve = !walk_go && read_go && read_resources_ok;
     assign walk_reserve = walk_go;
 
     // Select the winning queue head
@@ -195,6 +203,7 @@ module bank_issue
             pre_staging <= reserve_staging_index;
             pre_channel <= request_channel;
             pre_locked  <= request_locked;
+            pre_hold    <= !read_resources_ok;
             pre_core    <= request_locked ? {request_channel[2:1], 1'b0} : request_channel;
             if (walk_go) begin
                 pre_kind   <= KIND_WALK;
@@ -225,7 +234,7 @@ module bank_issue
     assign check_line    = make_line(pre_tag, pre_set, 2'(BANK));
     assign check_core    = pre_core;
 
-    assign park  = pre_valid && pre_is_read && check_conflict;
+    assign park  = pre_valid && pre_is_read && (check_conflict || pre_hold);
     assign drop  = pre_valid && pre_kind == KIND_EVICT && (check_conflict || changing_channels[pre_channel]);
     assign issue = pre_valid && !park && !drop;
 
@@ -235,11 +244,12 @@ module bank_issue
     assign outcome_write      = pre_kind == KIND_QUEUE_READ;
     assign outcome_payload    = {pre_opcode == LOOKUP_READ_UNIQUE, check_line};
     assign outcome_park       = park;
+    assign outcome_block      = check_conflict;
     assign outcome_park_index = check_index;
-    assign cancel_valid       = park;
+    assign cancel_valid       = park && !pre_hold;
 
     // Take the race entry of a read that goes ahead, or of a walk step
-    assign race_pending          = pre_valid && (pre_is_read || pre_kind == KIND_WALK);
+    assign race_pending          = pre_valid && ((pre_is_read && !pre_hold) || pre_kind == KIND_WALK);
     assign race_pending_index    = pre_race;
     assign race_allocate         = race_pending && !park;
     assign race_allocate_staging = pre_staging;

@@ -103,20 +103,36 @@ module race_table
     end
 
     // Compare the lines about to issue
+    // Victims written in this cycle are compared too, so that the check in the cycle that registers a result
+    // already sees its entry. The bank's hold window is sized on that, and the entry state follows a cycle later.
     for (genvar port = 0; port < 2; port++) begin : g_check
+        logic [1:0] arriving_match;
+
         for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
             assign check_match[port][entry] = holding[entry] && line[entry] == check_line[port] &&
                                               (check_is_read[port] ? vector[entry] != '0
                                                                    : vector[entry][check_core[port]]);
         end
 
-        assign check_conflict[port] = check_valid[port] && check_match[port] != '0;
+        for (genvar source = 0; source < 2; source++) begin : g_arriving
+            assign arriving_match[source] = result_valid[source] && result_victim[source] &&
+                                            result_victim_line[source] == check_line[port] &&
+                                            (check_is_read[port] ? result_victim_vector[source] != '0
+                                                                 : result_victim_vector[source][check_core[port]]);
+        end
+
+        assign check_conflict[port] = check_valid[port] && (check_match[port] != '0 || arriving_match != '0);
 
         always_comb begin
             check_index[port] = '0;
             for (int entry = 0; entry < ENTRIES; entry++) begin
                 if (check_match[port][entry]) begin
                     check_index[port] = 5'(entry);
+                end
+            end
+            for (int source = 0; source < 2; source++) begin
+                if (arriving_match[source]) begin
+                    check_index[port] = result_index[source];
                 end
             end
         end

@@ -34,7 +34,9 @@ module request_ingress
     logic             incoming;
 
     logic [1:0]              slot_queued;
+    logic [1:0]              slot_ack;
     logic                    head_ack;
+    logic                    second_ack;
     logic                    head_bad;
     logic [1:0][1:0]         slot_opcode;
     logic [1:0][1:0]         slot_bank;
@@ -85,12 +87,16 @@ module request_ingress
             end
         end
 
+        assign slot_ack[slot]   = request[REQ_W-1:REQ_W-4] == REQ_BI_ACK && request[43:41] == 3'(CHANNEL);
         assign slot_bank[slot]  = line_bank(line);
         assign slot_entry[slot] = {slot_opcode[slot], line_tag(line), line_set(line)};
     end
 
-    assign head_ack = slot0[REQ_W-1:REQ_W-4] == REQ_BI_ACK && slot0[43:41] == 3'(CHANNEL);
+    assign head_ack = slot_ack[0];
     assign head_bad = !slot_queued[0] && !head_ack;
+
+    // Take a younger BI_ACK past a held request, since a full race table may be waiting for it
+    assign second_ack = slot1_valid && slot_ack[1] && !(slot0_valid && head_ack);
 
     // Move the older request to its bank queue, the race table or the error counter
     always_comb begin
@@ -112,8 +118,10 @@ module request_ingress
     always_comb begin
         push1 = '0;
         move1 = 1'b0;
-        if (slot1_valid && slot_queued[1] && !entry1_valid[slot_bank[1]] &&
-            !(slot_queued[0] && slot_bank[0] == slot_bank[1])) begin
+        if (second_ack) begin
+            move1 = ack_grant;
+        end else if (slot1_valid && slot_queued[1] && !entry1_valid[slot_bank[1]] &&
+                     !(slot_queued[0] && slot_bank[0] == slot_bank[1])) begin
             push1[slot_bank[1]] = 1'b1;
             move1 = 1'b1;
         end
@@ -130,8 +138,8 @@ module request_ingress
         assign waiting[bank] = slot0_valid && slot_queued[0] && slot_bank[0] == 2'(bank) && entry1_valid[bank];
     end
 
-    assign ack_request = slot0_valid && head_ack;
-    assign ack_line    = slot0[LINE_W-1:0];
+    assign ack_request = (slot0_valid && head_ack) || second_ack;
+    assign ack_line    = second_ack ? slot1[LINE_W-1:0] : slot0[LINE_W-1:0];
     assign bad_request = slot0_valid && head_bad;
     assign holding     = slot0_valid;
 

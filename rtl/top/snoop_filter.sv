@@ -39,7 +39,6 @@ module snoop_filter
     // Resets
     logic core_rst_n_sync;
     logic ring_rst_n_sync;
-    logic tap_trst_n_sync;
     logic core_reset;
     logic ring_reset;
 
@@ -55,13 +54,6 @@ module snoop_filter
         .arst_n    (ring_rst_n),
         .test_mode (test_mode),
         .rst_n_out (ring_rst_n_sync)
-    );
-
-    reset_sync u_tap_reset_sync (
-        .clk       (tap_tck),
-        .arst_n    (tap_trst_n),
-        .test_mode (test_mode),
-        .rst_n_out (tap_trst_n_sync)
     );
 
     assign core_reset = !core_rst_n_sync;
@@ -88,18 +80,21 @@ module snoop_filter
         assign arbitrate[bank] = phase == bank[0];
     end
 
-    // Pipeline the reset to every bank
-    logic [BANKS-1:0][2:0] bank_reset_pipe;
-    logic [BANKS-1:0]      bank_reset;
-
-    always_ff @(posedge core_clk) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-            bank_reset_pipe[bank] <= {bank_reset_pipe[bank][1:0], core_reset};
-        end
-    end
+    // Synchronize the reset beside every bank
+    // Each bank has its own synchronizer on the raw pin, so that it is in reset from the moment
+    // core_rst_n falls and its clock gate opens at the first edge.
+    logic [BANKS-1:0] bank_reset_n;
+    logic [BANKS-1:0] bank_reset;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
-        assign bank_reset[bank] = bank_reset_pipe[bank][2];
+        reset_sync u_bank_reset_sync (
+            .clk       (core_clk),
+            .arst_n    (core_rst_n),
+            .test_mode (test_mode),
+            .rst_n_out (bank_reset_n[bank])
+        );
+
+        assign bank_reset[bank] = !bank_reset_n[bank];
     end
 
     // Bank signals
@@ -149,56 +144,201 @@ module snoop_filter
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Directory banks
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-        filter_bank u_bank (
-            .core_clk                 (core_clk),
-            .bank_reset               (bank_reset[bank]),
-            .scan_en                  (scan_en),
-            .test_mode                (test_mode),
-            .issue_slot               (issue_slot[bank]),
-            .lookup_valid             (lookup_valid[bank]),
-            .lookup_opcode            (lookup_opcode[bank]),
-            .lookup_wake              (lookup_wake[bank]),
-            .lookup_core              (lookup_core[bank]),
-            .lookup_locked            (lookup_locked[bank]),
-            .lookup_set               (lookup_set[bank]),
-            .lookup_tag               (lookup_tag[bank]),
-            .lookup_race              (lookup_race[bank]),
-            .lookup_pair              (lookup_pair[bank]),
-            .lookup_inject            (lookup_inject[bank]),
-            .cfg_load                 (cfg_load),
-            .cfg_pair_lock            (cfg_pair_lock),
-            .cfg_mask_lock            (cfg_mask_lock),
-            .cfg_mask_split           (cfg_mask_split),
-            .mbist_start              (bank_mbist_start),
-            .scan_in                  (scan_in[4*bank+3:4*bank]),
-            .result_valid             (result_valid[bank]),
-            .result_opcode            (result_opcode[bank]),
-            .result_retry             (result_retry[bank]),
-            .result_again             (result_again[bank]),
-            .result_core              (result_core[bank]),
-            .result_race              (result_race[bank]),
-            .result_set               (result_set[bank]),
-            .result_tag               (result_tag[bank]),
-            .result_snoop_vector      (result_snoop_vector[bank]),
-            .result_snoop_unique      (result_snoop_unique[bank]),
-            .result_owner_valid       (result_owner_valid[bank]),
-            .result_owner             (result_owner[bank]),
-            .result_sharers           (result_sharers[bank]),
-            .result_hit               (result_hit[bank]),
-            .result_other_group       (result_other_group[bank]),
-            .result_victim_valid      (result_victim_valid[bank]),
-            .result_victim_tag        (result_victim_tag[bank]),
-            .result_victim_vector     (result_victim_vector[bank]),
-            .result_ecc_corrected     (result_ecc_corrected[bank]),
-            .result_ecc_uncorrectable (result_ecc_uncorrectable[bank]),
-            .busy                     (bank_busy[bank]),
-            .mbist_done               (bank_mbist_done[bank]),
-            .mbist_fail               (bank_mbist_fail[bank]),
-            .mbist_fail_addr          (bank_mbist_fail_addr[bank]),
-            .scan_out                 (bank_scan_out[bank])
-        );
-    end
+    filter_bank u_bank_0 (
+        .core_clk                 (core_clk),
+        .bank_reset               (bank_reset[0]),
+        .scan_en                  (scan_en),
+        .test_mode                (test_mode),
+        .issue_slot               (issue_slot[0]),
+        .lookup_valid             (lookup_valid[0]),
+        .lookup_opcode            (lookup_opcode[0]),
+        .lookup_wake              (lookup_wake[0]),
+        .lookup_core              (lookup_core[0]),
+        .lookup_locked            (lookup_locked[0]),
+        .lookup_set               (lookup_set[0]),
+        .lookup_tag               (lookup_tag[0]),
+        .lookup_race              (lookup_race[0]),
+        .lookup_pair              (lookup_pair[0]),
+        .lookup_inject            (lookup_inject[0]),
+        .cfg_load                 (cfg_load),
+        .cfg_pair_lock            (cfg_pair_lock),
+        .cfg_mask_lock            (cfg_mask_lock),
+        .cfg_mask_split           (cfg_mask_split),
+        .mbist_start              (bank_mbist_start),
+        .scan_in                  (scan_in[3:0]),
+        .result_valid             (result_valid[0]),
+        .result_opcode            (result_opcode[0]),
+        .result_retry             (result_retry[0]),
+        .result_again             (result_again[0]),
+        .result_core              (result_core[0]),
+        .result_race              (result_race[0]),
+        .result_set               (result_set[0]),
+        .result_tag               (result_tag[0]),
+        .result_snoop_vector      (result_snoop_vector[0]),
+        .result_snoop_unique      (result_snoop_unique[0]),
+        .result_owner_valid       (result_owner_valid[0]),
+        .result_owner             (result_owner[0]),
+        .result_sharers           (result_sharers[0]),
+        .result_hit               (result_hit[0]),
+        .result_other_group       (result_other_group[0]),
+        .result_victim_valid      (result_victim_valid[0]),
+        .result_victim_tag        (result_victim_tag[0]),
+        .result_victim_vector     (result_victim_vector[0]),
+        .result_ecc_corrected     (result_ecc_corrected[0]),
+        .result_ecc_uncorrectable (result_ecc_uncorrectable[0]),
+        .busy                     (bank_busy[0]),
+        .mbist_done               (bank_mbist_done[0]),
+        .mbist_fail               (bank_mbist_fail[0]),
+        .mbist_fail_addr          (bank_mbist_fail_addr[0]),
+        .scan_out                 (bank_scan_out[0])
+    );
+
+    filter_bank u_bank_1 (
+        .core_clk                 (core_clk),
+        .bank_reset               (bank_reset[1]),
+        .scan_en                  (scan_en),
+        .test_mode                (test_mode),
+        .issue_slot               (issue_slot[1]),
+        .lookup_valid             (lookup_valid[1]),
+        .lookup_opcode            (lookup_opcode[1]),
+        .lookup_wake              (lookup_wake[1]),
+        .lookup_core              (lookup_core[1]),
+        .lookup_locked            (lookup_locked[1]),
+        .lookup_set               (lookup_set[1]),
+        .lookup_tag               (lookup_tag[1]),
+        .lookup_race              (lookup_race[1]),
+        .lookup_pair              (lookup_pair[1]),
+        .lookup_inject            (lookup_inject[1]),
+        .cfg_load                 (cfg_load),
+        .cfg_pair_lock            (cfg_pair_lock),
+        .cfg_mask_lock            (cfg_mask_lock),
+        .cfg_mask_split           (cfg_mask_split),
+        .mbist_start              (bank_mbist_start),
+        .scan_in                  (scan_in[7:4]),
+        .result_valid             (result_valid[1]),
+        .result_opcode            (result_opcode[1]),
+        .result_retry             (result_retry[1]),
+        .result_again             (result_again[1]),
+        .result_core              (result_core[1]),
+        .result_race              (result_race[1]),
+        .result_set               (result_set[1]),
+        .result_tag               (result_tag[1]),
+        .result_snoop_vector      (result_snoop_vector[1]),
+        .result_snoop_unique      (result_snoop_unique[1]),
+        .result_owner_valid       (result_owner_valid[1]),
+        .result_owner             (result_owner[1]),
+        .result_sharers           (result_sharers[1]),
+        .result_hit               (result_hit[1]),
+        .result_other_group       (result_other_group[1]),
+        .result_victim_valid      (result_victim_valid[1]),
+        .result_victim_tag        (result_victim_tag[1]),
+        .result_victim_vector     (result_victim_vector[1]),
+        .result_ecc_corrected     (result_ecc_corrected[1]),
+        .result_ecc_uncorrectable (result_ecc_uncorrectable[1]),
+        .busy                     (bank_busy[1]),
+        .mbist_done               (bank_mbist_done[1]),
+        .mbist_fail               (bank_mbist_fail[1]),
+        .mbist_fail_addr          (bank_mbist_fail_addr[1]),
+        .scan_out                 (bank_scan_out[1])
+    );
+
+    filter_bank u_bank_2 (
+        .core_clk                 (core_clk),
+        .bank_reset               (bank_reset[2]),
+        .scan_en                  (scan_en),
+        .test_mode                (test_mode),
+        .issue_slot               (issue_slot[2]),
+        .lookup_valid             (lookup_valid[2]),
+        .lookup_opcode            (lookup_opcode[2]),
+        .lookup_wake              (lookup_wake[2]),
+        .lookup_core              (lookup_core[2]),
+        .lookup_locked            (lookup_locked[2]),
+        .lookup_set               (lookup_set[2]),
+        .lookup_tag               (lookup_tag[2]),
+        .lookup_race              (lookup_race[2]),
+        .lookup_pair              (lookup_pair[2]),
+        .lookup_inject            (lookup_inject[2]),
+        .cfg_load                 (cfg_load),
+        .cfg_pair_lock            (cfg_pair_lock),
+        .cfg_mask_lock            (cfg_mask_lock),
+        .cfg_mask_split           (cfg_mask_split),
+        .mbist_start              (bank_mbist_start),
+        .scan_in                  (scan_in[11:8]),
+        .result_valid             (result_valid[2]),
+        .result_opcode            (result_opcode[2]),
+        .result_retry             (result_retry[2]),
+        .result_again             (result_again[2]),
+        .result_core              (result_core[2]),
+        .result_race              (result_race[2]),
+        .result_set               (result_set[2]),
+        .result_tag               (result_tag[2]),
+        .result_snoop_vector      (result_snoop_vector[2]),
+        .result_snoop_unique      (result_snoop_unique[2]),
+        .result_owner_valid       (result_owner_valid[2]),
+        .result_owner             (result_owner[2]),
+        .result_sharers           (result_sharers[2]),
+        .result_hit               (result_hit[2]),
+        .result_other_group       (result_other_group[2]),
+        .result_victim_valid      (result_victim_valid[2]),
+        .result_victim_tag        (result_victim_tag[2]),
+        .result_victim_vector     (result_victim_vector[2]),
+        .result_ecc_corrected     (result_ecc_corrected[2]),
+        .result_ecc_uncorrectable (result_ecc_uncorrectable[2]),
+        .busy                     (bank_busy[2]),
+        .mbist_done               (bank_mbist_done[2]),
+        .mbist_fail               (bank_mbist_fail[2]),
+        .mbist_fail_addr          (bank_mbist_fail_addr[2]),
+        .scan_out                 (bank_scan_out[2])
+    );
+
+    filter_bank u_bank_3 (
+        .core_clk                 (core_clk),
+        .bank_reset               (bank_reset[3]),
+        .scan_en                  (scan_en),
+        .test_mode                (test_mode),
+        .issue_slot               (issue_slot[3]),
+        .lookup_valid             (lookup_valid[3]),
+        .lookup_opcode            (lookup_opcode[3]),
+        .lookup_wake              (lookup_wake[3]),
+        .lookup_core              (lookup_core[3]),
+        .lookup_locked            (lookup_locked[3]),
+        .lookup_set               (lookup_set[3]),
+        .lookup_tag               (lookup_tag[3]),
+        .lookup_race              (lookup_race[3]),
+        .lookup_pair              (lookup_pair[3]),
+        .lookup_inject            (lookup_inject[3]),
+        .cfg_load                 (cfg_load),
+        .cfg_pair_lock            (cfg_pair_lock),
+        .cfg_mask_lock            (cfg_mask_lock),
+        .cfg_mask_split           (cfg_mask_split),
+        .mbist_start              (bank_mbist_start),
+        .scan_in                  (scan_in[15:12]),
+        .result_valid             (result_valid[3]),
+        .result_opcode            (result_opcode[3]),
+        .result_retry             (result_retry[3]),
+        .result_again             (result_again[3]),
+        .result_core              (result_core[3]),
+        .result_race              (result_race[3]),
+        .result_set               (result_set[3]),
+        .result_tag               (result_tag[3]),
+        .result_snoop_vector      (result_snoop_vector[3]),
+        .result_snoop_unique      (result_snoop_unique[3]),
+        .result_owner_valid       (result_owner_valid[3]),
+        .result_owner             (result_owner[3]),
+        .result_sharers           (result_sharers[3]),
+        .result_hit               (result_hit[3]),
+        .result_other_group       (result_other_group[3]),
+        .result_victim_valid      (result_victim_valid[3]),
+        .result_victim_tag        (result_victim_tag[3]),
+        .result_victim_vector     (result_victim_vector[3]),
+        .result_ecc_corrected     (result_ecc_corrected[3]),
+        .result_ecc_uncorrectable (result_ecc_uncorrectable[3]),
+        .busy                     (bank_busy[3]),
+        .mbist_done               (bank_mbist_done[3]),
+        .mbist_fail               (bank_mbist_fail[3]),
+        .mbist_fail_addr          (bank_mbist_fail_addr[3]),
+        .scan_out                 (bank_scan_out[3])
+    );
 
     assign scan_out = '0;
 
@@ -385,6 +525,7 @@ module snoop_filter
     logic [BANKS-1:0]              outcome_write;
     logic [BANKS-1:0][LINE_W:0]    outcome_payload;
     logic [BANKS-1:0]              outcome_park;
+    logic [BANKS-1:0]              outcome_block;
     logic [BANKS-1:0][4:0]         outcome_park_index;
     logic [BANKS-1:0]              cancel_valid;
     logic [BANKS-1:0]              bank_open;
@@ -464,6 +605,7 @@ module snoop_filter
             .outcome_write         (outcome_write[bank]),
             .outcome_payload       (outcome_payload[bank]),
             .outcome_park          (outcome_park[bank]),
+            .outcome_block         (outcome_block[bank]),
             .outcome_park_index    (outcome_park_index[bank]),
             .cancel_valid          (cancel_valid[bank]),
             .lookup_valid          (lookup_valid[bank]),
@@ -502,14 +644,16 @@ module snoop_filter
         end
     end
 
-    // Merge the bank ports that share a phase
-    always_comb begin
-        for (int port = 0; port < 2; port++) begin
-            race_check_valid[port]   = check_valid[port] || check_valid[port + 2];
-            race_check_is_read[port] = check_valid[port] ? check_is_read[port] : check_is_read[port + 2];
-            race_check_line[port]    = check_valid[port] ? check_line[port] : check_line[port + 2];
-            race_check_core[port]    = check_valid[port] ? check_core[port] : check_core[port + 2];
-        end
+    // Check banks 0 and 1 on the low port and 2 and 3 on the high port
+    // Banks 0 and 2 check in the same cycle, so they must never share a port. Banks 0 and 1 alternate.
+    for (genvar port = 0; port < 2; port++) begin : g_race_check
+        localparam int FIRST  = 2 * port;
+        localparam int SECOND = 2 * port + 1;
+
+        assign race_check_valid[port]   = check_valid[FIRST] || check_valid[SECOND];
+        assign race_check_is_read[port] = check_valid[FIRST] ? check_is_read[FIRST] : check_is_read[SECOND];
+        assign race_check_line[port]    = check_valid[FIRST] ? check_line[FIRST] : check_line[SECOND];
+        assign race_check_core[port]    = check_valid[FIRST] ? check_core[FIRST] : check_core[SECOND];
     end
 
     logic [1:0]                  race_port_pending;
@@ -521,6 +665,7 @@ module snoop_filter
     logic                        outcome_any_write;
     logic [LINE_W:0]             outcome_any_payload;
     logic                        outcome_any_park;
+    logic                        outcome_any_block;
     logic [4:0]                  outcome_any_park_index;
     logic                        cancel_any;
     logic [2:0]                  snoop_reserve;
@@ -544,6 +689,7 @@ module snoop_filter
         outcome_any_write      = 1'b0;
         outcome_any_payload    = '0;
         outcome_any_park       = 1'b0;
+        outcome_any_block      = 1'b0;
         outcome_any_park_index = '0;
         cancel_any             = 1'b0;
         snoop_reserve          = '0;
@@ -554,6 +700,7 @@ module snoop_filter
                 outcome_any_write      = outcome_write[bank];
                 outcome_any_payload    = outcome_payload[bank];
                 outcome_any_park       = outcome_park[bank];
+                outcome_any_block      = outcome_block[bank];
                 outcome_any_park_index = outcome_park_index[bank];
             end
             cancel_any = cancel_any || cancel_valid[bank];
@@ -706,6 +853,7 @@ module snoop_filter
         .outcome_write      (outcome_any_write),
         .outcome_payload    (outcome_any_payload),
         .outcome_park       (outcome_any_park),
+        .outcome_block      (outcome_any_block),
         .outcome_park_index (outcome_any_park_index),
         .result_valid       (staging_result_valid),
         .result_index       (staging_result_index),
@@ -1112,7 +1260,8 @@ module snoop_filter
     // TAP controller
     tap_controller u_tap (
         .tap_tck            (tap_tck),
-        .tap_trst_n         (tap_trst_n_sync),
+        // IEEE 1149.1 takes TRST asynchronously, with TMS held high at release
+        .tap_trst_n         (tap_trst_n),
         .tap_tms            (tap_tms),
         .tap_tdi            (tap_tdi),
         .tap_tdo            (tap_tdo),

@@ -12,6 +12,7 @@ module staging_buffer
     input  logic                        outcome_write,
     input  logic [LINE_W:0]             outcome_payload,
     input  logic                        outcome_park,
+    input  logic                        outcome_block,
     input  logic [4:0]                  outcome_park_index,
     input  logic                        result_valid,
     input  logic [5:0]                  result_index,
@@ -144,7 +145,7 @@ module staging_buffer
                     state[entry] <= STATE_HEAD;
                 end
                 if (outcome_hit) begin
-                    blocked[entry] <= outcome_park && park_blocked;
+                    blocked[entry] <= outcome_park && outcome_block && park_blocked;
                 end else if (result_hit) begin
                     blocked[entry] <= 1'b0;
                 end else if (retire_valid && block_index[entry] == retire_index) begin

@@ -21,7 +21,7 @@ lock:
 
 # Run the testbench on the RTL
 bench:
-	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
 
 # Test the reference model
 model-test:

@@ -25,8 +25,6 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks tap_tck]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks tap_tck] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks tap_tck]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks tap_tck] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {ring_clk tap_tck}]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {core_clk tap_tck}]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks {core_clk ring_clk}]

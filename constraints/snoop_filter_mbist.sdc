@@ -25,8 +25,6 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks tap_tck]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks tap_tck] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks tap_tck]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks tap_tck] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {ring_clk tap_tck}]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {core_clk tap_tck}]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks {core_clk ring_clk}]
@@ -35,8 +33,9 @@ set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks {core_clk ring_c
 # Hold the functional controls, because MBIST runs in mission mode at speed.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# Hold the MBIST select registers at 1 (QN at 0), so that every macro is timed from its engine only.
-set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *mbist_select*] -filter "direction == output"]
+# Hold the engines' active registers, which select the two register files, at 1 (QN at 0), so that
+# each macro is timed from its engine only. The banks hold their own select registers.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical {u_mbist_biq.active* u_mbist_staging.active*}] -filter "direction == output"]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

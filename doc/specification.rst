@@ -239,8 +239,8 @@ Stage  Cycle  Work
 =====  =====  ==================================================================
 L0     t+1    boundary register, set compared with the update in flight
 L1     t+2    macro read, address and chip enable registered at the macro
-L2     t+3    macro data, SEC-DED check and correction, register
-L3     t+4    forward, tag compare, hit and victim choice, sharer update, register
+L2     t+3    macro data, SEC-DED check and correction, forward, register
+L3     t+4    tag compare, hit and victim choice, sharer update, register
 L4     t+5    SEC-DED encode, macro write, result register to the top
 =====  =====  ==================================================================
 
@@ -253,12 +253,15 @@ Pipeline stage L2 starts from the macro's clock-to-output time of 218 ps plus th
 and the register setup.
 
 A lookup two cycles behind reads its set in L1 (t+4) before the lookup ahead
-writes in L4 (t+5). The L3 update register is therefore forwarded to the L3
-input when the sets match. Because a bank takes a lookup only every second
-cycle, only the lookup directly ahead can hold an unwritten update, so one
-forward register suffices. The forward replaces all WAYS entries of the set
-and is the single-cycle path from the L3 register through compare and update
-back to the same register.
+writes in L4 (t+5). The L3 update register is therefore forwarded when the sets
+match, and it is taken at the L2 register input: in the cycle in which the
+lookup behind loads its L2 registers, they load the update register in place of
+the corrected macro data. L3 then compares ready entries, and the select's
+fan-out stays off the compare path. Because a bank takes a lookup only every
+second cycle, only the lookup directly ahead can hold an unwritten update, so
+one forward register suffices. The forward replaces all WAYS entries of the set
+and is a single-cycle path, from the update register to the L2 registers, with
+no stall and no timing exception.
 
 Victim hold window
 ------------------
@@ -607,17 +610,41 @@ its output delay is stated against the falling edge, and TDO must be valid at
 the rising edge that samples it.
 
 Both ends of every bank port are registers, except ``lookup_wake``, which
-reaches the root clock gate's enable. The bank's budgets are therefore derived
-from the top's registers at the bank pins after the first top placement.
+reaches the root clock gate's enable through a register of its own. The bank's
+budgets are therefore derived from the top's registers beside the bank pins.
+A lookup input leaves a top register about 60 ps after the clock, crosses
+about 30 ps of buffered wire and allows 30 ps of skew between the top's and
+the bank's trees, which with margin gives 150 ps. The configuration and MBIST
+signals come from the central registers about 200 um away, so they get 300 ps.
+A result output must arrive at the top register with its 25 ps setup, 30 ps of
+wire and 30 ps of skew, which again gives 150 ps. The minimum delays allow the
+same 30 ps of skew. The scan input is launched by the top's lockup latch on the
+falling edge.
 
-=============================================================  ================  ================
-Bank ports                                                     Input delay       Output delay
-=============================================================  ================  ================
-``lookup_*``, ``issue_slot``, ``cfg_*``, ``mbist_start``       not yet derived
-``lookup_wake``, ``bank_reset``                                not yet derived
-``result_*``, ``busy``, ``mbist_done``, ``mbist_fail*``                          not yet derived
-``scan_in``, ``scan_out``                                      4 ns in shift     4 ns in shift
-=============================================================  ================  ================
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``lookup_*``, ``issue_slot``, ``bank_reset``
+     - 150 ps, 0
+     -
+   * - ``cfg_*``, ``mbist_start``
+     - 300 ps, 0
+     -
+   * - ``result_*``
+     -
+     - 150 ps, -30 ps
+   * - ``busy``, ``mbist_done``, ``mbist_fail*``
+     -
+     - 300 ps, -30 ps
+   * - ``scan_en``, ``test_mode``
+     - 700 ps, 0 (4.2 ns in shift)
+     -
+   * - ``scan_in``, ``scan_out``
+     - 150 ps against the falling edge, 0
+     - 600 ps, -30 ps (4.1 ns in shift)
 
 Verification
 ============

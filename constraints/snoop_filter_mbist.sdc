@@ -87,14 +87,9 @@ set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 
 # Asynchronous resets
-set_input_delay {*}$core_reference -max 500 [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_reference -max 4000 [get_ports ring_rst_n]
-set_input_delay {*}$ring_reference -min 0 [get_ports ring_rst_n]
-set_input_delay {*}$tap_reference -max 20000 [get_ports tap_trst_n]
-set_input_delay {*}$tap_reference -min 0 [get_ports tap_trst_n]
-# Each reset asserts asynchronously and is released through its synchronizer, so it has no hold relation
-# to any clock. Bound it to one period of its own clock, so that assertion reaches every register and gate within a cycle.
+# Each reset asserts asynchronously and is released through its synchronizer, so it has no input delay and
+# no hold relation to any clock. Bound it to one period of its own clock, so that assertion reaches every
+# register and the gates that clear req_ready, snp_valid and home_valid within a cycle.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 40000 -from [get_ports tap_trst_n]

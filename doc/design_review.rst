@@ -208,12 +208,13 @@ it.
      - workload run
    * - T3
      - ``core_rst_n`` enters on the south edge and must clear ``home_valid``
-       on the north edge, with 70 ps left between the 40% input budget and
-       the 680 ps output budget.
+       on the north edge. With a 40% input delay on the reset and the 680 ps
+       output budget, 70 ps were left for a path across the die.
      - serious
-     - None yet. The forcing gate must move to the pins with its own reset
-       tree, or the reset's budget be restated for an asynchronous pin.
-     - sign-off timing
+     - The resets are asynchronous at their pins, so the constraints give
+       them no input delay and bound them by one period from the pin to every
+       register and forcing gate. That leaves 570 ps for the crossing.
+     - early sign-off runs in CI, top placement
 
 Covering items that do not exist yet are the four-state reset simulation, the
 gate-level runs, the IR analysis, the scan-wire script and routed sign-off

@@ -59,6 +59,16 @@ were not run yet, so their columns are empty.
      -
      - 53,542
      - 68,494 (with banks)
+   * - top-place-2
+     - top
+     - global placement
+     - -144.3
+     - -14.9
+     - -3.36
+     -
+     -
+     - 52,966
+     - 68,169 (with banks)
    * - bench-1
      - top
      - RTL testbench

@@ -13,6 +13,8 @@ early-top:
 	@echo "early: snoop_filter on its synthesized netlist"
 	signoff run signoff/snoop_filter.toml --early build/flow_top/results/asap7/snoop_filter/base/1_2_yosys.v
 
-# Hold the placed bank to the floorplan and scan targets
+# Hold the placed bank to the floorplan and scan targets, and see the check fail on a bad floorplan
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py bank build/flow_bank
+	@echo "floorplan-check: the bad floorplan in tests/cases must fail"
+	! $(PYTHON) scripts/check_floorplan.py bank --geometry tests/cases/bank_floorplan_bad.txt

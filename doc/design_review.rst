@@ -199,12 +199,16 @@ it.
        changing pair's channels is outstanding. Channels stay ready.
      - message model, testbench run pairing (three directed cases)
    * - T2
-     - With at most 8 reads outstanding per core, the workload's reads wait
-       about 60 cycles in the bank queues, so channels run out of reads and
-       the banks fall short of 500 lookups per 1,000 cycles.
+     - Under the saturating workload, reads fill the bank queues up to the
+       limit of 8 per core, evictions wait behind them, and a bank that loses
+       the read turn of its cycle has nothing to issue, so the banks fall
+       short of 500 lookups per 1,000 cycles.
      - moderate
-     - None yet. Shorter read latency under load (reads ahead of evictions
-       at the bank arbiters) is the next change.
+     - Partly. Reads were already at the slice's one-read-per-cycle bound,
+       and the empty slots came from banks with no eviction at any queue
+       head. An eviction now enters its bank queue ahead of a queued read,
+       which raised the figure from 487 to 498. The rest needs the read
+       backlog to wait in staging rather than in the bank queues.
      - workload run
    * - T3
      - ``core_rst_n`` enters on the south edge and must clear ``home_valid``

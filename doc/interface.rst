@@ -466,7 +466,9 @@ derived in the specification, section Resets.
        ``home_valid`` are low, so no transfer happens on the first edge of
        the reset. ``snp_credit`` is ignored and every credit counter returns
        to 4. The registers return to their reset values. After release,
-       ``req_ready`` stays low until ``STATUS[0]`` is set, within 600 cycles.
+       ``req_ready`` stays low until ``STATUS[0]`` is set. It rises in the
+       524th ``core_clk`` cycle after ``core_rst_n`` rises: two cycles of
+       synchronizer, 512 cycles of initialization walk and the pipeline.
    * - ``ring_rst_n``
      - 4 ``ring_clk``
      - The frame in progress is dropped and ``ring_out_valid`` is low. No

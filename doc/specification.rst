@@ -168,7 +168,11 @@ The top (``snoop_filter``, about 16,000 cells) contains these units:
 * Eight request ingress units. Each has an ingress register and a two-entry
   queue per bank, so a request for a busy bank never blocks one for an idle
   bank. A BI_ACK is taken from the ingress register straight to the race table
-  and never waits behind another request.
+  and never waits behind another request. An eviction that enters a bank queue
+  whose first entry is a read is placed ahead of that read. This keeps the
+  order per line, because an L2 sends no request for a line while its read of
+  that line is outstanding, and it keeps evictions at the queue heads so that
+  the bank that loses the read turn of its issue cycle still has work.
 * The request crossbar (8 to 4), with a round-robin arbiter per bank over the
   eight queue heads, the parked reads of that bank and the walk steps of the
   rebuild sequencer. Banks 0 and 2 issue in even cycles and banks 1 and 3 in

@@ -79,6 +79,16 @@ were not run yet, so their columns are empty.
      -
      -
      -
+   * - bench-2
+     - top
+     - RTL testbench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

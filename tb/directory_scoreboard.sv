@@ -531,6 +531,9 @@ module directory_scoreboard
                 entry_t     entry = get_entry(group, line);
                 logic [7:0] bits = walk_bits(targets);
                 if (entry.valid && (bits & ~(entry.sure | entry.maybe)) == 0) begin
+                    if (no_victims) begin
+                        fail($sformatf("pairing walk dropped line %h to %b although no set can fill its new group", line, targets));
+                    end
                     entry.sure &= ~bits;
                     entry.maybe &= ~bits;
                     put_entry(group, line, entry);

@@ -155,6 +155,25 @@ module snoop_filter_tb;
         end
     end
 
+    // Time the opening of the request channels after every core reset
+    // Expect one fixed cycle count, because the phase counter and the four walks all restart from reset.
+    localparam int READY_AFTER_RESET = 524;
+    longint core_released = 0;
+
+    always @(posedge core_rst_n) begin
+        core_released = cycle;
+        while (core_rst_n && req_ready == 8'h00) begin
+            @(posedge core_clk);
+        end
+        if (core_rst_n) begin
+            $display("request channels open %0d cycles after core reset release", cycle - core_released);
+            if (cycle - core_released != READY_AFTER_RESET) begin
+                fail($sformatf("request channels opened %0d cycles after core reset release, expected %0d",
+                               cycle - core_released, READY_AFTER_RESET));
+            end
+        end
+    end
+
     // Lookups per bank for the throughput figure
     bit     counting = 0;
     longint bank_lookups [4];
@@ -603,6 +622,19 @@ module snoop_filter_tb;
         wait_cycles(1200);
         quiesce("pair 1 locked");
         expect_reg(REG_STATUS, 32'h3E, 32'h0);
+
+        // Case unlock into free ways: shared lines of the pair move beside a split line without a drop
+        flush_all();
+        for (int b = 0; b < 4; b++) begin
+            send(4, OP_READ_SHARED, make_line(31'(1300 + b), 8'(200 + b), 2'(b)));
+        end
+        wait_idle_core(4);
+        for (int b = 0; b < 4; b++) begin
+            send(2, OP_READ_SHARED, make_line(31'(1310 + b), 8'(200 + b), 2'(b)));
+        end
+        wait_idle_core(2);
+        change_pairing(4'b0000, 0, change_cycles);
+        quiesce("case unlock into free ways");
         pairing_cases();
     endtask
 
@@ -725,6 +757,73 @@ module snoop_filter_tb;
             send(core, opcode, make_line(31'(tag_base + i), set, bank));
         end
         wait_idle_core(core);
+    endtask
+
+    // Victims from one full set, made one at a time so that each takes the next race-table entry
+    // The acknowledges of both the owner and the reader are held, so every victim keeps its entry.
+    task automatic hold_victims(logic [1:0] bank, logic [7:0] set, int tag_base, int count, output line_t victims [$]);
+        ack_hold[1] = 1;
+        ack_hold[3] = 1;
+        fill_set(1, bank, set, tag_base, 4, OP_READ_SHARED);
+        victims.delete();
+        for (int i = 0; i < count; i++) begin
+            int sent_before = 0;
+            int sent_after = 0;
+            for (int c = 0; c < CORES; c++) sent_before += bi_received[c];
+            send(3, OP_READ_SHARED, make_line(31'(tag_base + 4 + i), set, bank));
+            wait_cycles(40);
+            for (int c = 0; c < CORES; c++) sent_after += bi_received[c];
+            if (sent_after != sent_before + 1) begin
+                fail($sformatf("read %0d into the full set %0d of bank %0d sent %0d BACK_INVAL", i, set, bank, sent_after - sent_before));
+            end
+        end
+        foreach (u_board.bi_open[1][line]) if (line_bank(line) == bank) victims.push_back(line);
+        foreach (u_board.bi_open[3][line]) if (line_bank(line) == bank) victims.push_back(line);
+    endtask
+
+    // Many race-table entries waiting for BI_ACK at once
+    task automatic race_entries_in_use();
+        line_t low_victims [$];
+        line_t high_victims [$];
+        line_t bank_2_victims [$];
+        line_t bank_3_victims [$];
+
+        // Case entries 0 to 17 and 22 to 31 held: a read of bank 0 takes entry 18, not a held one
+        hold_victims(2'd0, 8'd160, 1600, 18, low_victims);
+        hold_victims(2'd2, 8'd161, 1700, 10, high_victims);
+        send(4, OP_READ_SHARED, make_line(31'(1680), 8'd170, 2'd0));
+        wait_cycles(60);
+        for (int i = 0; i < high_victims.size(); i++) send(5 + i % 3, OP_READ_SHARED, high_victims[i]);
+        wait_cycles(300);
+        if (reads_pending(5) + reads_pending(6) + reads_pending(7) != high_victims.size()) begin
+            fail("case entries 0 to 17 held: a read of a victim completed before its BI_ACK");
+        end
+        $display("races: %0d BACK_INVAL held, %0d reads of victims held back", bi_received[1] + bi_received[3] - bi_acked[1] - bi_acked[3],
+                 reads_pending(5) + reads_pending(6) + reads_pending(7));
+        ack_hold[1] = 0;
+        ack_hold[3] = 0;
+        quiesce("case entries 0 to 17 held");
+        flush_all();
+
+        // Case one channel parked eight times on high entries: every read resumes at its BI_ACK
+        // Send the last two a cycle apart to banks of both phases, so that they take the last two staging slots.
+        hold_victims(2'd2, 8'd180, 1800, 4, bank_2_victims);
+        hold_victims(2'd3, 8'd184, 1840, 4, bank_3_victims);
+        for (int i = 0; i < 3; i++) begin
+            send(7, OP_READ_SHARED, bank_2_victims[i]);
+            send(7, OP_READ_SHARED, bank_3_victims[i]);
+        end
+        wait_cycles(50);
+        send(7, OP_READ_SHARED, bank_2_victims[3]);
+        send(7, OP_READ_SHARED, bank_3_victims[3]);
+        wait_cycles(200);
+        if (reads_pending(7) != 8) begin
+            fail("case one channel parked eight times: a read of a victim completed before its BI_ACK");
+        end
+        ack_hold[1] = 0;
+        ack_hold[3] = 0;
+        quiesce("case one channel parked eight times");
+        flush_all();
     endtask
 
     // Races at the race table and the victim window
@@ -885,6 +984,7 @@ module snoop_filter_tb;
         ack_hold[1] = 0;
         quiesce("full race table");
         flush_all();
+        race_entries_in_use();
 
         // A line shared by a locked pair and a split core
         begin

@@ -54,6 +54,7 @@ module request_ingress
     logic [BANKS-1:0][QUEUE_ENTRY_W-1:0] entry0;
     logic [BANKS-1:0][QUEUE_ENTRY_W-1:0] entry1;
     logic [BANKS-1:0][QUEUE_ENTRY_W-1:0] new_entry;
+    logic [BANKS-1:0]                    evict_ahead;
 
     assign incoming = req_ready && req_valid;
 
@@ -201,6 +202,10 @@ module request_ingress
             end
         end
 
+        // Put an eviction ahead of a queued read, which is safe because the L2 never evicts a line it is reading
+        assign evict_ahead[bank] = new_entry[bank][QUEUE_ENTRY_W-1:QUEUE_ENTRY_W-2] == LOOKUP_EVICT[1:0] &&
+                                   entry0[bank][QUEUE_ENTRY_W-1:QUEUE_ENTRY_W-2] != LOOKUP_EVICT[1:0];
+
         always_ff @(posedge clk) begin
             if (queue_pop[bank]) begin
                 if (entry1_valid[bank]) begin
@@ -208,11 +213,11 @@ module request_ingress
                 end else if (push[bank]) begin
                     entry0[bank] <= new_entry[bank];
                 end
-            end else if (push[bank] && !entry0_valid[bank]) begin
+            end else if (push[bank] && (!entry0_valid[bank] || evict_ahead[bank])) begin
                 entry0[bank] <= new_entry[bank];
             end
             if (push[bank] && entry0_valid[bank] && !queue_pop[bank]) begin
-                entry1[bank] <= new_entry[bank];
+                entry1[bank] <= evict_ahead[bank] ? entry0[bank] : new_entry[bank];
             end
         end
 

@@ -17,14 +17,14 @@ blue, the two register-file macros in the spine, scan flops in orange.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/` at
-commit 23c7ee2 or later. Timing is at the slow corner after global placement
+the commits of this landing. Timing is at the slow corner after global placement
 with ideal clocks. Nothing has been routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,550 at WAYS 8 (26,086 at 12) | bank-synthesis-ways |
 | Cells in the top | about 16,000 (32,000 locked) | 49,975 | top-place-1 |
-| Lookups per bank per 1,000 cycles | at least 500 | 487 | bench-1 |
+| Lookups per bank per 1,000 cycles | at least 500 | 498 | bench-2 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
 | Pairing change per bank | at most 600 cycles | 535 | bench-1 |
 | Placed setup WNS, bank | -62 ps or better | +173.6 ps | bank-place-2 |
@@ -33,7 +33,7 @@ with ideal clocks. Nothing has been routed yet.
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 54.1% | bank-place-2 |
 | Channels between banks | at most 12 um | 8 um | top-place-1 |
 | Scan chain balance | within 2% | 16 chains of 612 to 613 flops | top-place-1 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | bench-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | bench-2 |
 | Static IR drop | 0.4% bank, 2.0% top | not run | |
 | Idle power | at most 15% of full load | not measured | |
 | Scan wire | at most 3% of routed wire | not measured | |

@@ -50,3 +50,7 @@ issue register, which is the next RTL change of the top. The placed-design
 gate also reports that ``check_power_grid`` finds no terminals on VDD and VSS
 (PSM-0025): the top's supplies are fed from the bumps, which the check is not
 yet given. Its utilization check still counts the banks' area.
+
+The layout picture shows top cells, most of them scan flops of the spine,
+spread up the 8 um channels between the banks. The channels need placement
+blockages before routing, so that they carry only the routes to the bank pins.

@@ -11,7 +11,7 @@ partition `filter_bank`. The design is not signed off.
 
 ![Placed top level: four banks in a row over the spine](runs/images/snoop_filter_small.png)
 
-The picture shows the placed top (run top-place-1): the four bank abstracts in
+The picture shows the placed top (run top-place-2): the four bank abstracts in
 blue, the two register-file macros in the spine, scan flops in orange.
 
 ## Targets and results

@@ -69,6 +69,16 @@ were not run yet, so their columns are empty.
      -
      - 52,966
      - 68,169 (with banks)
+   * - top-place-3
+     - top
+     - global placement
+     - -113.5
+     - -17.9
+     - +8.03
+     -
+     -
+     - 57,324
+     - 68,368 (with banks)
    * - bench-1
      - top
      - RTL testbench

@@ -47,9 +47,8 @@ module bank_issue
     input  logic [1:0]                  inject_bank,
     output logic                        inject_taken,
     output logic                        check_valid,
-    output logic                        check_is_read,
     output logic [LINE_W-1:0]           check_line,
-    output logic [2:0]                  check_core,
+    output logic [CORES-1:0]            check_mask,
     input  logic                        check_conflict,
     input  logic [4:0]                  check_index,
     output logic                        outcome_valid,
@@ -93,6 +92,15 @@ module bank_issue
     logic [2:0]       request_channel;
     logic [5:0]       reserve_staging_index;
     logic             request_locked;
+    logic [2:0]       request_core;
+    logic [CORES-1:0] head_read;
+    logic             request_check;
+    logic             request_read;
+    logic             request_evict;
+    logic [TAG_W-1:0] check_tag;
+    logic [SET_W-1:0] check_set;
+    logic [TAG_W-1:0] request_tag;
+    logic [SET_W-1:0] request_set;
 
     // Pre-issue register
     logic             pre_valid;
@@ -110,8 +118,9 @@ module bank_issue
 
     logic pre_is_read;
     logic park;
-    logic drop;
     logic issue;
+    logic issue_clear;
+    logic inject_armed;
     logic inject_hit;
     logic inject_used;
 
@@ -187,6 +196,7 @@ module bank_issue
     // Lock pairs issue as core 2p
     assign request_channel = grant[CORES] ? staged_index[5:3] : chosen_channel;
     assign request_locked  = pair_locked[request_channel[2:1]];
+    assign request_core    = request_locked ? {request_channel[2:1], 1'b0} : request_channel;
 
     // Load the pre-issue register
     always_ff @(posedge clk) begin
@@ -204,7 +214,7 @@ module bank_issue
             pre_channel <= request_channel;
             pre_locked  <= request_locked;
             pre_hold    <= !read_resources_ok;
-            pre_core    <= request_locked ? {request_channel[2:1], 1'b0} : request_channel;
+            pre_core    <= request_core;
             if (walk_go) begin
                 pre_kind   <= KIND_WALK;
                 pre_opcode <= walk_opcode;
@@ -227,22 +237,50 @@ module bank_issue
         end
     end
 
-    // Check the race table before the slot
-    assign pre_is_read   = pre_kind == KIND_QUEUE_READ || pre_kind == KIND_STAGED_READ;
-    assign check_valid   = pre_valid && pre_kind != KIND_WALK;
-    assign check_is_read = pre_is_read;
-    assign check_line    = make_line(pre_tag, pre_set, 2'(BANK));
-    assign check_core    = pre_core;
+    // Prepare the race check of the next cycle
+    // The check fields are registered apart from the pre-issue fields and are zero when no check is due, because
+    // the top merges the two banks of a port with an OR. Without a grant the tag, set and masks are zero already.
+    for (genvar channel = 0; channel < CORES; channel++) begin : g_head_read
+        assign head_read[channel] = head_opcode[channel] != LOOKUP_EVICT[1:0];
+    end
 
-    assign park  = pre_valid && pre_is_read && (check_conflict || pre_hold);
-    assign drop  = pre_valid && pre_kind == KIND_EVICT && (check_conflict || changing_channels[pre_channel]);
-    assign issue = pre_valid && !park && !drop;
+    assign request_check = grant_any && !walk_go;
+    assign request_read  = grant[CORES] || (grant[CORES-1:0] & head_read) != '0;
+    assign request_evict = (grant[CORES-1:0] & ~head_read) != '0;
+    assign request_tag   = grant[CORES] ? staged_tag : chosen_tag;
+    assign request_set   = grant[CORES] ? staged_set : chosen_set;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            check_valid <= 1'b0;
+        end else begin
+            check_valid <= request_check;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        check_tag  <= request_tag;
+        check_set  <= request_set;
+        check_mask <= {CORES{request_read}} | ({CORES{request_evict}} & (CORES'(1) << request_core));
+    end
+
+    assign check_line = make_line(check_tag, check_set, check_valid ? 2'(BANK) : 2'd0);
+
+    // Resolve the race check
+    assign pre_is_read = pre_kind == KIND_QUEUE_READ || pre_kind == KIND_STAGED_READ;
+
+    assign park        = pre_valid && pre_is_read && (check_conflict || pre_hold);
+    assign issue_clear = pre_valid && !(pre_is_read && pre_hold) &&
+                         !(pre_kind == KIND_EVICT && changing_channels[pre_channel]);
+
+    // Apply the conflict last, since it arrives late from the race table
+    assign issue = issue_clear && !(check_valid && check_conflict);
 
     // Record every read in staging, parking it on a conflict
     assign outcome_valid      = pre_valid && pre_is_read;
     assign outcome_index      = pre_staging;
     assign outcome_write      = pre_kind == KIND_QUEUE_READ;
-    assign outcome_payload    = {pre_opcode == LOOKUP_READ_UNIQUE, check_line};
+    assign outcome_payload    = {pre_opcode == LOOKUP_READ_UNIQUE, make_line(pre_tag, pre_set, 2'(BANK))};
     assign outcome_park       = park;
     assign outcome_block      = check_conflict;
     assign outcome_park_index = check_index;
@@ -255,7 +293,8 @@ module bank_issue
     assign race_allocate_staging = pre_staging;
 
     // Attach an armed error injection to the next lookup of this bank
-    assign inject_hit = issue && inject_mode != 2'd0 && inject_bank == 2'(BANK) && !inject_used;
+    assign inject_armed = inject_mode != 2'd0 && inject_bank == 2'(BANK) && !inject_used;
+    assign inject_hit   = issue && inject_armed;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -276,6 +315,7 @@ module bank_issue
         end
     end
 
+    // Load the injection without waiting for the race check, because the bank takes it only with lookup_valid
     always_ff @(posedge clk) begin
         if (pre_valid) begin
             lookup_opcode <= pre_opcode;
@@ -285,7 +325,7 @@ module bank_issue
             lookup_tag    <= pre_tag;
             lookup_race   <= pre_race;
             lookup_pair   <= pre_pair;
-            lookup_inject <= inject_hit ? inject_mode : 2'd0;
+            lookup_inject <= inject_armed ? inject_mode : 2'd0;
         end
     end
 

@@ -26,6 +26,8 @@ module completion_queue
     logic [POINTER_W:0]           stored;
     logic [POINTER_W:0]           reserved;
     logic [POINTER_W:0]           reserved_next;
+    logic [POINTER_W:0]           reserved_kept;
+    logic [POINTER_W:0]           reserved_cancel;
     logic                         output_load;
     logic                         fifo_empty;
     logic                         pop;
@@ -91,8 +93,12 @@ module completion_queue
         end
     end
 
-    assign reserved_next = reserved + (POINTER_W + 1)'(reserve) - (POINTER_W + 1)'(cancel) - (POINTER_W + 1)'(retry)
-                         - (POINTER_W + 1)'(home_ready_seen && home_valid_seen);
+    // Count reserved entries
+    // Both counts are formed ahead and the cancel picks one, because it arrives late from the race check.
+    assign reserved_kept   = reserved + (POINTER_W + 1)'(reserve) - (POINTER_W + 1)'(retry)
+                           - (POINTER_W + 1)'(home_ready_seen && home_valid_seen);
+    assign reserved_cancel = reserved_kept - (POINTER_W + 1)'(1);
+    assign reserved_next   = cancel ? reserved_cancel : reserved_kept;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -100,7 +106,8 @@ module completion_queue
             reserve_ok <= 1'b0;
         end else begin
             reserved   <= reserved_next;
-            reserve_ok <= reserved_next < (POINTER_W + 1)'(DEPTH);
+            reserve_ok <= cancel ? reserved_cancel < (POINTER_W + 1)'(DEPTH)
+                                 : reserved_kept < (POINTER_W + 1)'(DEPTH);
         end
     end
 

@@ -15,9 +15,8 @@ module race_table
     input  logic [1:0]                   allocate_valid,
     input  logic [1:0][5:0]              allocate_staging,
     input  logic [1:0]                   check_valid,
-    input  logic [1:0]                   check_is_read,
     input  logic [1:0][LINE_W-1:0]       check_line,
-    input  logic [1:0][2:0]              check_core,
+    input  logic [1:0][CORES-1:0]        check_mask,
     output logic [1:0]                   check_conflict,
     output logic [1:0][4:0]              check_index,
     input  logic [1:0]                   result_valid,
@@ -110,15 +109,13 @@ module race_table
 
         for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
             assign check_match[port][entry] = holding[entry] && line[entry] == check_line[port] &&
-                                              (check_is_read[port] ? vector[entry] != '0
-                                                                   : vector[entry][check_core[port]]);
+                                              (vector[entry] & check_mask[port]) != '0;
         end
 
         for (genvar source = 0; source < 2; source++) begin : g_arriving
             assign arriving_match[source] = result_valid[source] && result_victim[source] &&
                                             result_victim_line[source] == check_line[port] &&
-                                            (check_is_read[port] ? result_victim_vector[source] != '0
-                                                                 : result_victim_vector[source][check_core[port]]);
+                                            (result_victim_vector[source] & check_mask[port]) != '0;
         end
 
         assign check_conflict[port] = check_valid[port] && (check_match[port] != '0 || arriving_match != '0);

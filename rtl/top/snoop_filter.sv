@@ -511,13 +511,11 @@ module snoop_filter
     logic [BANKS-1:0][5:0]         race_allocate_staging;
     logic [BANKS-1:0]              bank_inject_taken;
     logic [BANKS-1:0]              check_valid;
-    logic [BANKS-1:0]              check_is_read;
     logic [BANKS-1:0][LINE_W-1:0]  check_line;
-    logic [BANKS-1:0][2:0]         check_core;
+    logic [BANKS-1:0][CORES-1:0]   check_mask;
     logic [1:0]                    race_check_valid;
-    logic [1:0]                    race_check_is_read;
     logic [1:0][LINE_W-1:0]        race_check_line;
-    logic [1:0][2:0]               race_check_core;
+    logic [1:0][CORES-1:0]         race_check_mask;
     logic [1:0]                    race_check_conflict;
     logic [1:0][4:0]               race_check_index;
     logic [BANKS-1:0]              outcome_valid;
@@ -595,9 +593,8 @@ module snoop_filter
             .inject_bank           (inject_bank),
             .inject_taken          (bank_inject_taken[bank]),
             .check_valid           (check_valid[bank]),
-            .check_is_read         (check_is_read[bank]),
             .check_line            (check_line[bank]),
-            .check_core            (check_core[bank]),
+            .check_mask            (check_mask[bank]),
             .check_conflict        (race_check_conflict[bank / 2]),
             .check_index           (race_check_index[bank / 2]),
             .outcome_valid         (outcome_valid[bank]),
@@ -645,15 +642,15 @@ module snoop_filter
     end
 
     // Check banks 0 and 1 on the low port and 2 and 3 on the high port
-    // Banks 0 and 2 check in the same cycle, so they must never share a port. Banks 0 and 1 alternate.
+    // Banks 0 and 2 check in the same cycle, so they must never share a port. Banks 0 and 1 alternate, and each
+    // bank holds its check fields at zero when idle, so the two are merged with an OR instead of a late select.
     for (genvar port = 0; port < 2; port++) begin : g_race_check
         localparam int FIRST  = 2 * port;
         localparam int SECOND = 2 * port + 1;
 
         assign race_check_valid[port]   = check_valid[FIRST] || check_valid[SECOND];
-        assign race_check_is_read[port] = check_valid[FIRST] ? check_is_read[FIRST] : check_is_read[SECOND];
-        assign race_check_line[port]    = check_valid[FIRST] ? check_line[FIRST] : check_line[SECOND];
-        assign race_check_core[port]    = check_valid[FIRST] ? check_core[FIRST] : check_core[SECOND];
+        assign race_check_line[port]    = check_line[FIRST] | check_line[SECOND];
+        assign race_check_mask[port]    = check_mask[FIRST] | check_mask[SECOND];
     end
 
     logic [1:0]                  race_port_pending;
@@ -805,9 +802,8 @@ module snoop_filter
         .allocate_valid        (race_port_allocate),
         .allocate_staging      (race_port_staging),
         .check_valid           (race_check_valid),
-        .check_is_read         (race_check_is_read),
         .check_line            (race_check_line),
-        .check_core            (race_check_core),
+        .check_mask            (race_check_mask),
         .check_conflict        (race_check_conflict),
         .check_index           (race_check_index),
         .result_valid          (race_result_valid),
@@ -893,7 +889,6 @@ module snoop_filter
     logic [CORES-1:0]            credit_available;
     logic [CORES-1:0]            snoop_send;
     logic [CORES-1:0][SNP_W-1:0] snoop_send_payload;
-    logic [2:0]                  snoop_release_total;
     logic                        biq_select;
     logic                        biq_ram_write;
     logic [6:0]                  biq_ram_write_address;
@@ -906,13 +901,12 @@ module snoop_filter
     logic [6:0]                  biq_mbist_address;
     logic [63:0]                 biq_mbist_write_data;
 
-    assign snoop_release_total = snoop_release + (cancel_any ? 3'd2 : 3'd0);
-
     snoop_queue u_snoop_queue (
         .clk                   (core_clk),
         .reset                 (core_reset),
         .reserve_amount        (snoop_reserve),
-        .release_amount        (snoop_release_total),
+        .release_amount        (snoop_release),
+        .cancel                (cancel_any),
         .reserve_ok            (snoop_ok),
         .empty                 (snoop_empty),
         .read_push_valid       (read_push_valid),

@@ -10,6 +10,7 @@ module snoop_queue
     input  logic                        reset,
     input  logic [2:0]                  reserve_amount,
     input  logic [2:0]                  release_amount,
+    input  logic                        cancel,
     output logic                        reserve_ok,
     output logic                        empty,
     input  logic                        read_push_valid,
@@ -35,6 +36,9 @@ module snoop_queue
 
     logic [7:0]         reserved;
     logic [7:0]         reserved_next;
+    logic [7:0]         reserved_kept;
+    logic [7:0]         reserved_cancel;
+    logic [2:0]         cancel_amount;
     logic [7:0]         stored;
     logic [6:0]         write_pointer;
     logic [6:0]         read_pointer;
@@ -73,7 +77,11 @@ module snoop_queue
         end
     end
 
-    assign reserved_next = reserved + 8'(reserve_amount) - 8'(release_amount) - 8'(sent);
+    // Form both counts ahead and let a cancelled read, which arrives late from the race check, pick one
+    assign cancel_amount   = release_amount + 3'd2;
+    assign reserved_kept   = reserved + 8'(reserve_amount) - 8'(release_amount) - 8'(sent);
+    assign reserved_cancel = reserved + 8'(reserve_amount) - 8'(cancel_amount) - 8'(sent);
+    assign reserved_next   = cancel ? reserved_cancel : reserved_kept;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -81,7 +89,7 @@ module snoop_queue
             reserve_ok <= 1'b0;
         end else begin
             reserved   <= reserved_next;
-            reserve_ok <= reserved_next <= 8'(DEPTH - 4);
+            reserve_ok <= cancel ? reserved_cancel <= 8'(DEPTH - 4) : reserved_kept <= 8'(DEPTH - 4);
         end
     end
 

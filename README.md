@@ -28,8 +28,8 @@ with ideal clocks. Nothing has been routed yet.
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
 | Pairing change per bank | at most 600 cycles | 535 | bench-1 |
 | Placed setup WNS, bank | -62 ps or better | +173.6 ps | bank-place-2 |
-| Placed setup WNS, top | -62 ps or better | -144.3 ps | top-place-2 |
-| SLVT share of cells | at most 28% | 15.5% bank, 10.1% top | bank-place-2, top-place-2 |
+| Placed setup WNS, top | -62 ps or better | -113.5 ps | top-place-3 |
+| SLVT share of cells | at most 28% | 15.5% bank, 12.4% top | bank-place-2, top-place-3 |
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 54.1% | bank-place-2 |
 | Channels between banks | at most 12 um | 8 um | top-place-1 |
 | Scan chain balance | within 2% | 16 chains of 612 to 613 flops | top-place-1 |

@@ -42,7 +42,7 @@ The worst paths run from ``core_rst_n`` through the gate that clears
 The reset pin takes 40% of the period as input delay and ``home_valid`` takes
 680 ps of output budget, so the path inside has 70 ps, while ``core_rst_n``
 enters on the south edge and ``home_valid`` leaves on the north edge. This is a
-fault of the plan's reset forcing at these budgets, not of placement, and it is
+fault of the reset forcing at these budgets, not of placement, and it is
 entered in the design review table. The rest of the failing endpoints (TNS) are
 the same forcing paths to the ``req_ready`` bits.
 

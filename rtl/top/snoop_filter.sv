@@ -138,10 +138,7 @@ module snoop_filter
     logic [BANKS-1:0][BANK_MACROS-1:0] bank_mbist_done;
     logic [BANKS-1:0][BANK_MACROS-1:0] bank_mbist_fail;
     logic [BANKS-1:0][8*BANK_MACROS-1:0] bank_mbist_fail_addr;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Bank chains end here until scan insertion joins them to the top segments
     logic [BANKS-1:0][3:0]             bank_scan_out;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Directory banks
     filter_bank u_bank_0 (
@@ -340,7 +337,9 @@ module snoop_filter
         .scan_out                 (bank_scan_out[3])
     );
 
-    assign scan_out = '0;
+    // Join each bank chain to its scan output
+    // Scan insertion puts the top's segment of each chain ahead of the bank's scan input.
+    assign scan_out = bank_scan_out;
 
     // Track the initialization walk of every bank
     logic [BANKS-1:0] init_seen;

@@ -47,5 +47,7 @@ set_output_delay {*}$core_reference -min -30 [get_ports {busy mbist_done* mbist_
 # Stated against the falling edge because the top's lockup latch ahead of scan_in opens when the clock falls.
 set_input_delay {*}$core_reference -clock_fall -max 150 [get_ports scan_in*]
 set_input_delay {*}$core_reference -clock_fall -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 600 [get_ports scan_out*]
+# Give scan_out the rest of the cycle only in the flow, because the lockup latch ahead of it launches on the
+# falling edge. Its gate with scan_en stops the path in every mode but shift, where the period is 10 ns.
+set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min -30 [get_ports scan_out*]

@@ -81,7 +81,9 @@ set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode scan_in*
 # and the sign-off modes hold it by case analysis. Without this, repair works on the reset bypass path
 # from test_mode into every register, which no mode has.
 set_max_delay 12500 -from [get_ports test_mode]
-set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
+# Leave scan_out most of the cycle in the flow, because the banks' lockup latches launch it on the falling
+# edge. Their gates with scan_en stop the path in every mode but shift, where the period is 10 ns.
+set_output_delay {*}$core_reference -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 
 # Asynchronous resets

@@ -20,7 +20,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 BANK_RESULTS = $(BANK_WORK)/results/asap7/filter_bank/base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/snoop_filter/base
 
-.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract bank-views top-synth top-floorplan top-place ci-bank-place
+.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract bank-views bank-cts bank-route bank-final top-synth top-floorplan top-place top-cts top-route top-final ci-bank-place
 
 # Synthesize the bank and size its outline
 bank-synth:
@@ -47,14 +47,34 @@ ci-bank-place:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile bank-place
 
 # Abstract of the placed bank for the top
-bank-abstract: bank-place bank-views
+bank-abstract: bank-final
 
 # Write the bank's views, one corner a session, so that the fast view keeps fast delays
+BANK_VIEW_SOURCE ?= 6_final
 bank-views:
-	@echo "flow: bank views"
-	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(BANK_MAKE) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
+	@echo "flow: bank views from $(BANK_VIEW_SOURCE)"
+	for corner in slow fast typical; do \
+	  $(BANK_MAKE) CORNERS=$$corner VIEW_SOURCE=$(BANK_VIEW_SOURCE) FLOW_SDC=$(PROJECT_ROOT)/constraints/filter_bank_flow.sdc \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
+	done
+	grep -q "Views: typical written" $(BANK_WORK)/logs/asap7/filter_bank/base/views_typical.log
+
+# Build the bank's clock tree
+bank-cts: bank-place
+	@echo "flow: bank clock tree"
+	$(BANK_MAKE) cts
+
+# Route the bank
+bank-route: bank-cts
+	@echo "flow: bank routing"
+	$(BANK_MAKE) route
+
+# Fill, extract and stream out the bank, then write its views
+bank-final: bank-route
+	@echo "flow: bank final"
+	$(BANK_MAKE) finish
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile bank-views BANK_VIEW_SOURCE=6_final
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/layout_picture.py $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/filter_bank_final.png
 
 # Synthesize the top with the bank as a black box
 top-synth:
@@ -72,6 +92,22 @@ top-place: top-floorplan
 	@echo "flow: top placement"
 	$(TOP_MAKE) place
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py top $(TOP_WORK)
+
+# Build the top's clock tree
+top-cts: top-place
+	@echo "flow: top clock tree"
+	$(TOP_MAKE) cts
+
+# Route the top
+top-route: top-cts
+	@echo "flow: top routing"
+	$(TOP_MAKE) route
+
+# Fill, extract and stream out the top with the banks' layout
+top-final: top-route
+	@echo "flow: top final"
+	$(TOP_MAKE) finish
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/layout_picture.py $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/snoop_filter_final.png
 
 # Picture of the placed bank
 bank-image:

@@ -30,6 +30,22 @@ foreach inst [$block getInsts] {
       puts $out "BUF [$inst getName] [$input getName] [$output getName]"
     }
   }
+  if {[string match DLL* [$master getName]] || [string match scan_out_gate* [$inst getName]]} {
+    set pins [expr {[string match DLL* [$master getName]] ? {D Q LATCH} : {A Y GATE}}]
+    set input [[$inst findITerm [lindex $pins 0]] getNet]
+    set output [[$inst findITerm [lindex $pins 1]] getNet]
+    if {$input ne "NULL" && $output ne "NULL"} {
+      puts $out "[lindex $pins 2] [$inst getName] [$input getName] [$output getName]"
+    }
+  }
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[string match scan_in* $name] && [$iterm getNet] ne "NULL"} {
+        puts $out "BLOCKPIN [$inst getName]/$name [[$iterm getNet] getName]"
+      }
+    }
+  }
   if {[string match SDFH* [$master getName]]} {
     set si [[$inst findITerm SI] getNet]
     set qn [[$inst findITerm QN] getNet]
@@ -66,6 +82,8 @@ TARGETS = {
         "pin_sides": {"home_*": "north", "ring_*": "west", "tap_*": "west", "scan_en": "west",
                       "test_mode": "west", "*": "south"},
         "halo": 1.08, "top_layer": "M7", "chains": 16,
+        "tail_blocks": ["u_bank_0", "u_bank_1", "u_bank_2", "u_bank_3"],
+        "channel_max": 12.0, "spine_utilization_max": 0.70,
         "config": "flow/snoop_filter/config.mk",
     },
 }
@@ -86,7 +104,8 @@ def dump(odb):
 
 
 def parse(text):
-    design = {"insts": [], "flops": {}, "buffers": {}, "pins": [], "supply_layers": set()}
+    design = {"insts": [], "flops": {}, "buffers": {}, "latches": {}, "pins": [], "block_pins": {},
+              "supply_layers": set()}
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -98,8 +117,13 @@ def parse(text):
                                     "box": [float(value) for value in words[4:8]], "block": words[8] == "1"})
         elif words[0] == "FLOP":
             design["flops"][words[1]] = (words[2], words[3])
-        elif words[0] == "BUF":
+        elif words[0] in ("BUF", "GATE"):
             design["buffers"].setdefault(words[2], []).append(words[3])
+        elif words[0] == "LATCH":
+            design["buffers"].setdefault(words[2], []).append(words[3])
+            design["latches"][words[2]] = words[1]
+        elif words[0] == "BLOCKPIN":
+            design["block_pins"][words[1]] = words[2]
         elif words[0] == "PIN":
             design["pins"].append({"name": words[1], "layer": words[2],
                                    "box": [float(value) for value in words[3:7]], "net": words[7],
@@ -191,6 +215,10 @@ def check_placed(checker, design, level):
     # Macro orientation
     check_macro_orientation(checker, design, level, macros)
 
+    # Channels between the banks and the spine's own utilization
+    if targets.get("tail_blocks"):
+        check_channels(checker, design, targets, macros, cells)
+
     # Pin sides and layers
     wrong = []
     top_number = layer_number(targets["top_layer"])
@@ -214,7 +242,29 @@ def check_placed(checker, design, level):
                         f"grid reaches M{supply_top}, wanted {targets['top_layer']} for the block pins")
 
     # Scan chains
-    check_chains(checker, design, targets["chains"])
+    check_chains(checker, design, targets["chains"], targets.get("tail_blocks", []))
+
+
+def check_channels(checker, design, targets, macros, cells):
+    banks = sorted((macro for macro in macros if macro["name"] in targets["tail_blocks"]), key=lambda m: m["box"][0])
+    channels = [(west["box"][2], east["box"][0], max(west["box"][1], east["box"][1]), min(west["box"][3], east["box"][3]))
+                for west, east in zip(banks, banks[1:])]
+    widths = [east - west for west, east, _, _ in channels]
+    checker.verdict("channel widths", len(banks) == len(targets["tail_blocks"]) and widths and
+                    max(widths) <= targets["channel_max"],
+                    f"{len(banks)} banks, channels {', '.join(f'{width:.2f}' for width in widths) or 'none'} um, "
+                    f"at most {targets['channel_max']} um")
+    inside = [cell["name"] for cell in cells if not cell["master"].startswith(IGNORED_MASTERS) and any(
+        west <= (cell["box"][0] + cell["box"][2]) / 2 <= east and south <= (cell["box"][1] + cell["box"][3]) / 2 <= north
+        for west, east, south, north in channels)]
+    checker.verdict("empty channels", not inside,
+                    f"{len(inside)} cells in the channels" + (f", first {inside[0]}" if inside else ""))
+    free = area(design["core"]) - sum(area(macro["box"]) for macro in macros) - sum(
+        (east - west) * (north - south) for west, east, south, north in channels)
+    used = sum(area(cell["box"]) for cell in cells if not cell["master"].startswith(IGNORED_MASTERS))
+    checker.verdict("spine utilization", used / free <= targets["spine_utilization_max"],
+                    f"{100 * used / free:.1f}% of the core outside banks and channels, "
+                    f"at most {100 * targets['spine_utilization_max']:.0f}%")
 
 
 def check_macro_orientation(checker, design, level, macros):
@@ -235,7 +285,7 @@ def check_macro_orientation(checker, design, level, macros):
                     f"{len(macros)} macros in facing pairs" if not problems else problems[0])
 
 
-def check_chains(checker, design, wanted):
+def check_chains(checker, design, wanted, tail_blocks):
     plain = [inst["name"] for inst in design["insts"]
              if inst["master"].startswith("DFF") and not inst["master"].startswith("DFFASRHQN")]
     checker.verdict("scan flops", not plain, f"{len(design['flops'])} scan flops, {len(plain)} plain flops")
@@ -245,7 +295,7 @@ def check_chains(checker, design, wanted):
         by_input.setdefault(si_net, []).append(name)
     pins = {pin["name"].replace("\\", ""): pin["net"] for pin in design["pins"]}
 
-    # Follow port and repair buffers from a chain net to the scan inputs that it reaches
+    # Follow buffers, lockup latches and the output gate from a chain net to what it reaches
     def reached(net):
         nets = [net]
         for current in nets:
@@ -255,15 +305,22 @@ def check_chains(checker, design, wanted):
     lengths = []
     seen = set()
     broken = []
+    unlocked = []
     for chain in range(wanted):
         net = pins.get(f"scan_in[{chain}]")
-        out_net = pins.get(f"scan_out[{chain}]")
+        if tail_blocks:
+            block = tail_blocks[chain // (wanted // len(tail_blocks))]
+            out_net = design["block_pins"].get(f"{block}/scan_in[{chain % (wanted // len(tail_blocks))}]")
+        else:
+            out_net = pins.get(f"scan_out[{chain}]")
         length = 0
         complete = False
         while net not in (None, "-") and out_net not in (None, "-"):
             nets = reached(net)
             if out_net in nets:
                 complete = True
+                if not any(candidate in design["latches"] for candidate in nets):
+                    unlocked.append(chain)
                 break
             following = [flop for candidate in nets for flop in by_input.get(candidate, [])]
             if len(following) != 1 or following[0] in seen:
@@ -282,6 +339,8 @@ def check_chains(checker, design, wanted):
     checker.verdict("scan chains", not broken and len(seen) == len(design["flops"]) and spread <= 0.02,
                     f"{wanted} chains of {min(lengths)} to {max(lengths)} flops, "
                     f"{len(design['flops']) - len(seen)} flops off the chains, broken {broken or 'none'}")
+    checker.verdict("lockup latches", not unlocked and not broken,
+                    f"{len(design['latches'])} lockup latches, chains ending without one: {unlocked or 'none'}")
 
 
 def main():

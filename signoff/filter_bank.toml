@@ -7,6 +7,18 @@ synth = "build/flow_bank/results/asap7/filter_bank/base/1_2_yosys.v"
 odb = "build/flow_bank/results/asap7/filter_bank/base/6_final.odb"
 gds = "build/flow_bank/results/asap7/filter_bank/base/6_final.gds"
 
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments on different clocks and at the partition boundary"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/filter_bank_func.sdc"]

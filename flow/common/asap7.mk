@@ -32,6 +32,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_place.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
+export MACRO_CLOCK_PINS = clk wclk rclk core_clk
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 

@@ -1,7 +1,17 @@
 # Scan chain stitch by placement
 
 set block [ord::get_db_block]
+set database [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
+set lockup_master [$database findMaster DLLx1_ASAP7_75t_R]
+set gate_master [$database findMaster AND2x2_ASAP7_75t_R]
+if {$lockup_master eq "NULL" || $gate_master eq "NULL"} {
+  utl::error FLW 913 "Lockup latch DLLx1_ASAP7_75t_R or gate AND2x2_ASAP7_75t_R not found"
+}
+set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 915 "Scan enable net $::env(SCAN_ENABLE_PORT) not found"
+}
 
 # Remove the driver of a net, and of the nets ahead of it while nothing else loads them
 proc release_driver {net} {
@@ -35,13 +45,100 @@ proc release_driver {net} {
   }
 }
 
-# Collect the scan flops with their placed centres
-set flops {}
+# Find the clock port behind a flop's clock net, through buffers, inverters and clock gates
+# A falling-edge flop gets the port's name with a tilde.
+proc clock_root {net} {
+  set inverted ""
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName]$inverted"
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {$inverted eq "" ? "~" : ""}]
+    }
+    set next NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set name [[$pin getMTerm] getName]
+        if {$name eq "CLK" || $name eq "A"} {
+          set next [$pin getNet]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return [$net getName]
+    }
+    set net $next
+  }
+  return [$net getName]
+}
+
+# Order a group climbing its west half and coming down its east half, so both ends stay south
+proc serpentine {group} {
+  set group [lsort -integer -index 1 $group]
+  set half [expr {[llength $group] / 2}]
+  return [concat \
+    [lsort -integer -index 2 [lrange $group 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 2 [lrange $group $half end]]]
+}
+
+# Add a lockup latch on the given clock after a chain net, and return its output net
+proc add_lockup {block master net clock name} {
+  set latch [odb::dbInst_create $block $master $name]
+  set driver [lindex [$net getITerms] 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set location [[$driver getInst] getLocation]
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# Collect the scan flops with their placed centres and clock domains
+set domains [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $root]
   }
+}
+
+# Put the small clock domains first, each domain from west to east
+# A clock's falling-edge flops go just ahead of its rising-edge ones, which capture half a cycle later.
+set sizes [dict create]
+foreach root [dict keys $domains] {
+  dict incr sizes [string trimright $root ~] [llength [dict get $domains $root]]
+}
+set order {}
+foreach root [dict keys $domains] {
+  set base [string trimright $root ~]
+  lappend order [list $root [llength [dict get $domains $root]] [dict get $sizes $base] $base [expr {$root eq $base}]]
+}
+set flops {}
+foreach entry [lsort -integer -index 2 [lsort -index 3 [lsort -integer -index 4 $order]]] {
+  set root [lindex $entry 0]
+  puts "Scan stitch: [lindex $entry 1] flops on $root"
+  set flops [concat $flops [lsort -integer -index 1 [dict get $domains $root]]]
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
@@ -49,41 +146,93 @@ if {$flop_count < $chain_count} {
 }
 puts "Scan stitch: $flop_count flops in $chain_count chains"
 
-# Cut the design into vertical strips of equal flop count, one a chain, from west to east
-set flops [lsort -integer -index 1 $flops]
+# Cut the flops into strips of equal count, one a chain
 set start 0
+set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_count / $chain_count}]
   set strip [lrange $flops $start [expr {$end - 1}]]
   set start $end
 
-  # Climb the west half of the strip and come down the east half, so both ends stay by the south pins
-  set half [expr {[llength $strip] / 2}]
-  set order [concat \
-    [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
-
-  set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
-  set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    utl::error FLW 912 "Scan ports of chain $chain not found"
+  # Group the strip by clock domain in the global order
+  set groups {}
+  set group {}
+  set current ""
+  foreach entry $strip {
+    if {[lindex $entry 3] ne $current && $group ne {}} {
+      lappend groups $group
+      set group {}
+    }
+    set current [lindex $entry 3]
+    lappend group $entry
   }
+  lappend groups $group
 
-  # Link scan_in, the flops and scan_out
+  # Start the chain at its scan input
+  set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    utl::error FLW 912 "Scan input of chain $chain not found"
+  }
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "$::env(SCAN_IN_PORT)_$chain"]
     $scan_in connect $previous
   }
-  foreach entry $order {
-    set inst [lindex $entry 0]
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
-      [$inst findITerm QN] connect $previous
+
+  # A block's scan input on the same net ends the top's segment, so free it first
+  set tail NULL
+  if {[info exists ::env(SCAN_TAIL_BLOCKS)]} {
+    set tail [$block findInst "[lindex $::env(SCAN_TAIL_BLOCKS) [expr {$chain / $::env(SCAN_TAIL_CHAINS)}]]"]
+    if {$tail eq "NULL"} {
+      utl::error FLW 914 "Block instance for chain $chain not found"
     }
+    set tail [$tail findITerm "$::env(SCAN_IN_PORT)\[[expr {$chain % $::env(SCAN_TAIL_CHAINS)}]\]"]
+    $tail disconnect
   }
+
+  # Link the flops, with a lockup latch wherever the clock changes
+  set last_clock NULL
+  set last_root ""
+  set group_index 0
+  foreach group $groups {
+    set ordered [serpentine $group]
+
+    # Keep a synchronizer's first stage off the end of a group, where it would feed a latch
+    if {[string match {*stage1*} [[lindex $ordered end 0] getName]]} {
+      set ordered [concat [list [lindex $ordered end]] [lrange $ordered 0 end-1]]
+    }
+    set root [lindex $group 0 3]
+    if {$last_clock ne "NULL" && "$root~" ne $last_root} {
+      set previous [add_lockup $block $lockup_master $previous $last_clock "scan_lockup_${chain}_$group_index"]
+      incr lockups
+    }
+    foreach entry $ordered {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        [$inst findITerm QN] connect $previous
+      }
+      set last_clock [[$inst findITerm CLK] getNet]
+    }
+    set last_root $root
+    incr group_index
+  }
+
+  # Hand over to the block's chain, or end at the scan output, behind a lockup latch
+  set previous [add_lockup $block $lockup_master $previous $last_clock "scan_lockup_${chain}_end"]
+  incr lockups
+  if {$tail ne "NULL"} {
+    $tail connect $previous
+    puts "Scan stitch: chain $chain has [llength $strip] flops ahead of [[$tail getInst] getName]"
+    continue
+  }
+  set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  if {$scan_out eq "NULL"} {
+    utl::error FLW 912 "Scan output of chain $chain not found"
+  }
+
   # Free scan_out from its tie, which it shares with other loads only before the tie fanout repair
   set out_net [$scan_out getNet]
   $scan_out disconnect
@@ -91,6 +240,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     release_driver $out_net
     odb::dbNet_destroy $out_net
   }
+
+  # Gate scan_out with scan_en, so that the lockup's half-cycle launch is timed in shift mode only
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set location [[$block findInst "scan_lockup_${chain}_end"] getLocation]
+  $gate setLocation [lindex $location 0] [lindex $location 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set previous [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $previous
   $scan_out connect $previous
-  puts "Scan stitch: chain $chain has [llength $order] flops"
+  puts "Scan stitch: chain $chain has [llength $strip] flops"
 }
+puts "Scan stitch: $lockups lockup latches"

@@ -35,15 +35,25 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
 
 # Scan
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 16
+export SCAN_TAIL_BLOCKS = u_bank_0 u_bank_1 u_bank_2 u_bank_3
+export SCAN_TAIL_CHAINS = 4
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+# The banks' registers sit behind their own tree, whose mean arrival comes from the bank's slow view.
+export MACRO_LATENCY_FILES = $(BANK_RESULTS)/filter_bank_latency_slow.txt
+
+# GDS
+export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
 
 # Final report
 # M8 and M9 have no resistance in the platform, which stops the drop analysis (PSM-0021).

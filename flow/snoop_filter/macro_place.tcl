@@ -21,9 +21,21 @@ if {[llength $bank_names] != 4} {
 }
 set bank_y [expr {$core_south + $row_height * round($::env(SPINE_HEIGHT) / $row_height)}]
 set bank_x $core_west
+set bank_edges {}
 foreach name [lsort -dictionary $bank_names] {
   place_macro -macro_name $name -location [list $bank_x $bank_y] -orientation R0
+  lappend bank_edges [list $bank_x [expr {$bank_x + $::env(BANK_WIDTH)}]]
   set bank_x [expr {$site_width * ceil(($bank_x + $::env(BANK_WIDTH) + $::env(BANK_CHANNEL)) / $site_width)}]
+}
+
+# Keep cells out of the channels between banks, which carry only the banks' straps and routes
+set bank_top [expr {$bank_y + $::env(BANK_HEIGHT)}]
+for {set index 1} {$index < [llength $bank_edges]} {incr index} {
+  set west [lindex $bank_edges [expr {$index - 1}] 1]
+  set east [lindex $bank_edges $index 0]
+  odb::dbBlockage_create $block [expr {round($west * $micron)}] [expr {round($bank_y * $micron)}] \
+    [expr {round($east * $micron)}] [expr {round($bank_top * $micron)}]
+  puts [format "Channel blockage %.3f to %.3f" $west $east]
 }
 
 # Put the two register files in the middle of the spine with their pins facing the central logic between them

@@ -83,7 +83,7 @@ TARGETS = {
                       "test_mode": "west", "*": "south"},
         "halo": 1.08, "top_layer": "M7", "chains": 16,
         "tail_blocks": ["u_bank_0", "u_bank_1", "u_bank_2", "u_bank_3"],
-        "channel_max": 12.0, "spine_utilization_max": 0.70,
+        "channel_max": 12.0, "spine_utilization_max": 0.70, "off_chain": ["u_tap."],
         "config": "flow/snoop_filter/config.mk",
     },
 }
@@ -242,7 +242,7 @@ def check_placed(checker, design, level):
                         f"grid reaches M{supply_top}, wanted {targets['top_layer']} for the block pins")
 
     # Scan chains
-    check_chains(checker, design, targets["chains"], targets.get("tail_blocks", []))
+    check_chains(checker, design, targets["chains"], targets.get("tail_blocks", []), targets.get("off_chain", []))
 
 
 def check_channels(checker, design, targets, macros, cells):
@@ -285,10 +285,14 @@ def check_macro_orientation(checker, design, level, macros):
                     f"{len(macros)} macros in facing pairs" if not problems else problems[0])
 
 
-def check_chains(checker, design, wanted, tail_blocks):
+def check_chains(checker, design, wanted, tail_blocks, off_chain):
     plain = [inst["name"] for inst in design["insts"]
              if inst["master"].startswith("DFF") and not inst["master"].startswith("DFFASRHQN")]
-    checker.verdict("scan flops", not plain, f"{len(design['flops'])} scan flops, {len(plain)} plain flops")
+    kept = [name for name in plain if name.startswith(tuple(off_chain))]
+    plain = [name for name in plain if name not in kept]
+    checker.verdict("scan flops", not plain, f"{len(design['flops'])} scan flops, {len(plain)} plain flops"
+                    + (f", {len(kept)} TAP flops kept off the chains" if off_chain else "")
+                    + (f", first {plain[0]}" if plain else ""))
 
     by_input = {}
     for name, (si_net, _) in design["flops"].items():

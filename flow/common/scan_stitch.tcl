@@ -1,5 +1,6 @@
 # Scan chain stitch by placement
 
+source $::env(FLOW_COMMON)/scan_clock.tcl
 set block [ord::get_db_block]
 set database [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
@@ -43,46 +44,6 @@ proc release_driver {net} {
       }
     }
   }
-}
-
-# Find the clock port behind a flop's clock net, through buffers, inverters and clock gates
-# A falling-edge flop gets the port's name with a tilde.
-proc clock_root {net} {
-  set inverted ""
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "[$bterm getName]$inverted"
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {[string match INV* [[$inst getMaster] getName]]} {
-      set inverted [expr {$inverted eq "" ? "~" : ""}]
-    }
-    set next NULL
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set name [[$pin getMTerm] getName]
-        if {$name eq "CLK" || $name eq "A"} {
-          set next [$pin getNet]
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      return [$net getName]
-    }
-    set net $next
-  }
-  return [$net getName]
 }
 
 # Order a group climbing its west half and coming down its east half, so both ends stay south

@@ -1,7 +1,9 @@
 # Scan flop swap
 
+source $::env(FLOW_COMMON)/scan_clock.tcl
 set block [ord::get_db_block]
 set database [ord::get_db]
+set excluded [expr {[info exists ::env(SCAN_EXCLUDED_CLOCKS)] ? $::env(SCAN_EXCLUDED_CLOCKS) : {}}]
 set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
 if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "Scan enable net $::env(SCAN_ENABLE_PORT) not found"
@@ -12,6 +14,10 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive threshold]} {
+    continue
+  }
+  set root [string trimright [clock_root [[$inst findITerm CLK] getNet]] ~]
+  if {[lsearch -exact $excluded $root] >= 0} {
     continue
   }
   set scan_master [$database findMaster SDFHx${drive}_ASAP7_75t_${threshold}]
@@ -27,12 +33,13 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "Scan swap: $swapped flops replaced"
+puts "Scan swap: $swapped flops replaced, flops on [join $excluded {, }] kept off the chains"
 
 # Refuse flops that have no scan twin outside the reset synchronizers
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]} {
+  if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name] &&
+      [lsearch -exact $excluded [string trimright [clock_root [[$inst findITerm CLK] getNet]] ~]] < 0} {
     utl::error FLW 902 "Flop [$inst getName] ($master_name) has no scan twin"
   }
 }

@@ -44,6 +44,8 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 16
 export SCAN_TAIL_BLOCKS = u_bank_0 u_bank_1 u_bank_2 u_bank_3
 export SCAN_TAIL_CHAINS = 4
+# The TAP's registers stay off the chains, so that the TAP keeps control of test
+export SCAN_EXCLUDED_CLOCKS = tap_tck
 
 # Placement
 export PLACE_DENSITY = 0.60

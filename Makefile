@@ -38,17 +38,16 @@ include scripts/checks.mk
 # Sign off both levels from the flow's results, then run the project's own checks on them
 SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures coverage
 signoff-bank:
-	signoff run signoff/filter_bank.toml -j $(THREADS) --out build/signoff/filter_bank
+	signoff run signoff/filter_bank.toml -j $(THREADS) --record --out build/signoff/filter_bank
 
 signoff-top:
-	signoff run signoff/snoop_filter.toml -j $(THREADS) --out build/signoff/snoop_filter
+	signoff run signoff/snoop_filter.toml -j $(THREADS) --record --out build/signoff/snoop_filter
 
 signoff: bank-final top-final
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(PYTHON) scripts/signoff_csv.py build/signoff/signoff.csv build/signoff/filter_bank build/signoff/snoop_filter; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -493,10 +493,20 @@ first request.
 Clock and power plan
 ====================
 
-``core_clk`` enters at the south edge under the spine's midpoint. A top trunk
-delivers it with equal latency to the four bank clock pins and to the top's
-registers. In each bank the pin feeds the root clock gate and then the bank's
-own tree. Register groups are clock-gated by Yosys in both levels, and the
+``core_clk`` enters at the south edge under the spine's midpoint. The top's
+tree clocks the banks' registers and the top's registers together: each bank
+clock pin is fed ahead of the top's registers by the bank's own mean register
+insertion delay, which the bank's slow view records (390 ps at SS in the first
+routed bank). In each bank the pin feeds the root clock gate and then the
+bank's own tree.
+
+The macros' clock pins lie far from the registers that talk to them (the
+directory macros' pins are at their north edge). The tree builder would put
+them on a macro tree of their own, so they are held off it and fed afterwards
+from a buffer beside each pin. The buffer's input is tapped from the register
+tree at the node whose arrival, plus the buffer and its wire, comes nearest the
+mean register arrival. Clock wires are estimated on M5, the layer that carries
+the tree. Register groups are clock-gated by Yosys in both levels, and the
 phase counter is never gated. Gating at each partition's root is needed to
 meet the idle-power target (standard-cell power with no requests at most 15%
 of full load). It widens the skew between partition trees in shift, and the

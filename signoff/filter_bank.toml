@@ -13,6 +13,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between chain segments on different clocks and at the partition boundary"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "cfg_pair_lock"]
+reason = "the bank has no test-mode logic of its own, and reads the pair-lock vector only in an assertion that the top's lock flag agrees with it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -38,6 +43,15 @@ sdc = ["constraints/filter_bank_mbist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+
+# The bank is tested where it stands in the top's testbench, which needs the top's register files
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [power]
 workload = "test=workload"

@@ -254,11 +254,12 @@ def check_channels(checker, design, targets, macros, cells):
                     max(widths) <= targets["channel_max"],
                     f"{len(banks)} banks, channels {', '.join(f'{width:.2f}' for width in widths) or 'none'} um, "
                     f"at most {targets['channel_max']} um")
-    inside = [cell["name"] for cell in cells if not cell["master"].startswith(IGNORED_MASTERS) and any(
+    inside = [cell["name"] for cell in cells if not cell["master"].startswith(IGNORED_MASTERS)
+              and not re.fullmatch(r"(input|output)\d+", cell["name"]) and any(
         west <= (cell["box"][0] + cell["box"][2]) / 2 <= east and south <= (cell["box"][1] + cell["box"][3]) / 2 <= north
         for west, east, south, north in channels)]
     checker.verdict("empty channels", not inside,
-                    f"{len(inside)} cells in the channels" + (f", first {inside[0]}" if inside else ""))
+                    f"{len(inside)} cells other than port buffers in the channels" + (f", first {inside[0]}" if inside else ""))
     free = area(design["core"]) - sum(area(macro["box"]) for macro in macros) - sum(
         (east - west) * (north - south) for west, east, south, north in channels)
     used = sum(area(cell["box"]) for cell in cells if not cell["master"].startswith(IGNORED_MASTERS))

@@ -28,13 +28,15 @@ foreach name [lsort -dictionary $bank_names] {
   set bank_x [expr {$site_width * ceil(($bank_x + $::env(BANK_WIDTH) + $::env(BANK_CHANNEL)) / $site_width)}]
 }
 
-# Keep cells out of the channels between banks, which carry only the banks' straps and routes
+# Keep logic out of the channels between banks, which carry the banks' straps and routes
+# The blockages are soft, so that the buffers of the north ports above the banks can still legalize there.
 set bank_top [expr {$bank_y + $::env(BANK_HEIGHT)}]
 for {set index 1} {$index < [llength $bank_edges]} {incr index} {
   set west [lindex $bank_edges [expr {$index - 1}] 1]
   set east [lindex $bank_edges $index 0]
-  odb::dbBlockage_create $block [expr {round($west * $micron)}] [expr {round($bank_y * $micron)}] \
-    [expr {round($east * $micron)}] [expr {round($bank_top * $micron)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($west * $micron)}] [expr {round($bank_y * $micron)}] \
+    [expr {round($east * $micron)}] [expr {round($bank_top * $micron)}]]
+  $blockage setSoft
   puts [format "Channel blockage %.3f to %.3f" $west $east]
 }
 

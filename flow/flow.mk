@@ -25,6 +25,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/snoop_filter/base
 # Synthesize the bank and size its outline
 bank-synth:
 	@echo "flow: bank synthesis"
+	$(PYTHON) $(PROJECT_ROOT)/scripts/stage_stamp.py bank $(BANK_WORK) $(BANK_WORK)
 	$(BANK_MAKE) synth
 	$(PYTHON) $(PROJECT_ROOT)/flow/common/floorplan.py bank $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/filter_bank_floorplan.mk
 
@@ -79,11 +80,13 @@ bank-final: bank-route
 # Synthesize the top with the bank as a black box
 top-synth:
 	@echo "flow: top synthesis"
+	$(PYTHON) $(PROJECT_ROOT)/scripts/stage_stamp.py top $(TOP_WORK) $(BANK_WORK)
 	$(TOP_MAKE) synth
 
 # Size the top from its netlist and the bank's outline, then floorplan it
 top-floorplan: top-synth bank-abstract
 	@echo "flow: top floorplan"
+	$(PYTHON) $(PROJECT_ROOT)/scripts/stage_stamp.py top $(TOP_WORK) $(BANK_WORK)
 	$(PYTHON) $(PROJECT_ROOT)/flow/common/floorplan.py top $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/snoop_filter_floorplan.mk $(BANK_WORK)/filter_bank_floorplan.mk
 	$(TOP_MAKE) floorplan
 

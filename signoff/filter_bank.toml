@@ -2,6 +2,10 @@ include = "signoff/filter_bank.limits.toml"
 design = "designs/filter_bank.json"
 patience = 2
 
+# The bench run whose activity gives power and IR; -D bench_run=mbist takes the concurrent MBIST run
+[vars]
+bench_run = "workload"
+
 [files]
 synth = "build/flow_bank/results/asap7/filter_bank/base/1_2_yosys.v"
 odb = "build/flow_bank/results/asap7/filter_bank/base/6_final.odb"
@@ -54,7 +58,7 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [power]
-workload = "test=workload"
+workload = "test=$bench_run"
 
 # Port budgets at the bank pins, derived from the top's registers beside them
 [[timing.port]]

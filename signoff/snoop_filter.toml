@@ -2,6 +2,10 @@ include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
 patience = 4
 
+# The bench run whose activity gives power and IR; -D bench_run=mbist takes the concurrent MBIST run
+[vars]
+bench_run = "workload"
+
 [files]
 synth = "build/flow_top/results/asap7/snoop_filter/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/snoop_filter/base/6_final.odb"
@@ -54,4 +58,4 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [power]
-workload = "test=workload"
+workload = "test=$bench_run"

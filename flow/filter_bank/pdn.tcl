@@ -17,6 +17,7 @@ add_pdn_connect -grid bank_grid -layers {M2 M5}
 add_pdn_connect -grid bank_grid -layers {M5 M6}
 
 # Drop the cell grid's M5 straps onto the M4 rails of the directory macros
+# The macro grid has no halo, so that the rails of the rows beside the macros keep their vias.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -orient {R0 MY} \
-  -halo {1.08 1.08 1.08 1.08} -default
+  -halo {0 0 0 0} -default
 add_pdn_connect -grid macro_grid -layers {M4 M5}

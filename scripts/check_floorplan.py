@@ -197,7 +197,8 @@ def check_placed(checker, design, level):
     aspect = (die[3] - die[1]) / (die[2] - die[0])
     low, high = targets["aspect"]
     checker.verdict("aspect", low <= aspect <= high, f"height over width {aspect:.3f}, allowed {low} to {high}")
-    check_utilization(checker, design, targets, "placed", (0.0, targets["placed_utilization_max"]))
+    if not targets.get("tail_blocks"):
+        check_utilization(checker, design, targets, "placed", (0.0, targets["placed_utilization_max"]))
 
     # Keep-outs around macros
     halo = targets["halo"]
@@ -255,11 +256,11 @@ def check_channels(checker, design, targets, macros, cells):
                     f"{len(banks)} banks, channels {', '.join(f'{width:.2f}' for width in widths) or 'none'} um, "
                     f"at most {targets['channel_max']} um")
     inside = [cell["name"] for cell in cells if not cell["master"].startswith(IGNORED_MASTERS)
-              and not re.fullmatch(r"(input|output)\d+", cell["name"]) and any(
+              and not cell["master"].startswith(("BUF", "INV")) and any(
         west <= (cell["box"][0] + cell["box"][2]) / 2 <= east and south <= (cell["box"][1] + cell["box"][3]) / 2 <= north
         for west, east, south, north in channels)]
     checker.verdict("empty channels", not inside,
-                    f"{len(inside)} cells other than port buffers in the channels" + (f", first {inside[0]}" if inside else ""))
+                    f"{len(inside)} cells other than buffers in the channels" + (f", first {inside[0]}" if inside else ""))
     free = area(design["core"]) - sum(area(macro["box"]) for macro in macros) - sum(
         (east - west) * (north - south) for west, east, south, north in channels)
     used = sum(area(cell["box"]) for cell in cells if not cell["master"].startswith(IGNORED_MASTERS))

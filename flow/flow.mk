@@ -94,6 +94,8 @@ top-floorplan: top-synth bank-abstract
 top-place: top-floorplan
 	@echo "flow: top placement"
 	$(TOP_MAKE) place
+	$(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_report.tcl run
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py top $(TOP_WORK)
 
 # Build the top's clock tree

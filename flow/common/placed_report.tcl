@@ -22,10 +22,30 @@ estimate_parasitics -placement
 
 # Find unconstrained endpoints and unclocked registers
 utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
+check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops
 set messages [string trim [utl::teeStringEnd]]
 if {$messages ne ""} {
   lappend failures "check_setup: [lindex [split $messages "\n"] 0]"
+}
+
+# Find inputs without an input delay, which only the asynchronous inputs may be, bounded by a maximum delay
+set asynchronous [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : {}}]
+utl::teeStringBegin
+check_setup -verbose -no_input_delay
+set messages [string trim [utl::teeStringEnd]]
+foreach line [split $messages "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match {*input*delay*} $name] || [string match {Warning*} $name]} {
+    continue
+  }
+  if {[lsearch -exact $asynchronous $name] < 0} {
+    lappend failures "input $name has no input delay"
+  }
+}
+foreach name $asynchronous {
+  if {[llength [find_timing_paths -from [get_ports $name] -path_delay max]] == 0} {
+    lappend failures "asynchronous input $name is not bounded by a maximum delay"
+  }
 }
 
 # Check the macros: placed, fixed, inside the core and apart

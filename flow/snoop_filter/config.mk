@@ -50,6 +50,10 @@ export SCAN_EXCLUDED_CLOCKS = tap_tck
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Placed design gate
+# The resets are asynchronous inputs, bounded by a maximum delay in place of an input delay
+export ASYNC_INPUTS = core_rst_n ring_rst_n tap_trst_n
+
 # Clock tree
 # The banks' registers sit behind their own tree, whose mean arrival comes from the bank's slow view.
 export MACRO_LATENCY_FILES = $(BANK_RESULTS)/filter_bank_latency_slow.txt

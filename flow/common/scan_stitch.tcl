@@ -55,6 +55,32 @@ proc serpentine {group} {
     [lsort -integer -decreasing -index 2 [lrange $group $half end]]]
 }
 
+# Order a group by clock branch: the branches along the serpentine of their centres, each branch's flops in
+# a serpentine of their own. Neighbours on one branch of the tree are clocked together, which keeps the
+# shift path's hold repair small.
+proc branch_order {group} {
+  set branches [dict create]
+  foreach entry $group {
+    dict lappend branches [lindex $entry 4] $entry
+  }
+  set centres {}
+  foreach branch [dict keys $branches] {
+    set members [dict get $branches $branch]
+    set x 0
+    set y 0
+    foreach entry $members {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    lappend centres [list $branch [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres] {
+    set ordered [concat $ordered [serpentine [dict get $branches [lindex $centre 0]]]]
+  }
+  return $ordered
+}
+
 # Add a lockup latch on the given clock after a chain net, and return its output net
 proc add_lockup {block master net clock name} {
   set latch [odb::dbInst_create $block $master $name]
@@ -80,7 +106,8 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     set root [clock_root [[$inst findITerm CLK] getNet]]
-    dict lappend domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $root]
+    dict lappend domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $root \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 
@@ -156,7 +183,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last_root ""
   set group_index 0
   foreach group $groups {
-    set ordered [serpentine $group]
+    set ordered [branch_order $group]
 
     # Keep a synchronizer's first stage off the end of a group, where it would feed a latch
     if {[string match {*stage1*} [[lindex $ordered end 0] getName]]} {

@@ -5,69 +5,69 @@ module bank_issue
 #(
     parameter int BANK = 0
 ) (
-    input  logic                        clk,
-    input  logic                        reset,
-    input  logic                        arbitrate,
-    input  logic                        bank_open,
-    input  logic [CORES-1:0]            head_valid,
-    input  logic [CORES-1:0][1:0]       head_opcode,
-    input  logic [CORES-1:0][TAG_W-1:0] head_tag,
-    input  logic [CORES-1:0][SET_W-1:0] head_set,
-    input  logic [CORES-1:0]            head_waiting,
-    output logic [CORES-1:0]            queue_pop,
-    input  logic                        staged_valid,
-    input  logic                        staged_unique,
-    input  logic [TAG_W-1:0]            staged_tag,
-    input  logic [SET_W-1:0]            staged_set,
-    input  logic [5:0]                  staged_index,
-    output logic                        staged_take,
-    input  logic                        walk_valid,
-    input  logic [2:0]                  walk_opcode,
-    input  logic [SET_W-1:0]            walk_set,
-    input  logic [1:0]                  walk_pair,
-    output logic                        walk_take,
-    input  logic                        read_resources_ok,
-    input  logic                        walk_resources_ok,
-    input  logic [CORES-1:0]            staging_channel_free,
-    input  logic [CORES-1:0][2:0]       staging_free_slot,
-    input  logic [4:0]                  race_free_index,
-    output logic                        has_read,
-    output logic                        has_evict,
-    input  logic                        read_go,
-    output logic                        grant_any,
-    output logic                        read_reserve,
-    output logic                        walk_reserve,
-    output logic                        race_pending,
-    output logic [4:0]                  race_pending_index,
-    output logic                        race_allocate,
-    output logic [5:0]                  race_allocate_staging,
-    input  logic [PAIRS-1:0]            pair_locked,
-    input  logic [CORES-1:0]            changing_channels,
-    input  logic [1:0]                  inject_mode,
-    input  logic [1:0]                  inject_bank,
-    output logic                        inject_taken,
-    output logic                        check_valid,
-    output logic [LINE_W-1:0]           check_line,
-    output logic [CORES-1:0]            check_mask,
-    input  logic                        check_conflict,
-    input  logic [4:0]                  check_index,
-    output logic                        outcome_valid,
-    output logic [5:0]                  outcome_index,
-    output logic                        outcome_write,
-    output logic [LINE_W:0]             outcome_payload,
-    output logic                        outcome_park,
-    output logic                        outcome_block,
-    output logic [4:0]                  outcome_park_index,
-    output logic                        cancel_valid,
-    output logic                        lookup_valid,
-    output logic [2:0]                  lookup_opcode,
-    output logic [2:0]                  lookup_core,
-    output logic                        lookup_locked,
-    output logic [SET_W-1:0]            lookup_set,
-    output logic [TAG_W-1:0]            lookup_tag,
-    output logic [4:0]                  lookup_race,
-    output logic [1:0]                  lookup_pair,
-    output logic [1:0]                  lookup_inject
+    input  logic                             clk,
+    input  logic                             reset,
+    input  logic                             arbitrate,
+    input  logic                             bank_open,
+    input  logic [CORES-1:0]                 head_valid,
+    input  logic [CORES-1:0][1:0]            head_opcode,
+    input  logic [CORES-1:0][1:0]            head_select,
+    input  logic [CORES-1:0][1:0][TAG_W-1:0] queue_tag,
+    input  logic [CORES-1:0][1:0][SET_W-1:0] queue_set,
+    input  logic [CORES-1:0]                 head_waiting,
+    output logic [CORES-1:0]                 queue_pop,
+    input  logic                             staged_valid,
+    input  logic                             staged_unique,
+    input  logic [TAG_W-1:0]                 staged_tag,
+    input  logic [SET_W-1:0]                 staged_set,
+    input  logic [5:0]                       staged_index,
+    output logic                             staged_take,
+    input  logic                             walk_valid,
+    input  logic [2:0]                       walk_opcode,
+    input  logic [SET_W-1:0]                 walk_set,
+    input  logic [1:0]                       walk_pair,
+    output logic                             walk_take,
+    input  logic                             read_resources_ok,
+    input  logic                             walk_resources_ok,
+    input  logic [CORES-1:0]                 staging_channel_free,
+    input  logic [CORES-1:0][2:0]            staging_free_slot,
+    input  logic [4:0]                       race_free_index,
+    output logic                             has_read,
+    output logic                             has_evict,
+    input  logic                             read_go,
+    output logic                             grant_any,
+    output logic                             read_reserve,
+    output logic                             walk_reserve,
+    output logic                             race_pending,
+    output logic [4:0]                       race_pending_index,
+    output logic [5:0]                       race_allocate_staging,
+    input  logic [PAIRS-1:0]                 pair_locked,
+    input  logic [CORES-1:0]                 changing_channels,
+    input  logic [1:0]                       inject_mode,
+    input  logic [1:0]                       inject_bank,
+    output logic                             inject_taken,
+    output logic                             check_valid,
+    output logic [LINE_W-1:0]                check_line,
+    output logic [CORES-1:0]                 check_mask,
+    input  logic                             check_conflict,
+    input  logic [4:0]                       check_index,
+    output logic                             outcome_valid,
+    output logic [5:0]                       outcome_index,
+    output logic                             outcome_write,
+    output logic [LINE_W:0]                  outcome_payload,
+    output logic                             outcome_hold,
+    output logic                             outcome_block,
+    output logic [4:0]                       outcome_park_index,
+    output logic                             cancel_valid,
+    output logic                             lookup_valid,
+    output logic [2:0]                       lookup_opcode,
+    output logic [2:0]                       lookup_core,
+    output logic                             lookup_locked,
+    output logic [SET_W-1:0]                 lookup_set,
+    output logic [TAG_W-1:0]                 lookup_tag,
+    output logic [4:0]                       lookup_race,
+    output logic [1:0]                       lookup_pair,
+    output logic [1:0]                       lookup_inject
 );
 
     localparam logic [1:0] KIND_QUEUE_READ  = 2'd0;
@@ -109,7 +109,6 @@ module bank_issue
     logic [2:0]       pre_channel;
     logic [2:0]       pre_core;
     logic             pre_locked;
-    logic [TAG_W-1:0] pre_tag;
     logic [SET_W-1:0] pre_set;
     logic [4:0]       pre_race;
     logic [5:0]       pre_staging;
@@ -185,8 +184,12 @@ module bank_issue
         for (int channel = 0; channel < CORES; channel++) begin
             chosen_channel = chosen_channel | ({3{grant[channel]}} & 3'(channel));
             chosen_opcode  = chosen_opcode  | ({2{grant[channel]}} & head_opcode[channel]);
-            chosen_tag     = chosen_tag     | ({TAG_W{grant[channel]}} & head_tag[channel]);
-            chosen_set     = chosen_set     | ({SET_W{grant[channel]}} & head_set[channel]);
+            for (int slot = 0; slot < 2; slot++) begin
+                chosen_tag = chosen_tag | ({TAG_W{grant[channel] && head_select[channel][slot]}} &
+                                           queue_tag[channel][slot]);
+                chosen_set = chosen_set | ({SET_W{grant[channel] && head_select[channel][slot]}} &
+                                           queue_set[channel][slot]);
+            end
             chosen_slot    = chosen_slot    | ({3{grant[channel]}} & staging_free_slot[channel]);
         end
     end
@@ -218,19 +221,16 @@ module bank_issue
             if (walk_go) begin
                 pre_kind   <= KIND_WALK;
                 pre_opcode <= walk_opcode;
-                pre_tag    <= '0;
                 pre_set    <= walk_set;
                 pre_pair   <= walk_pair;
             end else if (grant[CORES]) begin
                 pre_kind   <= KIND_STAGED_READ;
                 pre_opcode <= staged_unique ? LOOKUP_READ_UNIQUE : LOOKUP_READ_SHARED;
-                pre_tag    <= staged_tag;
                 pre_set    <= staged_set;
                 pre_pair   <= '0;
             end else begin
                 pre_kind   <= (chosen_opcode == LOOKUP_EVICT[1:0]) ? KIND_EVICT : KIND_QUEUE_READ;
                 pre_opcode <= {1'b0, chosen_opcode};
-                pre_tag    <= chosen_tag;
                 pre_set    <= chosen_set;
                 pre_pair   <= '0;
             end
@@ -238,8 +238,9 @@ module bank_issue
     end
 
     // Prepare the race check of the next cycle
-    // The check fields are registered apart from the pre-issue fields and are zero when no check is due, because
-    // the top merges the two banks of a port with an OR. Without a grant the tag, set and masks are zero already.
+    // The check fields are zero when no check is due, because the top merges the two banks of a port with an OR.
+    // Without a grant the tag, set and masks are zero already. A walk step's tag is zero as well, so the tag
+    // register also serves the issue register.
     for (genvar channel = 0; channel < CORES; channel++) begin : g_head_read
         assign head_read[channel] = head_opcode[channel] != LOOKUP_EVICT[1:0];
     end
@@ -280,16 +281,15 @@ module bank_issue
     assign outcome_valid      = pre_valid && pre_is_read;
     assign outcome_index      = pre_staging;
     assign outcome_write      = pre_kind == KIND_QUEUE_READ;
-    assign outcome_payload    = {pre_opcode == LOOKUP_READ_UNIQUE, make_line(pre_tag, pre_set, 2'(BANK))};
-    assign outcome_park       = park;
+    assign outcome_payload    = {pre_opcode == LOOKUP_READ_UNIQUE, make_line(check_tag, pre_set, 2'(BANK))};
+    assign outcome_hold       = pre_hold;
     assign outcome_block      = check_conflict;
     assign outcome_park_index = check_index;
     assign cancel_valid       = park && !pre_hold;
 
-    // Take the race entry of a read that goes ahead, or of a walk step
+    // Offer the race entry of a read or walk step, which the race table takes unless the check conflicts
     assign race_pending          = pre_valid && ((pre_is_read && !pre_hold) || pre_kind == KIND_WALK);
     assign race_pending_index    = pre_race;
-    assign race_allocate         = race_pending && !park;
     assign race_allocate_staging = pre_staging;
 
     // Attach an armed error injection to the next lookup of this bank
@@ -322,7 +322,7 @@ module bank_issue
             lookup_core   <= pre_core;
             lookup_locked <= pre_locked;
             lookup_set    <= pre_set;
-            lookup_tag    <= pre_tag;
+            lookup_tag    <= check_tag;
             lookup_race   <= pre_race;
             lookup_pair   <= pre_pair;
             lookup_inject <= inject_armed ? inject_mode : 2'd0;

@@ -19,22 +19,24 @@ module completion_queue
 );
 
     localparam int POINTER_W = $clog2(DEPTH);
+    localparam int STORED_W  = HOME_W - 2;
 
-    logic [DEPTH-1:0][HOME_W-1:0] entries;
-    logic [POINTER_W-1:0]         write_pointer;
-    logic [POINTER_W-1:0]         read_pointer;
-    logic [POINTER_W:0]           stored;
-    logic [POINTER_W:0]           reserved;
-    logic [POINTER_W:0]           reserved_next;
-    logic [POINTER_W:0]           reserved_kept;
-    logic [POINTER_W:0]           reserved_cancel;
-    logic                         output_load;
-    logic                         fifo_empty;
-    logic                         pop;
-    logic                         direct;
-    logic                         push;
-    logic                         home_ready_seen;
-    logic                         home_valid_seen;
+    logic [DEPTH-1:0][STORED_W-1:0] entries;
+    logic [STORED_W-1:0]            read_entry;
+    logic [POINTER_W-1:0]           write_pointer;
+    logic [POINTER_W-1:0]           read_pointer;
+    logic [POINTER_W:0]             stored;
+    logic [POINTER_W:0]             reserved;
+    logic [POINTER_W:0]             reserved_next;
+    logic [POINTER_W:0]             reserved_kept;
+    logic [POINTER_W:0]             reserved_cancel;
+    logic                           output_load;
+    logic                           fifo_empty;
+    logic                           pop;
+    logic                           direct;
+    logic                           push;
+    logic                           home_ready_seen;
+    logic                           home_valid_seen;
 
     // Let home_ready load the output register directly
     assign output_load = home_ready || !home_valid;
@@ -51,18 +53,21 @@ module completion_queue
         end
     end
 
+    // Restore the bank number from line address bits [2:1]
+    assign read_entry = entries[read_pointer];
+
     always_ff @(posedge clk) begin
         if (pop) begin
-            home_payload <= entries[read_pointer];
+            home_payload <= {read_entry[STORED_W-1], read_entry[2:1], read_entry[STORED_W-2:0]};
         end else if (direct) begin
             home_payload <= write_payload;
         end
     end
 
-    // Store completions behind the output register
+    // Store completions behind the output register, without the bank number
     always_ff @(posedge clk) begin
         if (push) begin
-            entries[write_pointer] <= write_payload;
+            entries[write_pointer] <= {write_payload[HOME_W-1], write_payload[STORED_W-2:0]};
         end
     end
 

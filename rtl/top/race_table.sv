@@ -12,7 +12,6 @@ module race_table
     output logic [4:0]                   free_high_index,
     input  logic [1:0]                   pending_valid,
     input  logic [1:0][4:0]              pending_index,
-    input  logic [1:0]                   allocate_valid,
     input  logic [1:0][5:0]              allocate_staging,
     input  logic [1:0]                   check_valid,
     input  logic [1:0][LINE_W-1:0]       check_line,
@@ -175,22 +174,26 @@ module race_table
 
     assign lookup_staging = staging[lookup_index];
 
-    // Update the entries
+    // Take a pending entry unless its own port's check conflicts
+    // A pending entry is always free and walk steps carry no check, so the conflict alone decides, as the last
+    // gate ahead of the state register.
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         logic low_hit;
         logic high_hit;
         logic [1:0] result_hit;
 
-        assign low_hit       = allocate_valid[0] && pending_index[0] == 5'(entry);
-        assign high_hit      = allocate_valid[1] && pending_index[1] == 5'(entry);
+        assign low_hit       = pending_valid[0] && pending_index[0] == 5'(entry);
+        assign high_hit      = pending_valid[1] && pending_index[1] == 5'(entry);
         assign result_hit[0] = result_valid[0] && result_index[0] == 5'(entry);
         assign result_hit[1] = result_valid[1] && result_index[1] == 5'(entry);
 
         always_ff @(posedge clk) begin
             if (reset) begin
                 state[entry] <= STATE_FREE;
-            end else if (low_hit || high_hit) begin
-                state[entry] <= STATE_READ;
+            end else if (low_hit) begin
+                state[entry] <= check_conflict[0] ? STATE_FREE : STATE_READ;
+            end else if (high_hit) begin
+                state[entry] <= check_conflict[1] ? STATE_FREE : STATE_READ;
             end else if (result_hit[0]) begin
                 state[entry] <= result_victim[0] ? STATE_PUSH : STATE_FREE;
             end else if (result_hit[1]) begin

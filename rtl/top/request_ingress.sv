@@ -5,42 +5,52 @@ module request_ingress
 #(
     parameter int CHANNEL = 0
 ) (
-    input  logic                        clk,
-    input  logic                        reset,
-    input  logic                        req_valid,
-    input  logic [REQ_W-1:0]            req_payload,
-    output logic                        req_ready,
-    input  logic                        accept_enable,
-    output logic [BANKS-1:0]            head_valid,
-    output logic [BANKS-1:0][1:0]       head_opcode,
-    output logic [BANKS-1:0][TAG_W-1:0] head_tag,
-    output logic [BANKS-1:0][SET_W-1:0] head_set,
-    input  logic [BANKS-1:0]            queue_pop,
-    output logic                        ack_request,
-    output logic [LINE_W-1:0]           ack_line,
-    input  logic                        ack_grant,
-    output logic                        bad_request,
-    output logic                        holding,
-    output logic [BANKS-1:0]            waiting
+    input  logic                             clk,
+    input  logic                             reset,
+    input  logic                             req_valid,
+    input  logic [REQ_W-1:0]                 req_payload,
+    output logic                             req_ready,
+    input  logic                             accept_enable,
+    output logic [BANKS-1:0]                 head_valid,
+    output logic [BANKS-1:0][1:0]            head_opcode,
+    output logic [BANKS-1:0][1:0]            head_select,
+    output logic [BANKS-1:0][1:0][TAG_W-1:0] queue_tag,
+    output logic [BANKS-1:0][1:0][SET_W-1:0] queue_set,
+    input  logic [BANKS-1:0]                 queue_pop,
+    output logic                             ack_request,
+    output logic [1:0]                       ack_select,
+    output logic [1:0][LINE_W-1:0]           ack_lines,
+    input  logic                             ack_grant,
+    output logic                             bad_request,
+    output logic                             holding,
+    output logic [BANKS-1:0]                 waiting
 );
 
     localparam int QUEUE_ENTRY_W = 2 + TAG_W + SET_W;
 
-    // Ingress register pair, older request in slot 0
-    logic             slot0_valid;
-    logic             slot1_valid;
-    logic [REQ_W-1:0] slot0;
-    logic [REQ_W-1:0] slot1;
-    logic             incoming;
+    // Ingress register pair, with a pointer to the older request
+    logic [1:0]              buffer_valid;
+    logic [1:0][REQ_W-1:0]   buffer;
+    logic                    older;
+    logic                    incoming;
+    logic                    remain0;
+    logic                    remain1;
+    logic                    fill_slot;
 
+    logic [1:0]              buffer_queued;
+    logic [1:0]              buffer_ack;
+    logic [1:0][1:0]         buffer_bank;
+    logic [1:0][QUEUE_ENTRY_W-1:0] buffer_entry;
+
+    // Older request as slot 0, younger as slot 1
+    logic                    slot0_valid;
+    logic                    slot1_valid;
     logic [1:0]              slot_queued;
     logic [1:0]              slot_ack;
+    logic [1:0][1:0]         slot_bank;
     logic                    head_ack;
     logic                    second_ack;
     logic                    head_bad;
-    logic [1:0][1:0]         slot_opcode;
-    logic [1:0][1:0]         slot_bank;
-    logic [1:0][QUEUE_ENTRY_W-1:0] slot_entry;
     logic                    move0;
     logic                    move1;
     logic [BANKS-1:0]        push0;
@@ -48,39 +58,38 @@ module request_ingress
     logic [BANKS-1:0]        push;
     logic [1:0]              worst_count;
 
-    // Per-bank queues, head in entry 0
-    logic [BANKS-1:0]                    entry0_valid;
-    logic [BANKS-1:0]                    entry1_valid;
-    logic [BANKS-1:0][QUEUE_ENTRY_W-1:0] entry0;
-    logic [BANKS-1:0][QUEUE_ENTRY_W-1:0] entry1;
+    // Per-bank queues of two entries
+    logic [BANKS-1:0]                    queue_any;
+    logic [BANKS-1:0]                    queue_full;
     logic [BANKS-1:0][QUEUE_ENTRY_W-1:0] new_entry;
     logic [BANKS-1:0]                    evict_ahead;
 
     assign incoming = req_ready && req_valid;
 
-    // Decode both slots
+    // Decode both registers
     for (genvar slot = 0; slot < 2; slot++) begin : g_decode
         logic [REQ_W-1:0]  request;
         logic [LINE_W-1:0] line;
+        logic [1:0]        opcode;
 
-        assign request = (slot == 0) ? slot0 : slot1;
+        assign request = buffer[slot];
         assign line    = request[LINE_W-1:0];
 
         always_comb begin
-            slot_queued[slot] = 1'b0;
-            slot_opcode[slot] = LOOKUP_READ_SHARED[1:0];
+            buffer_queued[slot] = 1'b0;
+            opcode              = LOOKUP_READ_SHARED[1:0];
             if (request[43:41] == 3'(CHANNEL)) begin
                 case (request[REQ_W-1:REQ_W-4])
                     REQ_READ_SHARED: begin
-                        slot_queued[slot] = 1'b1;
+                        buffer_queued[slot] = 1'b1;
                     end
                     REQ_READ_UNIQUE: begin
-                        slot_queued[slot] = 1'b1;
-                        slot_opcode[slot] = LOOKUP_READ_UNIQUE[1:0];
+                        buffer_queued[slot] = 1'b1;
+                        opcode              = LOOKUP_READ_UNIQUE[1:0];
                     end
                     REQ_EVICT: begin
-                        slot_queued[slot] = 1'b1;
-                        slot_opcode[slot] = LOOKUP_EVICT[1:0];
+                        buffer_queued[slot] = 1'b1;
+                        opcode              = LOOKUP_EVICT[1:0];
                     end
                     default: begin
                     end
@@ -88,10 +97,19 @@ module request_ingress
             end
         end
 
-        assign slot_ack[slot]   = request[REQ_W-1:REQ_W-4] == REQ_BI_ACK && request[43:41] == 3'(CHANNEL);
-        assign slot_bank[slot]  = line_bank(line);
-        assign slot_entry[slot] = {slot_opcode[slot], line_tag(line), line_set(line)};
+        assign buffer_ack[slot]   = request[REQ_W-1:REQ_W-4] == REQ_BI_ACK && request[43:41] == 3'(CHANNEL);
+        assign buffer_bank[slot]  = line_bank(line);
+        assign buffer_entry[slot] = {opcode, line_tag(line), line_set(line)};
     end
+
+    assign slot0_valid    = buffer_valid[older];
+    assign slot1_valid    = buffer_valid[!older];
+    assign slot_queued[0] = buffer_queued[older];
+    assign slot_queued[1] = buffer_queued[!older];
+    assign slot_ack[0]    = buffer_ack[older];
+    assign slot_ack[1]    = buffer_ack[!older];
+    assign slot_bank[0]   = buffer_bank[older];
+    assign slot_bank[1]   = buffer_bank[!older];
 
     assign head_ack = slot_ack[0];
     assign head_bad = !slot_queued[0] && !head_ack;
@@ -108,7 +126,7 @@ module request_ingress
                 move0 = 1'b1;
             end else if (head_ack) begin
                 move0 = ack_grant;
-            end else if (!entry1_valid[slot_bank[0]]) begin
+            end else if (!queue_full[slot_bank[0]]) begin
                 push0[slot_bank[0]] = 1'b1;
                 move0 = 1'b1;
             end
@@ -121,7 +139,7 @@ module request_ingress
         move1 = 1'b0;
         if (second_ack) begin
             move1 = ack_grant;
-        end else if (slot1_valid && slot_queued[1] && !entry1_valid[slot_bank[1]] &&
+        end else if (slot1_valid && slot_queued[1] && !queue_full[slot_bank[1]] &&
                      !(slot_queued[0] && slot_bank[0] == slot_bank[1])) begin
             push1[slot_bank[1]] = 1'b1;
             move1 = 1'b1;
@@ -131,48 +149,45 @@ module request_ingress
     assign push = push0 | push1;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_new_entry
-        assign new_entry[bank] = push0[bank] ? slot_entry[0] : slot_entry[1];
+        assign new_entry[bank] = buffer_entry[push0[bank] ? older : !older];
     end
 
     // Flag the bank whose full queue holds up this channel
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_waiting
-        assign waiting[bank] = slot0_valid && slot_queued[0] && slot_bank[0] == 2'(bank) && entry1_valid[bank];
+        assign waiting[bank] = slot0_valid && slot_queued[0] && slot_bank[0] == 2'(bank) && queue_full[bank];
     end
 
     assign ack_request = (slot0_valid && head_ack) || second_ack;
-    assign ack_line    = second_ack ? slot1[LINE_W-1:0] : slot0[LINE_W-1:0];
+    assign ack_select  = (second_ack ? !older : older) ? 2'b10 : 2'b01;
+    assign ack_lines   = {buffer[1][LINE_W-1:0], buffer[0][LINE_W-1:0]};
     assign bad_request = slot0_valid && head_bad;
     assign holding     = slot0_valid;
 
     // Fill the ingress pair
+    // A request stays in the register it arrived in. When only the younger one remains it becomes the older, and a
+    // new request takes the free register.
+    assign remain0    = slot0_valid && !move0;
+    assign remain1    = slot1_valid && !move1;
+    assign fill_slot  = remain0 ? !older : older;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            slot0_valid <= 1'b0;
-            slot1_valid <= 1'b0;
-        end else if (move0) begin
-            slot0_valid <= (slot1_valid && !move1) || incoming;
-            slot1_valid <= slot1_valid && !move1 && incoming;
-        end else if (move1) begin
-            slot1_valid <= incoming;
-        end else if (!slot0_valid) begin
-            slot0_valid <= incoming;
-        end else if (!slot1_valid) begin
-            slot1_valid <= incoming;
+            buffer_valid <= 2'b00;
+            older        <= 1'b0;
+        end else begin
+            buffer_valid[older]  <= remain0 || (incoming && fill_slot == older);
+            buffer_valid[!older] <= remain1 || (incoming && fill_slot != older);
+            if (remain1 && !remain0) begin
+                older <= !older;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (move0) begin
-            if (slot1_valid && !move1) begin
-                slot0 <= slot1;
-            end else if (incoming) begin
-                slot0 <= req_payload;
+    for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+        always_ff @(posedge clk) begin
+            if (incoming && fill_slot == 1'(slot)) begin
+                buffer[slot] <= req_payload;
             end
-        end else if (!slot0_valid && incoming) begin
-            slot0 <= req_payload;
-        end
-        if (incoming && slot0_valid && (move1 || (slot1_valid && !move1 && move0) || (!slot1_valid && !move0))) begin
-            slot1 <= req_payload;
         end
     end
 
@@ -188,43 +203,62 @@ module request_ingress
     end
 
     // Update the bank queues
+    // Entries stay where they were written and a pointer marks the head, so that nothing is shifted.
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                entry0_valid[bank] <= 1'b0;
-                entry1_valid[bank] <= 1'b0;
-            end else if (queue_pop[bank]) begin
-                entry0_valid[bank] <= entry1_valid[bank] || push[bank];
-                entry1_valid[bank] <= 1'b0;
-            end else if (push[bank]) begin
-                entry0_valid[bank] <= 1'b1;
-                entry1_valid[bank] <= entry0_valid[bank];
-            end
-        end
+        logic                          head_slot;
+        logic                          head_move;
+        logic                          write_slot;
+        logic [1:0]                    stored;
+        logic [1:0]                    head_code;
+        logic [1:0][QUEUE_ENTRY_W-1:0] entry;
+
+        assign queue_any[bank]  = stored != 2'b00;
+        assign queue_full[bank] = stored == 2'b11;
+        assign head_code        = entry[head_slot][QUEUE_ENTRY_W-1:QUEUE_ENTRY_W-2];
+        assign write_slot       = stored[head_slot] ? !head_slot : head_slot;
+
+        // Move the head when the second entry follows a pop, or when an eviction passes a queued read
+        assign head_move = queue_pop[bank] ? queue_full[bank] || push[bank]
+                                           : push[bank] && queue_any[bank] && evict_ahead[bank];
 
         // Put an eviction ahead of a queued read, which is safe because the L2 never evicts a line it is reading
         assign evict_ahead[bank] = new_entry[bank][QUEUE_ENTRY_W-1:QUEUE_ENTRY_W-2] == LOOKUP_EVICT[1:0] &&
-                                   entry0[bank][QUEUE_ENTRY_W-1:QUEUE_ENTRY_W-2] != LOOKUP_EVICT[1:0];
+                                   head_code != LOOKUP_EVICT[1:0];
 
         always_ff @(posedge clk) begin
-            if (queue_pop[bank]) begin
-                if (entry1_valid[bank]) begin
-                    entry0[bank] <= entry1[bank];
-                end else if (push[bank]) begin
-                    entry0[bank] <= new_entry[bank];
+            if (reset) begin
+                stored    <= 2'b00;
+                head_slot <= 1'b0;
+            end else begin
+                if (queue_pop[bank]) begin
+                    stored[head_slot] <= 1'b0;
                 end
-            end else if (push[bank] && (!entry0_valid[bank] || evict_ahead[bank])) begin
-                entry0[bank] <= new_entry[bank];
-            end
-            if (push[bank] && entry0_valid[bank] && !queue_pop[bank]) begin
-                entry1[bank] <= evict_ahead[bank] ? entry0[bank] : new_entry[bank];
+                if (push[bank]) begin
+                    stored[write_slot] <= 1'b1;
+                end
+                if (head_move) begin
+                    head_slot <= !head_slot;
+                end
             end
         end
 
-        assign head_valid[bank]  = entry0_valid[bank];
-        assign head_opcode[bank] = entry0[bank][QUEUE_ENTRY_W-1:QUEUE_ENTRY_W-2];
-        assign head_tag[bank]    = entry0[bank][SET_W+TAG_W-1:SET_W];
-        assign head_set[bank]    = entry0[bank][SET_W-1:0];
+        for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+            always_ff @(posedge clk) begin
+                if (push[bank] && write_slot == 1'(slot)) begin
+                    entry[slot] <= new_entry[bank];
+                end
+            end
+        end
+
+        // Offer both entries with a select, so that the issue logic merges the head into its own select
+        assign head_valid[bank]  = queue_any[bank];
+        assign head_opcode[bank] = head_code;
+        assign head_select[bank] = {head_slot, !head_slot};
+
+        for (genvar slot = 0; slot < 2; slot++) begin : g_offer
+            assign queue_tag[bank][slot] = entry[slot][SET_W+TAG_W-1:SET_W];
+            assign queue_set[bank][slot] = entry[slot][SET_W-1:0];
+        end
     end
 
 endmodule

@@ -382,19 +382,21 @@ module snoop_filter
     end
 
     // Request ingress
-    logic [CORES-1:0]                       ready_register;
-    logic [CORES-1:0]                       accept_enable;
-    logic [CORES-1:0][BANKS-1:0]            head_valid;
-    logic [CORES-1:0][BANKS-1:0][1:0]       head_opcode;
-    logic [CORES-1:0][BANKS-1:0][TAG_W-1:0] head_tag;
-    logic [CORES-1:0][BANKS-1:0][SET_W-1:0] head_set;
-    logic [CORES-1:0][BANKS-1:0]            queue_pop;
-    logic [CORES-1:0]                       ack_request;
-    logic [CORES-1:0][LINE_W-1:0]           ack_line;
-    logic [CORES-1:0]                       ack_grant;
-    logic [CORES-1:0]                       bad_request;
-    logic [CORES-1:0]                       ingress_holding;
-    logic [CORES-1:0][BANKS-1:0]            ingress_waiting;
+    logic [CORES-1:0]                            ready_register;
+    logic [CORES-1:0]                            accept_enable;
+    logic [CORES-1:0][BANKS-1:0]                 head_valid;
+    logic [CORES-1:0][BANKS-1:0][1:0]            head_opcode;
+    logic [CORES-1:0][BANKS-1:0][1:0]            head_select;
+    logic [CORES-1:0][BANKS-1:0][1:0][TAG_W-1:0] queue_tag;
+    logic [CORES-1:0][BANKS-1:0][1:0][SET_W-1:0] queue_set;
+    logic [CORES-1:0][BANKS-1:0]                 queue_pop;
+    logic [CORES-1:0]                            ack_request;
+    logic [CORES-1:0][1:0]                       ack_select;
+    logic [CORES-1:0][1:0][LINE_W-1:0]           ack_lines;
+    logic [CORES-1:0]                            ack_grant;
+    logic [CORES-1:0]                            bad_request;
+    logic [CORES-1:0]                            ingress_holding;
+    logic [CORES-1:0][BANKS-1:0]                 ingress_waiting;
 
     // Accept requests only after initialization, outside MBIST, and never on the idle channel of a pair
     always_ff @(posedge core_clk) begin
@@ -417,11 +419,13 @@ module snoop_filter
             .accept_enable (accept_enable[channel]),
             .head_valid    (head_valid[channel]),
             .head_opcode   (head_opcode[channel]),
-            .head_tag      (head_tag[channel]),
-            .head_set      (head_set[channel]),
+            .head_select   (head_select[channel]),
+            .queue_tag     (queue_tag[channel]),
+            .queue_set     (queue_set[channel]),
             .queue_pop     (queue_pop[channel]),
             .ack_request   (ack_request[channel]),
-            .ack_line      (ack_line[channel]),
+            .ack_select    (ack_select[channel]),
+            .ack_lines     (ack_lines[channel]),
             .ack_grant     (ack_grant[channel]),
             .bad_request   (bad_request[channel]),
             .holding       (ingress_holding[channel]),
@@ -436,6 +440,8 @@ module snoop_filter
     logic              ack_valid;
     logic [LINE_W-1:0] ack_selected_line;
     logic [2:0]        ack_channel;
+    logic [LINE_W-1:0] ack_next_line;
+    logic [2:0]        ack_next_channel;
 
     round_robin_arbiter #(
         .WIDTH (CORES)
@@ -455,12 +461,23 @@ module snoop_filter
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    // Merge the granted channel and its register in one select, since the grant is one-hot
+    always_comb begin
+        ack_next_line    = '0;
+        ack_next_channel = '0;
         for (int channel = 0; channel < CORES; channel++) begin
-            if (ack_grant[channel]) begin
-                ack_selected_line <= ack_line[channel];
-                ack_channel       <= 3'(channel);
+            for (int slot = 0; slot < 2; slot++) begin
+                ack_next_line = ack_next_line | ({LINE_W{ack_grant[channel] && ack_select[channel][slot]}} &
+                                                 ack_lines[channel][slot]);
             end
+            ack_next_channel = ack_next_channel | ({3{ack_grant[channel]}} & 3'(channel));
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (ack_request != '0) begin
+            ack_selected_line <= ack_next_line;
+            ack_channel       <= ack_next_channel;
         end
     end
 
@@ -506,7 +523,6 @@ module snoop_filter
     logic [BANKS-1:0]              walk_reserve;
     logic [BANKS-1:0]              race_pending;
     logic [BANKS-1:0][4:0]         race_pending_index;
-    logic [BANKS-1:0]              race_allocate;
     logic [BANKS-1:0][5:0]         race_allocate_staging;
     logic [BANKS-1:0]              bank_inject_taken;
     logic [BANKS-1:0]              check_valid;
@@ -521,7 +537,7 @@ module snoop_filter
     logic [BANKS-1:0][5:0]         outcome_index;
     logic [BANKS-1:0]              outcome_write;
     logic [BANKS-1:0][LINE_W:0]    outcome_payload;
-    logic [BANKS-1:0]              outcome_park;
+    logic [BANKS-1:0]              outcome_hold;
     logic [BANKS-1:0]              outcome_block;
     logic [BANKS-1:0][4:0]         outcome_park_index;
     logic [BANKS-1:0]              cancel_valid;
@@ -529,18 +545,20 @@ module snoop_filter
     logic [CORES-1:0][BANKS-1:0]   queue_pop_by_bank;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_issue
-        logic [CORES-1:0]            bank_head_valid;
-        logic [CORES-1:0][1:0]       bank_head_opcode;
-        logic [CORES-1:0][TAG_W-1:0] bank_head_tag;
-        logic [CORES-1:0][SET_W-1:0] bank_head_set;
-        logic [CORES-1:0]            bank_pop;
+        logic [CORES-1:0]                 bank_head_valid;
+        logic [CORES-1:0][1:0]            bank_head_opcode;
+        logic [CORES-1:0][1:0]            bank_head_select;
+        logic [CORES-1:0][1:0][TAG_W-1:0] bank_queue_tag;
+        logic [CORES-1:0][1:0][SET_W-1:0] bank_queue_set;
+        logic [CORES-1:0]                 bank_pop;
         logic [CORES-1:0]            bank_head_waiting;
 
         for (genvar channel = 0; channel < CORES; channel++) begin : g_heads
             assign bank_head_valid[channel]         = head_valid[channel][bank];
             assign bank_head_opcode[channel]        = head_opcode[channel][bank];
-            assign bank_head_tag[channel]           = head_tag[channel][bank];
-            assign bank_head_set[channel]           = head_set[channel][bank];
+            assign bank_head_select[channel]        = head_select[channel][bank];
+            assign bank_queue_tag[channel]          = queue_tag[channel][bank];
+            assign bank_queue_set[channel]          = queue_set[channel][bank];
             assign bank_head_waiting[channel]       = ingress_waiting[channel][bank];
             assign queue_pop_by_bank[channel][bank] = bank_pop[channel];
         end
@@ -556,8 +574,9 @@ module snoop_filter
             .bank_open             (bank_open[bank]),
             .head_valid            (bank_head_valid),
             .head_opcode           (bank_head_opcode),
-            .head_tag              (bank_head_tag),
-            .head_set              (bank_head_set),
+            .head_select           (bank_head_select),
+            .queue_tag             (bank_queue_tag),
+            .queue_set             (bank_queue_set),
             .head_waiting          (bank_head_waiting),
             .queue_pop             (bank_pop),
             .staged_valid          (staged_valid[bank]),
@@ -584,7 +603,6 @@ module snoop_filter
             .walk_reserve          (walk_reserve[bank]),
             .race_pending          (race_pending[bank]),
             .race_pending_index    (race_pending_index[bank]),
-            .race_allocate         (race_allocate[bank]),
             .race_allocate_staging (race_allocate_staging[bank]),
             .pair_locked           (pair_locked),
             .changing_channels     (changing_channels),
@@ -600,7 +618,7 @@ module snoop_filter
             .outcome_index         (outcome_index[bank]),
             .outcome_write         (outcome_write[bank]),
             .outcome_payload       (outcome_payload[bank]),
-            .outcome_park          (outcome_park[bank]),
+            .outcome_hold          (outcome_hold[bank]),
             .outcome_block         (outcome_block[bank]),
             .outcome_park_index    (outcome_park_index[bank]),
             .cancel_valid          (cancel_valid[bank]),
@@ -654,13 +672,12 @@ module snoop_filter
 
     logic [1:0]                  race_port_pending;
     logic [1:0][4:0]             race_port_index;
-    logic [1:0]                  race_port_allocate;
     logic [1:0][5:0]             race_port_staging;
     logic                        outcome_any;
     logic [5:0]                  outcome_any_index;
     logic                        outcome_any_write;
     logic [LINE_W:0]             outcome_any_payload;
-    logic                        outcome_any_park;
+    logic                        outcome_any_hold;
     logic                        outcome_any_block;
     logic [4:0]                  outcome_any_park_index;
     logic                        cancel_any;
@@ -673,7 +690,6 @@ module snoop_filter
 
         assign race_port_pending[port]  = race_pending[FIRST] || race_pending[SECOND];
         assign race_port_index[port]    = race_pending[FIRST] ? race_pending_index[FIRST] : race_pending_index[SECOND];
-        assign race_port_allocate[port] = race_allocate[FIRST] || race_allocate[SECOND];
         assign race_port_staging[port]  = race_pending[FIRST] ? race_allocate_staging[FIRST]
                                                               : race_allocate_staging[SECOND];
     end
@@ -684,7 +700,7 @@ module snoop_filter
         outcome_any_index      = '0;
         outcome_any_write      = 1'b0;
         outcome_any_payload    = '0;
-        outcome_any_park       = 1'b0;
+        outcome_any_hold       = 1'b0;
         outcome_any_block      = 1'b0;
         outcome_any_park_index = '0;
         cancel_any             = 1'b0;
@@ -695,7 +711,7 @@ module snoop_filter
                 outcome_any_index      = outcome_index[bank];
                 outcome_any_write      = outcome_write[bank];
                 outcome_any_payload    = outcome_payload[bank];
-                outcome_any_park       = outcome_park[bank];
+                outcome_any_hold       = outcome_hold[bank];
                 outcome_any_block      = outcome_block[bank];
                 outcome_any_park_index = outcome_park_index[bank];
             end
@@ -798,7 +814,6 @@ module snoop_filter
         .free_high_index       (race_free_high),
         .pending_valid         (race_port_pending),
         .pending_index         (race_port_index),
-        .allocate_valid        (race_port_allocate),
         .allocate_staging      (race_port_staging),
         .check_valid           (race_check_valid),
         .check_line            (race_check_line),
@@ -847,7 +862,7 @@ module snoop_filter
         .outcome_index      (outcome_any_index),
         .outcome_write      (outcome_any_write),
         .outcome_payload    (outcome_any_payload),
-        .outcome_park       (outcome_any_park),
+        .outcome_hold       (outcome_any_hold),
         .outcome_block      (outcome_any_block),
         .outcome_park_index (outcome_any_park_index),
         .result_valid       (staging_result_valid),

@@ -11,7 +11,7 @@ module staging_buffer
     input  logic [5:0]                  outcome_index,
     input  logic                        outcome_write,
     input  logic [LINE_W:0]             outcome_payload,
-    input  logic                        outcome_park,
+    input  logic                        outcome_hold,
     input  logic                        outcome_block,
     input  logic [4:0]                  outcome_park_index,
     input  logic                        result_valid,
@@ -46,6 +46,8 @@ module staging_buffer
     logic [ENTRIES-1:0][4:0] block_index;
 
     logic [ENTRIES-1:0] ready;
+    logic [ENTRIES-1:0] block_hold;
+    logic [ENTRIES-1:0] still_blocked;
     logic [ENTRIES-1:0] load_select;
     logic [BANKS-1:0]   head_loading;
     logic [BANKS-1:0]   bank_wants;
@@ -55,7 +57,12 @@ module staging_buffer
     logic [5:0]         pending_index;
     logic [1:0]         load_bank;
     logic [1:0]         pending_bank;
-    logic               park_blocked;
+    logic               retire_seen;
+    logic [4:0]         retire_seen_index;
+    logic               block_race_retired;
+    logic               block_valid;
+    logic [5:0]         block_entry;
+    logic [4:0]         block_race;
 
     // Find a free entry per channel, skipping the one claimed at pre-issue
     for (genvar channel = 0; channel < CORES; channel++) begin : g_free
@@ -91,8 +98,12 @@ module staging_buffer
     // Pick one ready entry for a bank whose head register is empty
     assign bank_wants = ~head_valid & ~head_loading;
 
+    // Count an entry parked on a conflict as parked and blocked in the cycle after its outcome
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ready
-        assign ready[entry] = state[entry] == STATE_PARKED && !blocked[entry] && bank_wants[bank[entry]];
+        assign block_hold[entry]    = block_valid && block_entry == 6'(entry);
+        assign still_blocked[entry] = blocked[entry] && !(retire_seen && retire_seen_index == block_index[entry]);
+        assign ready[entry]         = (state[entry] == STATE_PARKED || block_hold[entry]) && !still_blocked[entry] &&
+                                      !(block_hold[entry] && !block_race_retired) && bank_wants[bank[entry]];
     end
 
     priority_select #(
@@ -122,8 +133,30 @@ module staging_buffer
     assign ram_write_address = outcome_index;
     assign ram_write_data    = {{(63 - LINE_W){1'b0}}, outcome_payload};
 
-    // Skip the block when its race entry retires in the same cycle
-    assign park_blocked = !(retire_valid && retire_index == outcome_park_index);
+    // Register the conflict of a parked read and every retire, and apply them one cycle later
+    // The conflict and its race index arrive late from the check, and a retire late from the acknowledge match,
+    // so neither is decoded into every entry in the cycle it arrives. The load select takes both into account
+    // in the next cycle, so that it sees the same entries as with the state updated at once.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            block_valid <= 1'b0;
+            retire_seen <= 1'b0;
+        end else begin
+            block_valid <= outcome_valid && outcome_block;
+            retire_seen <= retire_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        retire_seen_index <= retire_index;
+    end
+
+    assign block_race_retired = retire_seen && retire_seen_index == block_race;
+
+    always_ff @(posedge clk) begin
+        block_entry <= outcome_index;
+        block_race  <= outcome_park_index;
+    end
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         logic outcome_hit;
@@ -138,28 +171,30 @@ module staging_buffer
                 blocked[entry] <= 1'b0;
             end else begin
                 if (outcome_hit) begin
-                    state[entry] <= outcome_park ? STATE_PARKED : STATE_INFLIGHT;
+                    state[entry] <= outcome_hold ? STATE_PARKED : STATE_INFLIGHT;
                 end else if (result_hit) begin
                     state[entry] <= result_retry ? STATE_PARKED : STATE_FREE;
                 end else if (load_select[entry]) begin
                     state[entry] <= STATE_HEAD;
+                end else if (block_hold[entry]) begin
+                    state[entry] <= STATE_PARKED;
                 end
-                if (outcome_hit) begin
-                    blocked[entry] <= outcome_park && outcome_block && park_blocked;
-                end else if (result_hit) begin
+                if (outcome_hit || result_hit) begin
                     blocked[entry] <= 1'b0;
-                end else if (retire_valid && block_index[entry] == retire_index) begin
-                    blocked[entry] <= 1'b0;
+                end else if (block_hold[entry]) begin
+                    blocked[entry] <= !block_race_retired;
+                end else begin
+                    blocked[entry] <= still_blocked[entry];
                 end
             end
         end
 
         always_ff @(posedge clk) begin
-            if (outcome_hit) begin
-                block_index[entry] <= outcome_park_index;
-                if (outcome_write) begin
-                    bank[entry] <= line_bank(outcome_payload[LINE_W-1:0]);
-                end
+            if (block_hold[entry]) begin
+                block_index[entry] <= block_race;
+            end
+            if (outcome_hit && outcome_write) begin
+                bank[entry] <= line_bank(outcome_payload[LINE_W-1:0]);
             end
         end
     end

@@ -11,7 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Inputs of each stage, in flow order; a change reruns that stage and every later one
-COMMON = ["flow/common/asap7.mk", "flow/flow.mk"]
+COMMON = ["flow/common/asap7.mk"]
 STAGES = {
     "bank": [
         ("1", COMMON + ["rtl/sf_pkg.sv", "rtl/common/*.sv", "rtl/bank/*.sv", "flow/common/synth.tcl",

@@ -58,6 +58,12 @@ export ASYNC_INPUTS = core_rst_n ring_rst_n tap_trst_n
 # The banks' registers sit behind their own tree, whose mean arrival comes from the bank's slow view.
 export MACRO_LATENCY_FILES = $(BANK_RESULTS)/filter_bank_latency_slow.txt
 
+# Routing
+# Let detailed routing start on a global route that keeps some overflow, and leave repair to the tree stage,
+# because a top that misses setup spends most of the global route stage in repair.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # GDS
 export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
 

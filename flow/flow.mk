@@ -20,7 +20,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 BANK_RESULTS = $(BANK_WORK)/results/asap7/filter_bank/base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/snoop_filter/base
 
-.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract bank-views bank-cts bank-route bank-final top-synth top-floorplan top-place top-cts top-route top-final ci-bank-place
+.PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract bank-views bank-cts bank-route bank-final top-synth top-floorplan top-place top-cts top-route top-final top-views ci-bank-place
 
 # Synthesize the bank and size its outline
 bank-synth:
@@ -112,7 +112,17 @@ top-route: top-cts
 top-final: top-route
 	@echo "flow: top final"
 	$(TOP_MAKE) finish
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile top-views
 	$(PYTHON) $(PROJECT_ROOT)/flow/common/layout_picture.py $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/snoop_filter_final.png
+
+# Write the top's views for chip integration, one corner a session
+top-views:
+	@echo "flow: top views"
+	for corner in slow fast typical; do \
+	  $(TOP_MAKE) CORNERS=$$corner VIEW_SOURCE=6_final FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
+	done
+	grep -q "Views: typical written" $(TOP_WORK)/logs/asap7/snoop_filter/base/views_typical.log
 
 # Picture of the placed bank
 bank-image:

@@ -53,7 +53,7 @@ signoff: bank-final top-final
 
 # Checks of every landing
 ci: BANK_VIEW_SOURCE = 3_place
-ci: lock model-test bench ci-bank-place bank-views floorplan-check top-synth early
+ci: lock model-test bench coverage ci-bank-place bank-views floorplan-check top-synth early
 	@echo "CI: all steps passed"
 
 clean:

@@ -12,7 +12,12 @@ rest of the chip must provide and what it receives.
 Views
 =====
 
-The Makefile builds the hand-off views from a clean checkout:
+The Makefile builds the hand-off views from a clean checkout. `make signoff`
+runs both levels to GDS (the top's LEF and Liberty are written by
+`make top-views`, one corner a session and without port drivers) and then the
+sign-off command and the project's own checks. The chain table of the test
+definitions is written by `make scan-flush`, which traces every chain in the
+final netlists before it shifts a pattern through them.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +116,13 @@ logic's connections should come from below each bank. For shift, hold
 synchronizers, so the tester drives the resets directly. The TAP and its
 registers are not on the chains, and the chain lengths are given in the test
 definitions.
+
+Chain k runs through a segment of about 614 top flops and then through chain
+(k mod 4) of its bank, 351 or 352 flops. A lockup latch follows every clock
+change and ends each segment, so a chain's shift length is its flop count. The
+scan flops have only an inverting output, so the data inverts at every flop,
+and the chain table gives each chain's parity. Each bank's ``scan_out`` is
+gated with ``scan_en`` and reads 0 outside shift.
 
 MBIST is run through the TAP with ``core_clk`` at 800 MHz and the L2s empty,
 for example after core reset and before the first request. The sequence is:

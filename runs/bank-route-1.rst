@@ -22,7 +22,7 @@ mean register arrival. Hold repair then needed 730 buffers.
 
 The second run (bank-route-1b) passed every check of the sign-off command but
 two. The mutation check catches 18 of 30 general mutants in the bank's RTL
-(at least 85% needed) and 8 of 10 control mutants, and the run had not been
+(at least 85% needed) and 80% of the control mutants, and the run had not been
 recorded yet. Both are listed in ``signoff/pending``.
 
 .. list-table::
@@ -50,6 +50,12 @@ recorded yet. Both are listed in ``signoff/pending``.
      - 165 mm
 
 .. image:: images/filter_bank_routed.png
+
+A third run (bank-route-2) changed only the scan stitch, which now orders each
+chain by clock branch so that neighbours on a chain share a branch of the tree.
+It gave setup +48.9 ps and hold +11.2 ps, 2,274 um2 of cells against 2,328, and
+the same verdicts: every check passes except mutants and the record. It is the
+bank that the top was routed with.
 
 The picture shows the routed bank: the four directory macros in blue across
 the north, scan flops in orange, filler in grey. The deck ran on 36 of the

@@ -2,9 +2,10 @@ Run records
 ===========
 
 Each run that decided something has a record beside this page. Figures are at
-the slow corner (SS, 0.63 V, 100 C) with ideal clocks unless a record says
-otherwise. Hold is before the clock tree. Routing, DRC and the other modes
-were not run yet, so their columns are empty.
+the slow corner (SS, 0.63 V, 100 C). Placement runs have ideal clocks and hold
+before the clock tree; routed runs give the sign-off command's worst slack over
+the four modes (setup at SS, hold at FF). DRC counts the sign-off deck's
+judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +80,36 @@ were not run yet, so their columns are empty.
      -
      - 57,324
      - 68,368 (with banks)
+   * - bank-route-1a
+     - bank
+     - GDS, sign-off in every mode
+     - +36.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     - 2,309
+   * - bank-route-1b
+     - bank
+     - GDS, sign-off in every mode
+     - +54.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 17,809
+     - 2,328
+   * - bank-route-2
+     - bank
+     - GDS, sign-off in every mode
+     - +48.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - see record
+     - 2,274
    * - bench-1
      - top
      - RTL testbench

@@ -63,6 +63,8 @@ export MACRO_LATENCY_FILES = $(BANK_RESULTS)/filter_bank_latency_slow.txt
 # because a top that misses setup spends most of the global route stage in repair.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# Bound detailed routing, so that a congested top still reaches GDS and shows its markers at sign-off
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # GDS
 export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds

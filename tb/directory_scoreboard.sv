@@ -92,6 +92,8 @@ module directory_scoreboard
     int          latency_worst = 0;
     int          victims_matched = 0;
     int          drops_seen = 0;
+    int          walk_drops_left [int];
+    bit          walk_drops_known = 0;
     int          reads_checked = 0;
     bit          trace = 0;
 
@@ -531,8 +533,16 @@ module directory_scoreboard
                 entry_t     entry = get_entry(group, line);
                 logic [7:0] bits = walk_bits(targets);
                 if (entry.valid && (bits & ~(entry.sure | entry.maybe)) == 0) begin
+                    int key = (int'(line_bank(line)) << 8) | int'(line_set(line));
                     if (no_victims) begin
                         fail($sformatf("pairing walk dropped line %h to %b although no set can fill its new group", line, targets));
+                    end
+                    if (walk_drops_known && (!walk_drops_left.exists(key) || walk_drops_left[key] == 0)) begin
+                        fail($sformatf("pairing walk dropped line %h to %b although set %0d of bank %0d had room in its new group",
+                                       line, targets, line_set(line), line_bank(line)));
+                    end
+                    if (walk_drops_left.exists(key)) begin
+                        walk_drops_left[key]--;
                     end
                     entry.sure &= ~bits;
                     entry.maybe &= ~bits;
@@ -697,6 +707,8 @@ module directory_scoreboard
         bi_wait.delete();
         victim_wait.delete();
         drops_expected.delete();
+        walk_drops_left.delete();
+        walk_drops_known = 0;
         walk_window = 0;
     endfunction
 
@@ -824,15 +836,70 @@ module directory_scoreboard
         victims_settled.push_back(settled);
     endfunction
 
+    // Expect one drop for every mover of a set that finds neither an entry of its line nor a free way
+    function automatic int expect_walk_drops(int to_group, line_t lines [$], logic [7:0] pair_bits);
+        int need [int];
+        int total = 0;
+        foreach (lines[i]) begin
+            entry_t from = get_entry(1 - to_group, lines[i]);
+            int     key = (int'(line_bank(lines[i])) << 8) | int'(line_set(lines[i]));
+            if (((from.sure | from.maybe) & pair_bits) == 0) continue;
+            if (to_group == GROUP_SPLIT && from.owned) continue;
+            if (get_entry(to_group, lines[i]).valid) continue;
+            if (!need.exists(key)) need[key] = 0;
+            need[key]++;
+        end
+        foreach (need[key]) begin
+            int used = members.exists((to_group << 10) | key) ? members[(to_group << 10) | key].size() : 0;
+            int room = ways_in(to_group) - used;
+            if (need[key] > room) begin
+                if (!walk_drops_left.exists(key)) walk_drops_left[key] = 0;
+                walk_drops_left[key] += need[key] - (room > 0 ? room : 0);
+                total += need[key] - (room > 0 ? room : 0);
+            end
+        end
+        return total;
+    endfunction
+
+    // Compare the drops of a finished walk with those expected for lack of a way
+    // Traffic during a walk only frees ways, so a walk under traffic may drop fewer lines than expected.
+    function automatic void check_walk_drops(string where, bit quiet);
+        if (walk_drops_known && quiet) begin
+            foreach (walk_drops_left[key]) begin
+                if (walk_drops_left[key] != 0) begin
+                    fail($sformatf("%s: pairing walk left %0d lines of set %0d of bank %0d undropped without a free way",
+                                   where, walk_drops_left[key], key & 255, key >> 8));
+                end
+            end
+        end
+        walk_drops_left.delete();
+        walk_drops_known = 0;
+    endfunction
+
+    function automatic int walk_drops_total();
+        int total = 0;
+        foreach (walk_drops_left[key]) total += walk_drops_left[key];
+        return total;
+    endfunction
+
     // Rebuild the model for a new pairing, as the walk will
+    // Each pair changes in its own walk, in ascending order, so the drops are known unless one pair's drops
+    // leave the next pair's room uncertain.
     function automatic void change_pairing(logic [3:0] next_lock);
+        int drops_before = 0;
         walk_from = active_lock;
+        walk_drops_left.delete();
+        walk_drops_known = 1;
         for (int pair = 0; pair < 4; pair++) begin
             line_t lines [$];
             logic [7:0] pair_bits = 8'(3) << (2 * pair);
             if (active_lock[pair] == next_lock[pair]) continue;
+            if (drops_before != 0) begin
+                walk_drops_known = 0;
+            end
             if (next_lock[pair]) begin
                 foreach (dir_split[line]) lines.push_back(line);
+                drops_before += expect_walk_drops(GROUP_LOCK, lines, pair_bits);
                 foreach (lines[i]) begin
                     entry_t from = get_entry(GROUP_SPLIT, lines[i]);
                     entry_t into = get_entry(GROUP_LOCK, lines[i]);
@@ -848,6 +915,7 @@ module directory_scoreboard
                 end
             end else begin
                 foreach (dir_lock[line]) lines.push_back(line);
+                drops_before += expect_walk_drops(GROUP_SPLIT, lines, pair_bits);
                 foreach (lines[i]) begin
                     entry_t from = get_entry(GROUP_LOCK, lines[i]);
                     entry_t into = get_entry(GROUP_SPLIT, lines[i]);

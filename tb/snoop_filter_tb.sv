@@ -487,7 +487,7 @@ module snoop_filter_tb;
         end
         u_board.change_pairing(next_lock);
         u_board.walk_window = 1;
-        without_drops = (u_board.drops_expected.size() == 0);
+        without_drops = (u_board.drops_expected.size() == 0 && u_board.walk_drops_total() == 0);
         completion_gap = 0;
         last_completion = cycle;
         counting = 1;
@@ -516,6 +516,7 @@ module snoop_filter_tb;
         end
         port_lock = next_lock;
         wait_cycles(40);
+        u_board.check_walk_drops($sformatf("pairing %b", next_lock), !traffic_during);
         u_board.walk_window = 0;
         for (int c = 0; c < CORES; c++) begin
             read_pct[c] = 50;
@@ -636,6 +637,8 @@ module snoop_filter_tb;
         change_pairing(4'b0000, 0, change_cycles);
         quiesce("case unlock into free ways");
         pairing_cases();
+        walk_cases("walk cases", 8'h0F, 8'hF0);
+        walk_cases("walk cases with interleaved masks", 8'h55, 8'hAA);
     endtask
 
     // Check that a pairing change still waits, with the old pairing active
@@ -751,6 +754,355 @@ module snoop_filter_tb;
         quiesce("case unlock with a unique line");
     endtask
 
+    // Pick a core of a group that may read a line it does not hold
+    int probe_turn = 0;
+
+    function automatic int probe_core(int group, line_t line);
+        for (int i = 0; i < CORES; i++) begin
+            int core = (probe_turn + i) % CORES;
+            if (port_idle(core) || requester(core) != core || group_of(core) != group) continue;
+            if (l2_line[core].exists(line) && (l2_line[core][line].held || l2_line[core][line].read_pending)) continue;
+            probe_turn = core + 1;
+            return core;
+        end
+        return -1;
+    endfunction
+
+    // Read every tracked line of some sets from each group through a core that does not hold it
+    // A read shows whether each group has an entry, the entry's sharers and whether it is unique, and the
+    // scoreboard holds all of that against the directory. Reads of the entry's own group come first, because
+    // they only hit, while a read from the other group may allocate and take a victim.
+    task automatic probe_sets(string where, logic [3:0] banks, int first_set, int last_set);
+        line_t lines [$];
+        int    probes = 0;
+        foreach (u_board.dir_split[line]) begin
+            if (banks[line_bank(line)] && line_set(line) >= first_set && line_set(line) <= last_set) lines.push_back(line);
+        end
+        foreach (u_board.dir_lock[line]) begin
+            if (banks[line_bank(line)] && line_set(line) >= first_set && line_set(line) <= last_set
+                && !u_board.dir_split.exists(line)) lines.push_back(line);
+        end
+
+        // Probe each entry from its own group
+        foreach (lines[i]) begin
+            for (int group = 0; group < 2; group++) begin
+                int core;
+                if (group == GROUP_SPLIT && !u_board.dir_split.exists(lines[i])) continue;
+                if (group == GROUP_LOCK && !u_board.dir_lock.exists(lines[i])) continue;
+                core = probe_core(group, lines[i]);
+                if (core < 0) continue;
+                send(core, OP_READ_SHARED, lines[i]);
+                probes++;
+            end
+        end
+        for (int c = 0; c < CORES; c++) wait_idle_core(c);
+
+        // Probe each line from the group that has no entry for it, one set of each bank at a time
+        for (int set = first_set; set <= last_set; set++) begin
+            foreach (lines[i]) begin
+                if (line_set(lines[i]) != set) continue;
+                for (int group = 0; group < 2; group++) begin
+                    int core;
+                    if (ways_in(group) == 0) continue;
+                    if (group == GROUP_SPLIT && u_board.dir_split.exists(lines[i])) continue;
+                    if (group == GROUP_LOCK && u_board.dir_lock.exists(lines[i])) continue;
+                    core = probe_core(group, lines[i]);
+                    if (core < 0) continue;
+                    send(core, OP_READ_SHARED, lines[i]);
+                    wait_idle_core(core);
+                    probes++;
+                end
+            end
+        end
+        quiesce(where);
+        $display("%s: %0d lines of sets %0d to %0d probed with %0d reads", where, lines.size(), first_set, last_set, probes);
+    endtask
+
+    // Tags spread over the whole tag space, so that every tag bit is seen as 0 and as 1
+    function automatic logic [30:0] spread_tag(int index);
+        logic [31:0] mixed = 32'h9E37_79B9 * 32'(index + 1);
+        return mixed[31:1];
+    endfunction
+
+    // Allocate four lines of each set in way order, then evict some to leave the wanted entries
+    // Lines marked to stay are kept, the others are evicted again, so that the kept entries sit in their
+    // own ways with gaps between them.
+    task automatic place_lines(int core, line_t lines [64][4], logic [3:0] keep [64], logic [3:0] unique_ways [64]);
+        for (int k = 0; k < 4; k++) begin
+            foreach (lines[q]) send(core, unique_ways[q][k] ? OP_READ_UNIQUE : OP_READ_SHARED, lines[q][k]);
+            wait_idle_core(core);
+        end
+        foreach (lines[q]) begin
+            for (int k = 0; k < 4; k++) if (!keep[q][k]) send(core, OP_EVICT, lines[q][k]);
+        end
+        wait_idle_core(core);
+    endtask
+
+    // Pairing walks over sets with every amount of room in the new group and movers in every way
+    // Way k of a group below is the group's k-th way in its mask. Sets 100 to 115 of every bank are for the
+    // lock of pair 0: set s has s % 4 entries of pair 1 in the lock ways, with gaps in the upper eight, and
+    // four split lines of which the pattern s / 4 are held by pair 0. In sets with odd room one line of pair 1
+    // is also read by pair 0, so that the lock merges with it. Sets 116 to 131 are for the unlock of pair 1,
+    // with its lines in the lock ways of the pattern and u % 4 split entries beside them. These lines are
+    // shared, so that they move, except one unique line in three sets, which the unlock drops. One moving line
+    // of each set has tag 0, the tag of a cleared entry.
+    task automatic walk_cases(string where, logic [7:0] lock_ways, logic [7:0] split_ways);
+        longint      change_cycles;
+        logic [3:0]  movers [4] = '{4'b1111, 4'b0101, 4'b1110, 4'b1001};
+        logic [3:0]  room_kept [8] = '{4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b0000, 4'b0100, 4'b0101, 4'b1101};
+        line_t       lock_lines [64][4];
+        line_t       split_lines [64][4];
+        line_t       unlock_lines [64][4];
+        line_t       beside_lines [64][4];
+        logic [3:0]  lock_kept [64];
+        logic [3:0]  beside_kept [64];
+        logic [3:0]  unlock_kept [64];
+        logic [3:0]  lock_unique [64];
+        logic [3:0]  unlock_unique [64];
+        start_slice(where);
+
+        // Move the masks in three writes, since a write that makes them overlap is refused
+        if (lock_ways != mask_lock || split_ways != mask_split) begin
+            write_reg(REG_WAY_MASK_LOCK, {24'd0, lock_ways & ~mask_split}, 0);
+            write_reg(REG_WAY_MASK_SPLIT, {24'd0, split_ways}, 0);
+            write_reg(REG_WAY_MASK_LOCK, {24'd0, lock_ways}, 0);
+            mask_lock = lock_ways;
+            mask_split = split_ways;
+        end
+        change_pairing(4'b0010, 0, change_cycles);
+
+        // Place the lock entries of pair 1
+        for (int q = 0; q < 64; q++) begin
+            int s = q % 16;
+            for (int k = 0; k < 4; k++) begin
+                lock_lines[q][k] = make_line(spread_tag(q * 16 + k), 8'(100 + s), 2'(q / 16));
+                unlock_lines[q][k] = make_line(k == 3 - s / 4 ? 31'd0 : spread_tag(q * 16 + 8 + k), 8'(116 + s), 2'(q / 16));
+                beside_lines[q][k] = make_line(spread_tag(q * 16 + 12 + k), 8'(116 + s), 2'(q / 16));
+            end
+            lock_kept[q] = s < 8 ? room_kept[s % 4] : room_kept[4 + s % 4];
+            unlock_kept[q] = movers[s / 4];
+            beside_kept[q] = s < 8 ? room_kept[s % 4] : room_kept[4 + s % 4];
+            lock_unique[q] = 4'b1010;
+            unlock_unique[q] = (s == 4 || s == 11 || s == 13) ? unlock_kept[q] & ~(unlock_kept[q] - 4'd1) : 4'b0000;
+        end
+        place_lines(2, lock_lines, lock_kept, lock_unique);
+        place_lines(2, unlock_lines, unlock_kept, unlock_unique);
+
+        // Place the split lines in way order, with pair 0 on the movers
+        for (int k = 0; k < 4; k++) begin
+            for (int q = 0; q < 64; q++) begin
+                int s = q % 16;
+                bit mover = movers[s / 4][k];
+                split_lines[q][k] = make_line(k == 3 - s / 4 ? 31'd0 : spread_tag(q * 16 + 4 + k), 8'(100 + s), 2'(q / 16));
+                if (k == 0 && s % 2 == 1 && mover) begin
+                    split_lines[q][k] = lock_lines[q][s >= 8 ? 2 : 0];
+                end
+                if (mover) begin
+                    send(k % 2, k == 1 ? OP_READ_UNIQUE : OP_READ_SHARED, split_lines[q][k]);
+                    if (k == 2) send(5, OP_READ_SHARED, split_lines[q][k]);
+                end else begin
+                    send(4 + k, k % 2 ? OP_READ_UNIQUE : OP_READ_SHARED, split_lines[q][k]);
+                end
+            end
+            for (int c = 0; c < CORES; c++) wait_idle_core(c);
+        end
+        place_lines(6, beside_lines, beside_kept, '{default: 4'b0000});
+        quiesce({where, " set up"});
+
+        // Lock pair 0 into the lock ways of pair 1
+        change_pairing(4'b0011, 0, change_cycles);
+        probe_sets({where, ", pair 0 locked"}, 4'hF, 100, 115);
+
+        // Unlock pair 1 into the split ways
+        change_pairing(4'b0001, 0, change_cycles);
+        probe_sets({where, ", pair 1 unlocked"}, 4'hF, 100, 131);
+
+        // Lock pair 2 beside the entries of pair 0, then unlock it again
+        change_pairing(4'b0101, 0, change_cycles);
+        probe_sets({where, ", pair 2 locked"}, 4'hF, 100, 131);
+        change_pairing(4'b0001, 0, change_cycles);
+        probe_sets({where, ", pair 2 unlocked"}, 4'hF, 100, 131);
+        change_pairing(4'b0000, 0, change_cycles);
+        probe_sets({where, ", all split"}, 4'hF, 100, 131);
+        $display("%s: %0d walk drops matched", where, u_board.drops_seen);
+        flush_all();
+    endtask
+
+    // Reads across the groups of lines held shared or unique in every way of the other group
+    // The two sets swap which ways hold unique lines, so each way is read in both states.
+    task automatic cross_group_ways(logic [1:0] bank, int tag_base);
+        for (int round = 0; round < 2; round++) begin
+            logic [7:0] set = 8'(160 + round);
+            line_t      split_held [4];
+            line_t      lock_held [4];
+
+            // Fill the split ways, a shared line beside each unique one
+            for (int k = 0; k < 4; k++) begin
+                bit unique_line = (k + round) % 2 == 1;
+                split_held[k] = make_line(spread_tag(tag_base + round * 8 + k), set, bank);
+                send(2 + k, unique_line ? OP_READ_UNIQUE : OP_READ_SHARED, split_held[k]);
+                wait_idle_core(2 + k);
+                if (!unique_line) begin
+                    send(6, OP_READ_SHARED, split_held[k]);
+                    wait_idle_core(6);
+                end
+            end
+
+            // Fill the lock ways through pair 0
+            for (int k = 0; k < 4; k++) begin
+                lock_held[k] = make_line(spread_tag(tag_base + round * 8 + 4 + k), set, bank);
+                send(0, (k + round) % 2 == 1 ? OP_READ_UNIQUE : OP_READ_SHARED, lock_held[k]);
+                wait_idle_core(0);
+            end
+
+            // Read every line from the other group
+            for (int k = 0; k < 4; k++) begin
+                send(0, OP_READ_SHARED, split_held[k]);
+                wait_idle_core(0);
+                send(7, OP_READ_SHARED, lock_held[k]);
+                wait_idle_core(7);
+            end
+            quiesce($sformatf("case reads across the groups in every way, round %0d", round));
+            flush_all();
+        end
+    endtask
+
+    // Evictions right behind another core's lookup of the same set
+    // Only a victim's line is held back in the window after a lookup, so each eviction must take effect.
+    // The tags include both ends of the tag range, because a cleared entry carries tag 0.
+    task automatic evict_behind_lookup(logic [1:0] bank, logic [7:0] set);
+        logic [30:0] tags [3] = '{31'd0, 31'h7FFF_FFFF, spread_tag(900)};
+        for (int i = 0; i < 3; i++) begin
+            line_t line = make_line(tags[i], set, bank);
+            send(1, OP_READ_SHARED, line);
+            wait_idle_core(1);
+            @(posedge core_clk);
+            send(2, OP_READ_SHARED, make_line(spread_tag(910 + i), set, bank));
+            wait_cycles(1);
+            send(1, OP_EVICT, line);
+            wait_idle_core(2);
+            wait_idle_core(1);
+
+            // Settle the eviction with a later request of the same channel to the bank
+            send(1, OP_READ_SHARED, make_line(spread_tag(920 + i), 8'(set + 1), bank));
+            wait_idle_core(1);
+            send(3, OP_READ_UNIQUE, line);
+            wait_idle_core(3);
+            wait_cycles(10);
+            expect_completion("case eviction behind a lookup", 3, line, 8'h00, 0, 0, 8'h08, 0, 0);
+            flush_all();
+        end
+    endtask
+
+    // Victims of one full set follow the round-robin pointer
+    // The bench does not know the pointer's value at the start, so every start value stays a candidate
+    // until a victim rules it out. The pointer may wrap at WAYS or at 16, so both are candidates too.
+    task automatic victim_order(string where, int core, logic [1:0] bank, logic [7:0] set, int tag_base, int count);
+        logic [7:0] mask = group_of(core) == GROUP_LOCK ? mask_lock : mask_split;
+        line_t      way_line [8];
+        int         candidates [$];
+        int         next [$];
+        int         allocated = 0;
+
+        // Fill the group's ways of the set in way order
+        for (int w = 0; w < ways; w++) begin
+            if (!mask[w]) continue;
+            way_line[w] = make_line(spread_tag(tag_base + allocated), set, bank);
+            allocated++;
+            send(core, OP_READ_SHARED, way_line[w]);
+            wait_idle_core(core);
+        end
+        for (int modulus = ways; modulus <= 16; modulus += 16 - ways) begin
+            for (int start = 0; start < modulus; start++) candidates.push_back(start * 32 + modulus);
+        end
+
+        // Take one victim per read and keep the pointer values that choose it
+        for (int i = 0; i < count; i++) begin
+            line_t fresh = make_line(spread_tag(tag_base + 16 + i), set, bank);
+            int    victim = -1;
+            send(core, OP_READ_SHARED, fresh);
+            wait_idle_core(core);
+            wait_cycles(30);
+            for (int w = 0; w < ways; w++) begin
+                if (!mask[w] || l2_line[core].exists(way_line[w]) && l2_line[core][way_line[w]].held) continue;
+                if (victim >= 0) fail($sformatf("%s: one read into a full set victimized ways %0d and %0d", where, victim, w));
+                victim = w;
+            end
+            if (victim < 0) fail($sformatf("%s: read %0d into a full set victimized no way", where, i));
+            next.delete();
+            foreach (candidates[j]) begin
+                int pointer = candidates[j] / 32;
+                int modulus = candidates[j] % 32;
+                int chosen = -1;
+                for (int w = ways - 1; w >= 0; w--) begin
+                    if (mask[w] && w >= pointer) chosen = w;
+                end
+                if (chosen < 0) begin
+                    for (int w = ways - 1; w >= 0; w--) if (mask[w]) chosen = w;
+                end
+                if (chosen == victim) next.push_back(((pointer + 1) % modulus) * 32 + modulus);
+            end
+            if (next.size() == 0) begin
+                fail($sformatf("%s: victim %0d is way %0d, which no round-robin pointer gives after the earlier victims", where, i, victim));
+            end
+            candidates = next;
+            way_line[victim] = fresh;
+        end
+        $display("%s: %0d victims in round-robin order, %0d pointer values still fit", where, count, candidates.size());
+        quiesce(where);
+        flush_all();
+    endtask
+
+    // Single errors in every way of full sets, each entry read back after the correction
+    task automatic ecc_full_sets();
+        longint      change_cycles;
+        logic [31:0] value;
+        start_slice("ecc in full sets");
+        change_pairing(4'b0011, 0, change_cycles);
+        for (int b = 0; b < 2; b++) begin
+            logic [7:0] set = 8'(30 + b);
+            line_t      lines [8];
+            int         first;
+
+            // Fill the lock ways through pair 0 and the split ways through cores 4 to 7
+            for (int k = 0; k < 4; k++) begin
+                lines[k] = make_line(spread_tag(600 + b * 8 + k), set, 2'(b));
+                send(0, k % 2 ? OP_READ_UNIQUE : OP_READ_SHARED, lines[k]);
+                wait_idle_core(0);
+            end
+            for (int k = 0; k < 4; k++) begin
+                lines[4 + k] = make_line(spread_tag(604 + b * 8 + k), set, 2'(b));
+                send(4 + k, k % 2 ? OP_READ_UNIQUE : OP_READ_SHARED, lines[4 + k]);
+                wait_idle_core(4 + k);
+            end
+            quiesce("full set before the error");
+
+            // Flip a bit in every way with the next lookup write of the set
+            u_board.ecc_allowed = 1;
+            write_reg(REG_ECC_INJECT, {28'd0, 2'(b), 2'd1}, 0);
+            send(2, OP_READ_SHARED, lines[0]);
+            wait_idle_core(2);
+            expect_reg(REG_ECC_INJECT, 32'h3, 32'h0);
+            write_reg(REG_CLEAR, 32'h2, 0);
+
+            // Read back every entry, the first read correcting all ways of the set
+            first = completions.size();
+            probe_sets($sformatf("single errors in a full set of bank %0d", b), 4'(1 << b), set, set);
+            if (completions.size() == first || !completions[first].payload[67]) begin
+                fail($sformatf("first lookup of a full set of bank %0d after the injection flags no corrected error", b));
+            end
+            for (int i = first + 1; i < completions.size(); i++) begin
+                if (completions[i].payload[68:67] != 0) fail($sformatf("lookup %0d after the correction still flags ECC", i - first));
+            end
+            read_reg(REG_ECC_CORRECTED, value);
+            if (value[15:0] != 1) fail($sformatf("ECC_CORRECTED counts %0d after one correcting lookup", value[15:0]));
+            u_board.ecc_allowed = 0;
+            flush_all();
+        end
+        change_pairing(4'b0000, 0, change_cycles);
+        quiesce("ecc in full sets");
+    endtask
+
     // Fill one set of a bank for a core
     task automatic fill_set(int core, logic [1:0] bank, logic [7:0] set, int tag_base, int count, logic [3:0] opcode);
         for (int i = 0; i < count; i++) begin
@@ -851,6 +1203,10 @@ module snoop_filter_tb;
             end
         end
         quiesce("latency probes");
+
+        // Case eviction behind a lookup of the same set
+        evict_behind_lookup(2'd0, 8'd66);
+        evict_behind_lookup(2'd1, 8'd66);
 
         // Case forward: a lookup two cycles behind an update of its set
         line = make_line(31'(1500), 8'd70, 2'd0);
@@ -1026,6 +1382,9 @@ module snoop_filter_tb;
         send(0, OP_READ_SHARED, line);
         wait_idle_core(0);
         quiesce("pair and split sharing");
+        flush_all();
+        cross_group_ways(2'd0, 1000);
+        victim_order("case lock victims in pointer order", 0, 2'd0, 8'd171, 1100, 10);
         begin
             longint change_cycles;
             change_pairing(4'b0000, 0, change_cycles);
@@ -1134,6 +1493,7 @@ module snoop_filter_tb;
         all_traffic(1);
         wait_cycles(1500);
         quiesce("traffic with programmed masks");
+        ecc_full_sets();
         group_without_ways();
     endtask
 
@@ -1393,6 +1753,37 @@ module snoop_filter_tb;
         status = captured[179:0];
     endtask
 
+    // Read the status while MBIST runs, before any directory macro can have finished
+    // Every element takes two cycles per address, because reads use only read slots and writes only write slots,
+    // so a macro of 256 words needs 12 x 256 cycles. The start is taken in the last TCK cycle of the MBIST_START
+    // scan, and the capture in the second TCK cycle of the status scan.
+    task automatic check_mbist_midway(string where, longint started);
+        logic [255:0] captured;
+        int           tck = int'(40.0 / period_ns);
+        longint       capture_from;
+        longint       earliest;
+        longint       latest;
+        while (cycle - started < 1950) @(posedge core_clk);
+        u_tap.load_ir(4'b1001);
+        capture_from = cycle;
+        u_tap.scan_dr(180, '0, captured);
+        earliest = capture_from + tck - started - 4;
+        latest = capture_from + 3 * tck - started + 2 * tck;
+        if (latest > 12 * 256 - 100) begin
+            fail($sformatf("%s: status capture between %0d and %0d cycles after the MBIST start leaves no margin", where, earliest, latest));
+        end
+        for (int k = 0; k < 18; k++) begin
+            logic [9:0] field = captured[10 * k +: 10];
+            if (k < 16 && field[0]) begin
+                fail($sformatf("%s: directory macro %0d reports MBIST done at most %0d cycles after the start, before 12 x 256", where, k, latest));
+            end
+            if (!field[0] && field[9:1] != 0) begin
+                fail($sformatf("%s: macro %0d reports fail %0d address %0d before it is done", where, k, field[1], field[9:2]));
+            end
+        end
+        $display("%s: MBIST status read while running, %0d to %0d cycles after the start", where, earliest, latest);
+    endtask
+
     task automatic run_mbist(string where, bit reset_tap_midway);
         logic [179:0] status;
         longint       start = cycle;
@@ -1402,8 +1793,8 @@ module snoop_filter_tb;
             logic [255:0] captured;
             u_tap.scan_dr(1, 256'h1, captured);
         end
+        check_mbist_midway(where, cycle);
         if (reset_tap_midway) begin
-            wait_cycles(1500);
             tap_reset(2);
             u_tap.clock(5, 1'b1);
             u_tap.clock(1, 1'b0);
@@ -1515,6 +1906,9 @@ module snoop_filter_tb;
         all_traffic(1);
         wait_cycles(2500);
         quiesce("overflowing sets");
+        flush_all();
+        victim_order("case split victims in pointer order", 4, 2'd0, 8'd200, 1200, 18);
+        victim_order("case split victims in pointer order", 5, 2'd1, 8'd201, 1300, 18);
         $display("stress: %0d victims matched", u_board.victims_matched);
         if (u_board.victims_matched == 0) fail("stress traffic caused no victims");
     endtask

@@ -60,8 +60,10 @@ export MACRO_LATENCY_FILES = $(BANK_RESULTS)/filter_bank_latency_slow.txt
 
 # Routing
 # Let detailed routing start on a global route that keeps some overflow, and leave repair to the tree stage,
-# because a top that misses setup spends most of the global route stage in repair.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# because a top that misses setup spends most of the global route stage in repair. With the platform's
+# capacity adjustment of 0.5 the spine's centre did not converge in four rounds of 20 iterations.
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # Bound detailed routing, so that a congested top still reaches GDS and shows its markers at sign-off
 export DETAILED_ROUTE_END_ITERATION = 6

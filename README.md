@@ -17,32 +17,35 @@ blue, the two register-file macros in the spine, scan flops in orange.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/` at
-the commits of this landing. Timing is at the slow corner after global placement
-with ideal clocks. Nothing has been routed yet.
+commit COMMIT_HASH. The bank is routed to GDS and passes every sign-off check
+in every mode except the mutation check. The top is placed, has its clock tree
+and is in routing; it has not been signed off. The RTL is not frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per bank | about 24,000 | 15,550 at WAYS 8 (26,086 at 12) | bank-synthesis-ways |
-| Cells in the top | about 16,000 (32,000 locked) | 49,975 | top-place-1 |
+| Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 51,666 synthesized, 53,382 placed | top-route-1 |
 | Lookups per bank per 1,000 cycles | at least 500 | 498 | bench-2 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
 | Pairing change per bank | at most 600 cycles | 535 | bench-1 |
-| Placed setup WNS, bank | -62 ps or better | +173.6 ps | bank-place-2 |
-| Placed setup WNS, top | -62 ps or better | -113.5 ps | top-place-3 |
-| SLVT share of cells | at most 28% | 15.5% bank, 12.4% top | bank-place-2, top-place-3 |
-| Bank outline | 1.6:1 at 54% | 1.6:1 at 54.1% | bank-place-2 |
-| Channels between banks | at most 12 um | 8 um | top-place-1 |
-| Scan chain balance | within 2% | 16 chains of 612 to 613 flops | top-place-1 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | bench-2 |
-| Static IR drop | 0.4% bank, 2.0% top | not run | |
-| Idle power | at most 15% of full load | not measured | |
-| Scan wire | at most 3% of routed wire | not measured | |
-| Sign-off, every level and mode | SIGNOFF PASS | early checks only | CI |
+| Bank setup / hold slack, every mode | 0 or better | +48.9 ps / +11.2 ps | bank-route-2 |
+| Top placed setup WNS | -62 ps or better | -93.7 ps (-115 ps after the tree) | top-route-1 |
+| SLVT share of cells | at most 28% | 11.7% bank, 8.7% top (placed) | bank-route-1, top-route-1 |
+| Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
+| Channels between banks | at most 12 um | 8 um | top-route-1 |
+| Scan chains | 16, balanced within 2% | 16 of 960 to 962 flops (top segment and bank chain) | top-route-1 |
+| Static IR drop | 0.4% bank, 2.0% top | 0.37% bank; top not routed | bank-route-1 |
+| Idle power | at most 15% of full load | 4.7% bank | bank-route-1 |
+| Scan wire | at most 3% of routed wire | 2.39% bank | bank-route-1 |
+| Line / branch coverage | at least 90% | 99.5% / 97.7% | bench-3 |
+| Mutants caught | 85% general, 70% control | top 25 of 30, 75%; bank 18 of 30, 80% | bench-3 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: all but mutants; top: not run | bank-route-2 |
 
 `signoff/pending` lists every open item with its figure. The largest are the
-top's size and its issue-logic timing, the workload throughput, WAYS (12 comes
-nearest the planned size but needs a second bank floorplan), and everything
-from the clock tree onwards.
+top's routing (its spine's centre does not converge in global routing), its
+setup timing, the mutation score at both levels, the workload throughput, and
+WAYS (12 comes nearest the planned bank size but needs a second bank floorplan
+and 26 macros against the 18 of the requirements).
 
 ## What you need
 
@@ -57,20 +60,27 @@ from the clock tree onwards.
 
 The test command of every landing is `bash .ci/run`, which installs its
 packages and runs `make ci`: the locked limits, the reference model's tests,
-the testbench with its mutants, the bank through global placement with the
-floorplan check, the bank's timing views, the top's synthesis, and the early
-sign-off checks of both levels.
+the testbench with its mutants, line and branch coverage, the bank through
+global placement with the floorplan check, the bank's timing views, the top's
+synthesis, and the early sign-off checks of both levels.
 
 | Command | What it does |
 |---|---|
 | `make bench` | testbench and mutants through `signoff` |
+| `make coverage` | line and branch coverage of the RTL over the twelve runs |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make bank-place`, `make bank-views` | bank through global placement, then its timing views |
-| `make top-place` | top level through global placement, with the bank's abstract |
+| `make bank-final` | bank to GDS with its views, one corner a session |
+| `make top-final` | top to GDS with the banks' layout, and its views |
+| `make signoff` | both levels to GDS, sign-off of both, and the checks below |
+| `make scan-flush`, `make mbist-gate`, `make reset-x` | gate-level scan flush of all chains, MBIST through the TAP, four-state reset run |
+| `make flat-timing`, `make figures` | flat timing of both levels in every mode, and the measured figures |
 | `make early` | early sign-off of both levels |
 
-Build results go to `build/`. The flow stages follow make's timestamps, so
-after a checkout that keeps an old `build/`, run `make clean` first.
+Each of the project's own checks has a `-bad` target that must fail on a
+planted fault. The flow reruns a stage when the content of its inputs changes
+(`scripts/stage_stamp.py`), so a kept `build/` is reused safely.
+
+Build results go to `build/`.
 
 ## Documents
 

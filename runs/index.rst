@@ -130,6 +130,36 @@ judged markers.
      -
      -
      -
+   * - top-trial
+     - top
+     - global routing, stopped
+     - -165.0 (placed)
+     - -78.8
+     -
+     - not converged
+     -
+     - 59,226
+     -
+   * - top-route-1
+     - top
+     - clock tree, in global routing
+     - -93.7 (placed), -132 (tree)
+     - -5.5, -16.7
+     - repaired at the tree
+     - in the spine's centre
+     -
+     - 53,382
+     -
+   * - bench-3
+     - top
+     - RTL testbench, mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

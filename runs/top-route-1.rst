@@ -49,7 +49,18 @@ fed straight from the clock port still adds the bank's own 394 ps.
      - 16 of 613 to 614 flops
      - 16 of 609 to 610 flops
 
+The bank with chains ordered by clock branch (bank-route-2) then replaced the
+first routed bank, and the top was rebuilt from its floorplan on the new bank's
+views. After this second tree the setup WNS was -132 ps (TNS -16.7 ns, 548
+endpoints, led by the issue logic's check tag), with 4,627 hold buffers and
+hold met at a 15 ps margin.
+
 Global routing still overflowed in the spine's centre, between the two register
 files, in four rounds of 20 iterations. The route was restarted with the
-capacity adjustment at 0.3, five congestion iterations, detailed routing
-allowed to start on the remaining overflow and bounded at six iterations.
+capacity adjustment at 0.3 and five congestion iterations a round, with
+detailed routing allowed to start on the remaining overflow and bounded at six
+iterations. The global router kept retrying with fewer non-default rules on
+the clock nets, and after 26 rounds it had not finished, so the run was
+stopped before detailed routing. The next floorplan must give the spine's
+centre more tracks: the register files and the race table sit between the
+banks' pin rows, and the banks' south pins bring 1,236 nets into a 55 um strip.

@@ -2,7 +2,7 @@ include = "signoff/filter_bank.limits.toml"
 design = "designs/filter_bank.json"
 patience = 2
 
-# The bench run whose activity gives power and IR; -D bench_run=mbist takes the concurrent MBIST run
+# The bench run whose activity gives power and IR
 [vars]
 bench_run = "workload"
 
@@ -58,7 +58,10 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [power]
+# Count the activity of the run's steady-state window, where the lookups run at full rate
 workload = "test=$bench_run"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Port budgets at the bank pins, derived from the top's registers beside them
 [[timing.port]]

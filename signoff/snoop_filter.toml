@@ -2,7 +2,7 @@ include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
 patience = 4
 
-# The bench run whose activity gives power and IR; -D bench_run=mbist takes the concurrent MBIST run
+# The bench run whose activity gives power and IR
 [vars]
 bench_run = "workload"
 
@@ -58,4 +58,7 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [power]
+# Count the activity of the run's steady-state window, where the lookups run at full rate
 workload = "test=$bench_run"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

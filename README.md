@@ -29,14 +29,14 @@ and is in routing; it has not been signed off. The RTL is not frozen.
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
 | Pairing change per bank | at most 600 cycles | 535 | bench-1 |
 | Bank setup / hold slack, every mode | 0 or better | +48.9 ps / +11.2 ps | bank-route-2 |
-| Top placed setup WNS | -62 ps or better | -93.7 ps (-115 ps after the tree) | top-route-1 |
-| SLVT share of cells | at most 28% | 11.7% bank, 8.7% top (placed) | bank-route-1, top-route-1 |
+| Top placed setup WNS | -62 ps or better | -93.7 ps (-132 ps after the tree) | top-route-1 |
+| SLVT share of cells | at most 28% | 12.1% bank, 8.7% top (placed) | bank-route-2, top-route-1 |
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
 | Channels between banks | at most 12 um | 8 um | top-route-1 |
 | Scan chains | 16, balanced within 2% | 16 of 960 to 962 flops (top segment and bank chain) | top-route-1 |
 | Static IR drop | 0.4% bank, 2.0% top | 0.37% bank; top not routed | bank-route-1 |
 | Idle power | at most 15% of full load | 4.7% bank | bank-route-1 |
-| Scan wire | at most 3% of routed wire | 2.39% bank | bank-route-1 |
+| Scan wire | at most 3% of routed wire | 2.07% bank | bank-route-2 |
 | Line / branch coverage | at least 90% | 99.5% / 97.7% | bench-3 |
 | Mutants caught | 85% general, 70% control | top 25 of 30, 75%; bank 18 of 30, 80% | bench-3 |
 | Sign-off, every level and mode | SIGNOFF PASS | bank: all but mutants; top: not run | bank-route-2 |

@@ -54,8 +54,18 @@ recorded yet. Both are listed in ``signoff/pending``.
 A third run (bank-route-2) changed only the scan stitch, which now orders each
 chain by clock branch so that neighbours on a chain share a branch of the tree.
 It gave setup +48.9 ps and hold +11.2 ps, 2,274 um2 of cells against 2,328, and
-the same verdicts: every check passes except mutants and the record. It is the
-bank that the top was routed with.
+the same verdicts: every check passes except mutants and the record. With the
+testbench of bench-3 its mutation check catches 27 of 30 general and 17 of 20
+control mutants, and the run was recorded in ``runs/signoff.csv``. It is the
+bank that the top was placed with. The project's figure scripts measured it at
+12.1% SLVT cells, 2.07% of the routed wire in scan connections (3.34 of
+161.3 mm) and 55.5% utilization. In the lookup workload's steady-state window
+it draws 31.8 mW (29.2 mW in the macros) and drops 0.42%, over the bank's 0.4%
+share; the idle run's standard cells draw 0.128 mW, 4.8% of their 2.671 mW at
+full load. Sign-off now counts the same window and finds the worst drop
+(0.418% on VDD) at macro_clkbuf_0, the BUFx12f that feeds a directory macro's
+clock from the core's north row, so its IR check on this bank is listed as a
+miss.
 
 The picture shows the routed bank: the four directory macros in blue across
 the north, scan flops in orange, filler in grey. The deck ran on 36 of the

@@ -28,7 +28,10 @@ unique in every way.
      - 15 of 20 (2 equivalent)
    * - Bank, general mutants caught
      - 18 of 30
-     - see the bank's sign-off record
+     - 27 of 30
+   * - Bank, control mutants caught
+     - 80%
+     - 17 of 20 (3 equivalent, 1 set aside)
    * - Line / branch coverage of the RTL
      - 99.5% / 97.7%
      - not rerun

@@ -51,6 +51,11 @@ export SCAN_HEAD_CHAINS = 4
 # The TAP's registers stay off the chains, so that the TAP keeps control of test
 export SCAN_EXCLUDED_CLOCKS = tap_tck
 
+# Layer parasitics
+# Every stage that loads the design reads this file in place of the platform's setRC.tcl. The
+# platform's SET_RC_TCL is not read by any flow script.
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/layer_rc.tcl
+
 # Placement
 # The spine has room to spare, and a lower density spreads the crossbars over more horizontal tracks.
 export PLACE_DENSITY = 0.50

@@ -149,7 +149,8 @@ under its pad. The slice meets 3% static drop per rail from its bumps at 1.25
 times its worst load, and it uses 2.4% at the workload's power, 0.4% in the
 banks and 2.0% at the top. Drops in the package and above the bumps belong to
 the chip's own budget. With no requests, the banks' root clock gates close,
-and the idle power is recorded against its target in the run records.
+and 16 cycles after the last activity the top's root clock gate closes too.
+The idle power is recorded against its target in the run records.
 
 Estimates
 =========

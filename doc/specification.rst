@@ -523,11 +523,35 @@ from a buffer beside each pin. The buffer's input is tapped from the register
 tree at the node whose arrival, plus the buffer and its wire, comes nearest the
 mean register arrival. Clock wires are estimated on M5, and the top routes its
 clock nets on M4 to M7 only, so that the routed tree stays close to that
-estimate. Register groups are clock-gated by Yosys in both levels, and the
-phase counter is never gated. Gating at each partition's root is needed to
-meet the idle-power target (standard-cell power with no requests at most 15%
-of full load). It widens the skew between partition trees in shift, and the
-lockup latches at the partition boundaries absorb it.
+estimate. Register groups are clock-gated by Yosys in both levels. Gating at
+each partition's root is needed to meet the idle-power target (standard-cell
+power with no requests at most 15% of full load). It widens the skew between
+partition trees in shift, and the lockup latches at the partition boundaries
+absorb it.
+
+The top's registers sit behind a root clock gate of their own beside the
+clock entry. Only the following stay on the ungated clock: the reset
+synchronizers, the phase counter, the core side of the register ring, the
+MBIST start synchronizer, and the gate's own quiet counter. The banks' clock
+pins are fed ahead of the gate. The gate is open in a cycle in which:
+
+* the core reset or a bank reset is asserted,
+* any ``req_valid`` or ``snp_credit`` is high, a register access arrives from
+  the ring, or an MBIST start arrives from the TAP,
+* or the quiet counter is not zero.
+
+The quiet counter is loaded with 16 in every cycle in which traffic arrives or
+any work is held: initialization not done, a request in an ingress unit, a
+lookup, wake or result at a bank port, a busy bank, an entry in the race table,
+staging buffer, completion queue or snoop queue, a snoop or completion on the
+ports, a pairing change, MBIST, or a configuration update on its way to the
+banks. It counts down otherwise. Sixteen cycles cover the seven from a lookup's
+issue to its registered result and the result stage behind it, so every pulse
+between the top's units has settled before the gate closes, and the gate never
+changes what is seen at the ports. A request that arrives while the gate is
+closed opens it in the same cycle, so the idle slice accepts it with no added
+latency. The enable path from ``req_valid`` and ``snp_credit`` to the gate
+has the part of the cycle left after their 560 ps input delay.
 
 The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'

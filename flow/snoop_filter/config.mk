@@ -61,6 +61,9 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/layer_rc.tcl
 export PLACE_DENSITY = 0.50
 # Stand each register file this far from the spine's middle, beyond the core-channel pins
 export REGFILE_OFFSET = 140
+# Repair setup to 40 ps beyond zero, since the fitted layer values still read the worst path of top-route-4
+# 36 ps faster than extraction (the pin via stacks of high-fanout nets, which a per-layer value cannot carry)
+export SETUP_SLACK_MARGIN = 40
 
 # Placed design gate
 # The resets are asynchronous inputs, bounded by a maximum delay in place of an input delay

@@ -15,7 +15,8 @@ module completion_queue
     input  logic [HOME_W-1:0] write_payload,
     output logic              home_valid,
     output logic [HOME_W-1:0] home_payload,
-    input  logic              home_ready
+    input  logic              home_ready,
+    output logic              empty
 );
 
     localparam int POINTER_W = $clog2(DEPTH);
@@ -51,6 +52,8 @@ module completion_queue
             home_valid <= !fifo_empty || write_valid;
         end
     end
+
+    assign empty = fifo_empty && !home_valid && reserved == '0;
 
     // Restore the bank number from line address bits [2:1]
     assign read_entry = entries[read_pointer];

@@ -32,7 +32,8 @@ module race_table
     output logic                         retire_valid,
     output logic [4:0]                   retire_index,
     output logic                         no_reads,
-    output logic [CORES-1:0]             pending_channels
+    output logic [CORES-1:0]             pending_channels,
+    output logic                         empty
 );
 
     localparam logic [1:0] STATE_FREE = 2'd0;
@@ -96,6 +97,25 @@ module race_table
         end
     end
 
+    // Encode the highest set bit in a tree of halves
+    // A chain of 32 selects, as a loop over the entries builds it, takes longer than the cycle after the compare.
+    function automatic logic [4:0] highest_entry(input logic [31:0] request);
+        logic [15:0] half;
+        logic [7:0]  quarter;
+        logic [3:0]  eighth;
+        logic [1:0]  pair;
+
+        highest_entry[4] = request[31:16] != '0;
+        half             = highest_entry[4] ? request[31:16] : request[15:0];
+        highest_entry[3] = half[15:8] != '0;
+        quarter          = highest_entry[3] ? half[15:8] : half[7:0];
+        highest_entry[2] = quarter[7:4] != '0;
+        eighth           = highest_entry[2] ? quarter[7:4] : quarter[3:0];
+        highest_entry[1] = eighth[3:2] != '0;
+        pair             = highest_entry[1] ? eighth[3:2] : eighth[1:0];
+        highest_entry[0] = pair[1];
+    endfunction
+
     // Compare the lines about to issue
     // Victims written in this cycle are compared too, so that the check in the cycle that registers a result
     // already sees its entry. The bank's hold window is sized on that, and the entry state follows a cycle later.
@@ -115,17 +135,14 @@ module race_table
 
         assign check_conflict[port] = check_valid[port] && (check_match[port] != '0 || arriving_match != '0);
 
+        // Take an arriving victim first, else the highest matching entry
         always_comb begin
-            check_index[port] = '0;
-            for (int entry = 0; entry < ENTRIES; entry++) begin
-                if (check_match[port][entry]) begin
-                    check_index[port] = 5'(entry);
-                end
-            end
-            for (int source = 0; source < 2; source++) begin
-                if (arriving_match[source]) begin
-                    check_index[port] = result_index[source];
-                end
+            if (arriving_match[1]) begin
+                check_index[port] = result_index[1];
+            end else if (arriving_match[0]) begin
+                check_index[port] = result_index[0];
+            end else begin
+                check_index[port] = highest_entry(check_match[port]);
             end
         end
     end
@@ -209,6 +226,14 @@ module race_table
             end else if (ack_match[entry]) begin
                 vector[entry] <= vector[entry] & ~(CORES'(1) << ack_channel);
             end
+        end
+    end
+
+    // Report an empty table to the clock gate
+    always_comb begin
+        empty = 1'b1;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            empty = empty && state[entry] == STATE_FREE;
         end
     end
 

@@ -59,6 +59,9 @@ module snoop_filter
     assign core_reset = !core_rst_n_sync;
     assign ring_reset = !ring_rst_n_sync;
 
+    // Clock of the top's registers, gated at the root when the slice is idle
+    logic top_clk;
+
     // Issue phase, never gated
     logic             phase;
     logic [BANKS-1:0] issue_slot;
@@ -345,7 +348,7 @@ module snoop_filter
     logic [BANKS-1:0] init_seen;
     logic             init_done;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         for (int bank = 0; bank < BANKS; bank++) begin
             if (core_reset || bank_reset[bank]) begin
                 init_seen[bank] <= 1'b0;
@@ -355,7 +358,7 @@ module snoop_filter
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             init_done <= 1'b0;
         end else if ((init_seen & ~bank_busy) == '1) begin
@@ -399,7 +402,7 @@ module snoop_filter
     logic [CORES-1:0][BANKS-1:0]                 ingress_waiting;
 
     // Accept requests only after initialization, outside MBIST, and never on the idle channel of a pair
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             accept_enable <= '0;
         end else begin
@@ -411,7 +414,7 @@ module snoop_filter
         request_ingress #(
             .CHANNEL (channel)
         ) u_ingress (
-            .clk           (core_clk),
+            .clk           (top_clk),
             .reset         (core_reset),
             .req_valid     (req_valid[channel]),
             .req_payload   (req_payload[REQ_W*channel+REQ_W-1:REQ_W*channel]),
@@ -446,14 +449,14 @@ module snoop_filter
     round_robin_arbiter #(
         .WIDTH (CORES)
     ) u_ack_arbiter (
-        .clk     (core_clk),
+        .clk     (top_clk),
         .reset   (core_reset),
         .request (ack_request),
         .advance (1'b1),
         .grant   (ack_grant)
     );
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             ack_valid <= 1'b0;
         end else begin
@@ -474,7 +477,7 @@ module snoop_filter
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (ack_request != '0) begin
             ack_selected_line <= ack_next_line;
             ack_channel       <= ack_next_channel;
@@ -569,7 +572,7 @@ module snoop_filter
         bank_issue #(
             .BANK (bank)
         ) u_issue (
-            .clk                   (core_clk),
+            .clk                   (top_clk),
             .reset                 (core_reset),
             .arbitrate             (arbitrate[bank]),
             .bank_open             (bank_open[bank]),
@@ -652,7 +655,7 @@ module snoop_filter
                                    (!bank_open[pair] || !read_first[pair] || !want_read[pair]);
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             pair_priority <= '0;
         end else begin
@@ -749,7 +752,7 @@ module snoop_filter
     logic [2:0]                  ecc_uncorrectable_count;
 
     result_stage u_result_stage (
-        .clk                       (core_clk),
+        .clk                       (top_clk),
         .reset                     (core_reset),
         .result_valid              (result_valid),
         .result_opcode             (result_opcode),
@@ -811,7 +814,7 @@ module snoop_filter
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         staging_delay <= {staging_delay[5:0], issue_staging};
     end
 
@@ -826,9 +829,10 @@ module snoop_filter
     logic [4:0]        retire_index;
     logic              race_no_reads;
     logic [CORES-1:0]  race_pending_channels;
+    logic              race_empty;
 
     race_table u_race_table (
-        .clk                   (core_clk),
+        .clk                   (top_clk),
         .reset                 (core_reset),
         .free_ok               (race_free_ok),
         .free_low_index        (race_free_low),
@@ -855,7 +859,8 @@ module snoop_filter
         .retire_valid          (retire_valid),
         .retire_index          (retire_index),
         .no_reads              (race_no_reads),
-        .pending_channels      (race_pending_channels)
+        .pending_channels      (race_pending_channels),
+        .empty                 (race_empty)
     );
 
     // Staging of parked reads
@@ -870,9 +875,10 @@ module snoop_filter
     logic        staging_mbist_write;
     logic [5:0]  staging_mbist_address;
     logic [63:0] staging_mbist_write_data;
+    logic        staging_empty;
 
     staging_buffer u_staging (
-        .clk                (core_clk),
+        .clk                (top_clk),
         .reset              (core_reset),
         .channel_free       (staging_channel_free),
         .free_slot          (staging_free_slot),
@@ -899,11 +905,12 @@ module snoop_filter
         .ram_write_data     (staging_ram_write_data),
         .ram_read_enable    (staging_ram_read),
         .ram_read_address   (staging_ram_read_address),
-        .ram_read_data      (staging_ram_read_data)
+        .ram_read_data      (staging_ram_read_data),
+        .empty              (staging_empty)
     );
 
     staging_ram u_staging_ram (
-        .clk              (core_clk),
+        .clk              (top_clk),
         .write_enable     (staging_ram_write),
         .write_address    (staging_ram_write_address),
         .write_data       (staging_ram_write_data),
@@ -934,7 +941,7 @@ module snoop_filter
     logic [63:0]                 biq_mbist_write_data;
 
     snoop_queue u_snoop_queue (
-        .clk                   (core_clk),
+        .clk                   (top_clk),
         .reset                 (core_reset),
         .reserve_amount        (snoop_reserve),
         .release_amount        (snoop_release),
@@ -963,7 +970,7 @@ module snoop_filter
     );
 
     biq_ram u_biq_ram (
-        .clk              (core_clk),
+        .clk              (top_clk),
         .write_enable     (biq_ram_write),
         .write_address    (biq_ram_write_address),
         .write_data       (biq_ram_write_data),
@@ -982,7 +989,7 @@ module snoop_filter
 
     for (genvar channel = 0; channel < CORES; channel++) begin : g_snoop_port
         snoop_port u_port (
-            .clk              (core_clk),
+            .clk              (top_clk),
             .reset            (core_reset),
             .send             (snoop_send[channel]),
             .send_payload     (snoop_send_payload[channel]),
@@ -998,9 +1005,10 @@ module snoop_filter
 
     // Completion queue
     logic home_valid_register;
+    logic completion_empty;
 
     completion_queue u_completion_queue (
-        .clk           (core_clk),
+        .clk           (top_clk),
         .reset         (core_reset),
         .reserve       (read_reserve != '0),
         .cancel        (cancel_any),
@@ -1010,14 +1018,15 @@ module snoop_filter
         .write_payload (completion_payload),
         .home_valid    (home_valid_register),
         .home_payload  (home_payload),
-        .home_ready    (home_ready)
+        .home_ready    (home_ready),
+        .empty         (completion_empty)
     );
 
     assign home_valid = home_valid_register && core_rst_n;
 
     // Pairing change
     rebuild_sequencer u_rebuild (
-        .clk                   (core_clk),
+        .clk                   (top_clk),
         .reset                 (core_reset),
         .requested             (pair_lock_requested),
         .enable                (init_done && !mbist_busy),
@@ -1046,7 +1055,7 @@ module snoop_filter
                         (cfg_dirty || pair_locked != cfg_pair_lock || way_mask_lock != cfg_mask_lock ||
                          way_mask_split != cfg_mask_split);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             cfg_dirty <= 1'b1;
             cfg_stage <= 1'b0;
@@ -1060,7 +1069,7 @@ module snoop_filter
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (cfg_change) begin
             cfg_pair_lock  <= pair_locked;
             cfg_mask_lock  <= way_mask_lock;
@@ -1090,7 +1099,7 @@ module snoop_filter
         mbist_toggle_seen <= mbist_toggle_sync;
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             mbist_stage      <= 1'b0;
             bank_mbist_start <= 1'b0;
@@ -1103,7 +1112,7 @@ module snoop_filter
     end
 
     // Wake each bank one cycle ahead of any command
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             lookup_wake <= '0;
         end else begin
@@ -1124,7 +1133,7 @@ module snoop_filter
         .DATA_WIDTH (64),
         .DEPTH      (128)
     ) u_mbist_biq (
-        .clk       (core_clk),
+        .clk       (top_clk),
         .reset     (core_reset),
         .start     (bank_mbist_start),
         .active    (biq_select),
@@ -1144,7 +1153,7 @@ module snoop_filter
         .DATA_WIDTH (64),
         .DEPTH      (64)
     ) u_mbist_staging (
-        .clk       (core_clk),
+        .clk       (top_clk),
         .reset     (core_reset),
         .start     (bank_mbist_start),
         .active    (staging_select),
@@ -1160,7 +1169,7 @@ module snoop_filter
     );
 
     // Hold traffic while any test or bank walk runs
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             mbist_busy <= 1'b0;
         end else begin
@@ -1188,7 +1197,7 @@ module snoop_filter
         mbist_status_next[10*(MACROS-1) +: 10] = {2'b0, staging_mbist_fail_addr, staging_mbist_fail, staging_mbist_done};
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             mbist_status   <= '0;
             mbist_fail_any <= 1'b0;
@@ -1210,7 +1219,7 @@ module snoop_filter
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge top_clk) begin
         if (core_reset) begin
             traffic_seen      <= 1'b0;
             bad_request_count <= '0;
@@ -1250,7 +1259,7 @@ module snoop_filter
     config_regs #(
         .WAYS (WAYS)
     ) u_config_regs (
-        .core_clk                          (core_clk),
+        .core_clk                          (top_clk),
         .core_reset                        (core_reset),
         .reg_request                       (reg_request),
         .reg_write                         (reg_write),
@@ -1274,6 +1283,43 @@ module snoop_filter
         .bad_request_count_increment       (bad_request_count),
         .mbist_ran                         (mbist_ran),
         .mbist_fail_any                    (mbist_fail_any)
+    );
+
+    // Open the top's clock for reset, arriving traffic and any work in progress
+    // Requests, credits, register accesses and MBIST starts open the gate in the cycle that they arrive. Any
+    // of them, or any state still held, keeps it open for a further QUIET_CYCLES, which covers the seven
+    // cycles from a lookup's issue to its result and the result stage's registers behind it. Every pulse
+    // between the top's units has settled before the gate closes.
+    localparam int QUIET_CYCLES = 16;
+
+    logic       traffic_arriving;
+    logic       work_held;
+    logic [4:0] quiet_count;
+    logic       gate_enable;
+
+    assign traffic_arriving = req_valid != '0 || snp_credit != '0 || reg_request || mbist_event;
+
+    assign work_held = !init_done || ingress_holding != '0 || head_valid != '0 || lookup_valid != '0 ||
+                       lookup_wake != '0 || result_valid != '0 || bank_busy != '0 || !race_empty ||
+                       !staging_empty || !completion_empty || !snoop_empty || snp_valid_register != '0 ||
+                       rebuild_busy || mbist_busy || mbist_stage || bank_mbist_start || biq_select ||
+                       staging_select || cfg_dirty || cfg_stage || cfg_load || cfg_change;
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset || traffic_arriving || work_held) begin
+            quiet_count <= 5'(QUIET_CYCLES);
+        end else if (quiet_count != '0) begin
+            quiet_count <= quiet_count - 5'd1;
+        end
+    end
+
+    assign gate_enable = core_reset || bank_reset != '0 || traffic_arriving || quiet_count != '0;
+
+    clock_gate u_root_gate (
+        .clk_in      (core_clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .clk_out     (top_clk)
     );
 
     // TAP controller

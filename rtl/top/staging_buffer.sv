@@ -30,7 +30,8 @@ module staging_buffer
     output logic [63:0]                 ram_write_data,
     output logic                        ram_read_enable,
     output logic [5:0]                  ram_read_address,
-    input  logic [63:0]                 ram_read_data
+    input  logic [63:0]                 ram_read_data,
+    output logic                        empty
 );
 
     localparam int ENTRIES = 64;
@@ -199,6 +200,14 @@ module staging_buffer
             if (outcome_hit && outcome_write) begin
                 bank[entry] <= line_bank(outcome_payload[LINE_W-1:0]);
             end
+        end
+    end
+
+    // Report an empty buffer to the clock gate
+    always_comb begin
+        empty = !load_pending && !block_valid && !retire_seen && head_valid == '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            empty = empty && state[entry] == STATE_FREE;
         end
     end
 

@@ -54,6 +54,8 @@ export SCAN_EXCLUDED_CLOCKS = tap_tck
 # Placement
 # The spine has room to spare, and a lower density spreads the crossbars over more horizontal tracks.
 export PLACE_DENSITY = 0.50
+# Gather the TAP's done synchronizers after global placement
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 # Stand each register file this far from the spine's middle, beyond the core-channel pins
 export REGFILE_OFFSET = 140
 

@@ -30,7 +30,7 @@ STAGES = {
         ("2", ["flow/common/floorplan.py", "flow/common/scan_swap.tcl", "flow/common/scan_clock.tcl",
                "flow/snoop_filter/*.tcl", "@bank/filter_bank.lef", "@bank/filter_bank_slow.lib",
                "@bank/filter_bank_fast.lib", "@bank/filter_bank_latency_slow.txt"]),
-        ("3", ["flow/common/scan_stitch.tcl", "flow/common/post_place.tcl"]),
+        ("3", ["flow/common/scan_stitch.tcl", "flow/common/scan_order.tcl", "flow/common/post_place.tcl"]),
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", []),
         ("6", ["@bank/6_final.gds", "flow/common/route_eco.tcl"]),

@@ -54,7 +54,8 @@ export SCAN_EXCLUDED_CLOCKS = tap_tck
 # Placement
 # The spine has room to spare, and a lower density spreads the crossbars over more horizontal tracks.
 export PLACE_DENSITY = 0.50
-# Gather the TAP's done synchronizers after global placement
+# The chains are stitched on the first placement, which global placement then reshapes, so they are cut
+# and ordered again on the placed flops. The TAP's done synchronizers are gathered at the same point.
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 # Stand each register file this far from the spine's middle, beyond the core-channel pins
 export REGFILE_OFFSET = 140

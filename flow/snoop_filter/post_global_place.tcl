@@ -36,3 +36,6 @@ if {$anchors > 0 && $synchronizers ne {}} {
   }
   puts "TAP: [llength $synchronizers] done synchronizers moved beside $anchors state registers"
 }
+
+# Order the scan chains on the placed flops
+source $::env(FLOW_COMMON)/scan_order.tcl

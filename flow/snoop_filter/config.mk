@@ -59,6 +59,9 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/layer_rc.tcl
 # Placement
 # The spine has room to spare, and a lower density spreads the crossbars over more horizontal tracks.
 export PLACE_DENSITY = 0.50
+# The chains are stitched on the first placement, which global placement then reshapes, so they are cut
+# and ordered again on the placed flops. The TAP's done synchronizers are gathered at the same point.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 # Stand each register file this far from the spine's middle, beyond the core-channel pins
 export REGFILE_OFFSET = 140
 # Repair setup to 40 ps beyond zero, since the fitted layer values still read the worst path of top-route-4

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set reach [expr {round(7.2 * $micron)}]
+set reach [expr {round(8.0 * $micron)}]
 
 # Put a supply pin on M9 wherever a rail's M9 strap crosses its own M8 strap, under the rail's bump
 foreach name {VDD VSS} {
@@ -44,13 +44,16 @@ foreach name {VDD VSS} {
         continue
       }
 
-      # Spread the pin along the M9 strap under the bump's 16 um pad
+      # Spread the pin along the M9 strap over the bump's 16 um pad, centred on the crossing
+      # The pin is measured from the crossing's centre, so that a wider M8 strap does not stretch it past the pad.
       if {$y1 - $y0 > $x1 - $x0} {
-        set south [expr {max($y0, $south - $reach)}]
-        set north [expr {min($y1, $north + $reach)}]
+        set middle [expr {($south + $north) / 2}]
+        set south [expr {max($y0, $middle - $reach)}]
+        set north [expr {min($y1, $middle + $reach)}]
       } else {
-        set left [expr {max($x0, $left - $reach)}]
-        set right [expr {min($x1, $right + $reach)}]
+        set middle [expr {($left + $right) / 2}]
+        set left [expr {max($x0, $middle - $reach)}]
+        set right [expr {min($x1, $middle + $reach)}]
       }
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $m9 $left $south $right $north

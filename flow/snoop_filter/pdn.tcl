@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # Carry the bump supply on M8 and M9, one strap a rail every 50 um, the two rails 25 um apart under their bump arrays
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+# M8 is at pdngen's 2 um limit, because every bank draws its current along M8 from the bump columns.
+add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 
 # Add a 2 um VDD strap on M8 along the lower edge of the first VDD bump row's pads, 7 um below the row, and M9 straps
@@ -53,8 +54,10 @@ add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Drop M7 straps onto the banks' M6 pins
+# The drop analysis draws each bank's current at the middle of its M6 pins, which are 1.3 ohm/um, so the bank is fed
+# almost only by the M7 straps near its centre line. The pairs run at 2.7 um for that reason.
 define_pdn_grid -name bank_grid -voltage_domains CORE -macro -cells filter_bank -halo {0 0 0 0}
-add_pdn_stripe -grid bank_grid -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid bank_grid -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid bank_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid bank_grid -layers {M7 M8}
 

@@ -530,28 +530,30 @@ partition trees in shift, and the lockup latches at the partition boundaries
 absorb it.
 
 The top's registers sit behind a root clock gate of their own beside the
-clock entry. Only the following stay on the ungated clock: the reset
-synchronizers, the phase counter, the core side of the register ring, the
-MBIST start synchronizer, and the gate's own quiet counter. The banks' clock
-pins are fed ahead of the gate. The gate is open in a cycle in which:
+clock entry. The following stay on the ungated clock: the reset
+synchronizers, the phase counter, the eight request ingress units, the eight
+snoop ports, the core side of the register ring, the MBIST start
+synchronizer, and the gate's own quiet counter. The banks' clock pins are fed
+ahead of the gate. A port input arrives 560 ps after the registers' clock,
+later than the gate at the root can take it as an enable, so the units that
+take the ports' inputs are never gated. The gate is open in a cycle in which:
 
 * the core reset or a bank reset is asserted,
-* any ``req_valid`` or ``snp_credit`` is high, a register access arrives from
+* an ingress unit holds a request or BI_ACK, a register access arrives from
   the ring, or an MBIST start arrives from the TAP,
 * or the quiet counter is not zero.
 
-The quiet counter is loaded with 16 in every cycle in which traffic arrives or
-any work is held: initialization not done, a request in an ingress unit, a
-lookup, wake or result at a bank port, a busy bank, an entry in the race table,
-staging buffer, completion queue or snoop queue, a snoop or completion on the
-ports, a pairing change, MBIST, or a configuration update on its way to the
-banks. It counts down otherwise. Sixteen cycles cover the seven from a lookup's
-issue to its registered result and the result stage behind it, so every pulse
-between the top's units has settled before the gate closes, and the gate never
-changes what is seen at the ports. A request that arrives while the gate is
-closed opens it in the same cycle, so the idle slice accepts it with no added
-latency. The enable path from ``req_valid`` and ``snp_credit`` to the gate
-has the part of the cycle left after their 560 ps input delay.
+The quiet counter is loaded with 16 in every cycle in which any of these
+holds or any work is held: initialization not done, a lookup, wake or result
+at a bank port, a busy bank, an entry in the race table, staging buffer,
+completion queue or snoop queue, a snoop or completion on the ports, a pairing
+change, MBIST, or a configuration update on its way to the banks. It counts
+down otherwise. Sixteen cycles cover the seven from a lookup's issue to its
+registered result and the result stage behind it, so every pulse between the
+top's units has settled before the gate closes. A request taken by an idle
+slice opens the gate in the next cycle, the first in which the issue logic
+acts on it, so the gate adds no latency and never changes what is seen at the
+ports.
 
 The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'

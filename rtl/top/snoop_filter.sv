@@ -414,7 +414,7 @@ module snoop_filter
         request_ingress #(
             .CHANNEL (channel)
         ) u_ingress (
-            .clk           (top_clk),
+            .clk           (core_clk),
             .reset         (core_reset),
             .req_valid     (req_valid[channel]),
             .req_payload   (req_payload[REQ_W*channel+REQ_W-1:REQ_W*channel]),
@@ -989,7 +989,7 @@ module snoop_filter
 
     for (genvar channel = 0; channel < CORES; channel++) begin : g_snoop_port
         snoop_port u_port (
-            .clk              (top_clk),
+            .clk              (core_clk),
             .reset            (core_reset),
             .send             (snoop_send[channel]),
             .send_payload     (snoop_send_payload[channel]),
@@ -1286,8 +1286,10 @@ module snoop_filter
     );
 
     // Open the top's clock for reset, arriving traffic and any work in progress
-    // Requests, credits, register accesses and MBIST starts open the gate in the cycle that they arrive. Any
-    // of them, or any state still held, keeps it open for a further QUIET_CYCLES, which covers the seven
+    // The ingress units and snoop ports run on the ungated clock, since a port input arrives too late in the
+    // cycle for the gate's enable at the root. A request held in an ingress unit, a register access or an
+    // MBIST start opens the gate in the next cycle, which is the first in which the units behind them act.
+    // Any of them, or any state still held, keeps it open for a further QUIET_CYCLES, which covers the seven
     // cycles from a lookup's issue to its result and the result stage's registers behind it. Every pulse
     // between the top's units has settled before the gate closes.
     localparam int QUIET_CYCLES = 16;
@@ -1297,7 +1299,8 @@ module snoop_filter
     logic [4:0] quiet_count;
     logic       gate_enable;
 
-    assign traffic_arriving = req_valid != '0 || snp_credit != '0 || reg_request || mbist_event;
+    assign traffic_arriving = ingress_holding != '0 || head_valid != '0 || ack_request != '0 || reg_request ||
+                              mbist_event;
 
     assign work_held = !init_done || ingress_holding != '0 || head_valid != '0 || lookup_valid != '0 ||
                        lookup_wake != '0 || result_valid != '0 || bank_busy != '0 || !race_empty ||

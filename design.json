@@ -93,7 +93,8 @@
       "+test=reset_tap",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=mbist",
-      "+test=stress"
+      "+test=stress",
+      "+test=wake"
     ]
   },
   "spec": "doc/specification.rst",

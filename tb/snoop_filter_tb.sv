@@ -2263,6 +2263,354 @@ module snoop_filter_tb;
         if (u_board.victims_matched == 0) fail("stress traffic caused no victims");
     endtask
 
+    // Wake of the idle slice
+    // Every step starts after at least 40 quiet cycles at the ports, well past the 16 after which the top's
+    // root clock gate closes, so each request, credit, ring access and MBIST start arrives at a closed gate.
+    localparam int WAKE_QUIET = 40;
+
+    logic [7:0] wake_channels = '0;
+    int         wake_snoops [CORES] = '{default: 0};
+    int         wake_credits [CORES] = '{default: 0};
+    longint     wake_grant [CORES][line_t];
+
+    // Watch the probe channels, snoops and credit returns
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            for (int c = 0; c < CORES; c++) begin
+                if (wake_channels[c] && req_valid[c] && !req_ready[c]) begin
+                    fail($sformatf("wake: request on channel %0d not accepted in the cycle it was offered", c));
+                end
+                if (snp_valid[c]) begin
+                    wake_snoops[c]++;
+                    if (snp_payload[44 * c + 41 +: 3] == SNOOP_GRANT) wake_grant[c][snp_payload[44 * c +: 41]] = cycle;
+                end
+                if (snp_credit[c]) wake_credits[c]++;
+            end
+        end
+    end
+
+    function automatic bit ports_quiet();
+        return req_valid == 0 && snp_valid == 0 && snp_credit == 0 && !home_valid && !ring_in_valid && !ring_out_valid;
+    endfunction
+
+    // Wait for WAKE_QUIET quiet cycles at the ports, and with drained set also for the bench's work to finish
+    task automatic wait_quiet(string where, bit drained = 1);
+        longint start = cycle;
+        int     quiet = 0;
+        while (quiet < WAKE_QUIET) begin
+            @(posedge core_clk);
+            quiet = ports_quiet() && !(drained && slice_busy()) ? quiet + 1 : 0;
+            if (cycle - start > 4000) fail($sformatf("%s: slice not quiet after %0d cycles", where, cycle - start));
+        end
+    endtask
+
+    // Offer one read per channel at one edge of the given parity and measure GRANT and completion latency
+    // Both are counted from the accepting edge, as in the latency rule of the interface. The accepting edge
+    // is two edges after the send, so its parity follows the cycle count at the send.
+    task automatic wake_reads(string where, int channels [$], logic [1:0] banks [$], int parity, int tag,
+                              output int grant_latency [$], output int done_latency [$]);
+        line_t  lines [$];
+        longint offered;
+        grant_latency.delete();
+        done_latency.delete();
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        if (cycle % 2 != longint'(parity)) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+        end
+        offered = cycle + 2;
+        foreach (channels[i]) begin
+            line_t line = make_line(31'(tag + i), 8'((tag + i) % 200), banks[i]);
+            lines.push_back(line);
+            wake_channels[channels[i]] = 1'b1;
+            send(channels[i], OP_READ_SHARED, line);
+        end
+        foreach (channels[i]) wait_idle_core(channels[i]);
+        wait_cycles(4);
+        wake_channels = '0;
+        foreach (channels[i]) begin
+            int     c = channels[i];
+            longint accepted = u_board.accept_cycle[c][lines[i]];
+            if (accepted != offered) begin
+                fail($sformatf("%s: read on channel %0d offered in cycle %0d was accepted in cycle %0d", where, c, offered, accepted));
+            end
+            if (!wake_grant[c].exists(lines[i])) fail($sformatf("%s: no GRANT of line %h on channel %0d", where, lines[i], c));
+            grant_latency.push_back(int'(wake_grant[c][lines[i]] - accepted));
+            done_latency.push_back(int'(completion_of(c, lines[i]).cycle - accepted));
+        end
+    endtask
+
+    // Keep the slice busy with evictions of lines that no core holds, which the bank looks up and ignores
+    task automatic eviction_stream(int core, logic [1:0] bank, int tag, int count);
+        for (int i = 0; i < count; i++) send(core, OP_EVICT, make_line(31'(tag + i), 8'(i), bank));
+    endtask
+
+    // Read from idle and read beside other traffic, on every bank and issue phase
+    // Rule checked: a lone read accepted from a quiet slice must give its GRANT and its completion in exactly
+    // as many cycles as the same read on the same bank and phase while another channel streams evictions to a
+    // bank of the other phase, which shares nothing with the read. Both must also meet the bound of 14 cycles
+    // for a read without contention.
+    task automatic wake_single_reads();
+        int grant_idle [$];
+        int done_idle [$];
+        int grant_busy [$];
+        int done_busy [$];
+        int         channels [$];
+        logic [1:0] banks [$];
+        for (int b = 0; b < 4; b++) begin
+            for (int parity = 0; parity < 2; parity++) begin
+                int    c = (2 * b + parity) % CORES;
+                int    other = (c + 3) % CORES;
+                int    tag = 20000 + (b * 2 + parity) * 8;
+                string where = $sformatf("wake read on channel %0d bank %0d phase %0d", c, b, parity);
+                channels.delete();
+                banks.delete();
+                channels.push_back(c);
+                banks.push_back(2'(b));
+                wait_quiet(where);
+                wake_reads({where, " from idle"}, channels, banks, parity, tag, grant_idle, done_idle);
+                wait_quiet(where);
+                eviction_stream(other, 2'(b ^ 1), 30000 + (b * 2 + parity) * 64, 48);
+                wait_cycles(20);
+                wake_reads({where, " beside traffic"}, channels, banks, parity, tag + 4, grant_busy, done_busy);
+                wait_idle_core(other);
+                $display("%s: GRANT after %0d cycles from idle and %0d beside traffic, completion after %0d and %0d",
+                         where, grant_idle[0], grant_busy[0], done_idle[0], done_busy[0]);
+                if (grant_idle[0] != grant_busy[0] || done_idle[0] != done_busy[0]) begin
+                    fail($sformatf("%s: latency from idle (GRANT %0d, completion %0d) differs from the latency beside traffic (%0d, %0d)",
+                                   where, grant_idle[0], done_idle[0], grant_busy[0], done_busy[0]));
+                end
+                if (grant_idle[0] > 14 || grant_busy[0] > 14) begin
+                    fail($sformatf("%s: GRANT after %0d cycles, limit 14", where, grant_idle[0] > grant_busy[0] ? grant_idle[0] : grant_busy[0]));
+                end
+            end
+        end
+    endtask
+
+    // Reads on two channels offered at the same edge from idle
+    task automatic wake_read_pairs();
+        int grant_idle [$];
+        int done_idle [$];
+        int grant_busy [$];
+        int done_busy [$];
+        int         channels [$];
+        logic [1:0] banks [$];
+
+        // Check banks of both phases against the bound for reads without contention
+        for (int parity = 0; parity < 2; parity++) begin
+            string where = $sformatf("wake reads on channels 2 and 5, banks 0 and 1, phase %0d", parity);
+            channels.delete();
+            banks.delete();
+            channels.push_back(2);
+            channels.push_back(5);
+            banks.push_back(2'd0);
+            banks.push_back(2'd1);
+            wait_quiet(where);
+            wake_reads(where, channels, banks, parity, 21000 + parity * 8, grant_idle, done_idle);
+            $display("%s: GRANT after %0d and %0d cycles", where, grant_idle[0], grant_idle[1]);
+            if (grant_idle[0] > 14 || grant_idle[1] > 14) begin
+                fail($sformatf("%s: GRANT after %0d and %0d cycles, limit 14", where, grant_idle[0], grant_idle[1]));
+            end
+        end
+
+        // Compare banks that share the read turn with the same pair beside traffic on the other phase
+        // The turn alternates between the two banks, so which of them reads first depends on the turn left by
+        // earlier reads. Compare the two latencies as a set.
+        for (int parity = 0; parity < 2; parity++) begin
+            string where = $sformatf("wake reads on channels 3 and 6, banks 0 and 2, phase %0d", parity);
+            channels.delete();
+            banks.delete();
+            channels.push_back(3);
+            channels.push_back(6);
+            banks.push_back(2'd0);
+            banks.push_back(2'd2);
+            wait_quiet(where);
+            wake_reads({where, " from idle"}, channels, banks, parity, 21100 + parity * 8, grant_idle, done_idle);
+            wait_quiet(where);
+            eviction_stream(0, 2'd1, 31000 + parity * 64, 48);
+            wait_cycles(20);
+            wake_reads({where, " beside traffic"}, channels, banks, parity, 21104 + parity * 8, grant_busy, done_busy);
+            wait_idle_core(0);
+            grant_idle.sort();
+            grant_busy.sort();
+            done_idle.sort();
+            done_busy.sort();
+            if (grant_idle[0] != grant_busy[0] || grant_idle[1] != grant_busy[1]
+                || done_idle[0] != done_busy[0] || done_idle[1] != done_busy[1]) begin
+                fail($sformatf("%s: latencies from idle (GRANT %0d %0d, completion %0d %0d) differ from those beside traffic (%0d %0d, %0d %0d)",
+                               where, grant_idle[0], grant_idle[1], done_idle[0], done_idle[1],
+                               grant_busy[0], grant_busy[1], done_busy[0], done_busy[1]));
+            end
+            $display("%s: GRANTs after %0d and %0d cycles both from idle and beside traffic", where, grant_idle[0], grant_idle[1]);
+        end
+    endtask
+
+    // Let exactly one held credit back to the slice
+    task automatic return_one_credit(int core);
+        int earlier = wake_credits[core];
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        credit_hold[core] = 0;
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        credit_hold[core] = 1;
+        wait_cycles(2);
+        if (wake_credits[core] != earlier + 1) begin
+            fail($sformatf("wake: %0d credits returned on channel %0d, expected one", wake_credits[core] - earlier, core));
+        end
+    endtask
+
+    // Credits returned one at a time into a quiet slice
+    // The channel spends its four credits on GRANTs, then gets them back one per quiet period. It must then
+    // take exactly four snoops again: a fifth waits in the slice until another credit returns.
+    task automatic wake_credit_returns(int core);
+        string where = $sformatf("wake credits on channel %0d", core);
+        int    earlier;
+        wait_quiet(where);
+        credit_hold[core] = 1;
+        earlier = wake_snoops[core];
+        for (int i = 0; i < CREDITS; i++) send(core, OP_READ_SHARED, make_line(31'(22000 + i), 8'(60 + i), 2'(i)));
+        wait_idle_core(core);
+        if (wake_snoops[core] != earlier + CREDITS) begin
+            fail($sformatf("%s: %0d snoops while spending %0d credits", where, wake_snoops[core] - earlier, CREDITS));
+        end
+
+        // Return the credits one by one, each into a quiet slice
+        for (int i = 0; i < CREDITS; i++) begin
+            wait_quiet(where);
+            return_one_credit(core);
+            $display("%s: credit %0d returned at cycle %0d", where, i + 1, cycle);
+        end
+
+        // Hold the credits again and offer one read more than the channel has credits
+        wait_quiet(where);
+        earlier = wake_snoops[core];
+        for (int i = 0; i <= CREDITS; i++) send(core, OP_READ_SHARED, make_line(31'(22010 + i), 8'(70 + i), 2'(i % 4)));
+        wait_cycles(300);
+        if (wake_snoops[core] != earlier + CREDITS || reads_pending(core) != 1) begin
+            fail($sformatf("%s: %0d snoops and %0d reads waiting after %0d credits returned one at a time, expected %0d and 1",
+                           where, wake_snoops[core] - earlier, reads_pending(core), CREDITS, CREDITS));
+        end
+        $display("%s: %0d snoops taken on the returned credits, one read waits for a credit", where, CREDITS);
+        credit_hold[core] = 0;
+        wait_idle_core(core);
+    endtask
+
+    // Configuration register written and read back over the ring, each access from idle
+    // ECC_INJECT is armed by the write, and the next lookup write of the chosen bank returns its code to 0.
+    // The corrected error shows in the next completion of that set and in ECC_CORRECTED.
+    task automatic wake_register();
+        string where = "wake register";
+        line_t first = make_line(31'(23000), 8'd5, 2'd1);
+        line_t second = make_line(31'(23001), 8'd5, 2'd1);
+        u_board.ecc_allowed = 1;
+        send(2, OP_READ_SHARED, first);
+        wait_idle_core(2);
+        wait_quiet(where);
+        write_reg(REG_ECC_INJECT, 32'h5, 0);
+        wait_quiet(where);
+        expect_reg(REG_ECC_INJECT, 32'hF, 32'h5);
+        wait_quiet(where);
+        send(2, OP_READ_SHARED, second);
+        wait_idle_core(2);
+        wait_quiet(where);
+        expect_reg(REG_ECC_INJECT, 32'h3, 32'h0);
+        wait_quiet(where);
+        send(3, OP_READ_SHARED, first);
+        wait_idle_core(3);
+        wait_cycles(10);
+        if (!completion_of(3, first).payload[67] || completion_of(3, first).payload[68]) begin
+            fail($sformatf("%s: read after the injection flags corrected %0d uncorrectable %0d", where,
+                           completion_of(3, first).payload[67], completion_of(3, first).payload[68]));
+        end
+        wait_quiet(where);
+        expect_reg(REG_ECC_CORRECTED, 32'hFFFF, 32'h1);
+        wait_quiet(where);
+        write_reg(REG_CLEAR, 32'h2, 0);
+        wait_quiet(where);
+        expect_reg(REG_ECC_CORRECTED, 32'hFFFF, 32'h0);
+        expect_reg(REG_STATUS, 32'h3F, 32'h11);
+        u_board.ecc_allowed = 0;
+        $display("%s: ECC_INJECT written, read back, used and cleared, one corrected lookup counted", where);
+    endtask
+
+    // MBIST started through the TAP into a quiet slice, status read once after the initialization walk
+    task automatic wake_mbist();
+        string        where = "wake MBIST";
+        logic [255:0] captured;
+        logic [179:0] status;
+        longint       started;
+        wait_quiet(where);
+        u_tap.load_ir(4'b1000);
+        u_tap.scan_dr(1, 256'h1, captured);
+        started = cycle;
+
+        // Wait for the channels to close for MBIST and to open again after the walk
+        while (req_ready != 8'h00) begin
+            @(posedge core_clk);
+            if (cycle - started > 300) fail($sformatf("%s: request channels still open %0d cycles after MBIST_START", where, cycle - started));
+        end
+        while (req_ready != 8'hFF) begin
+            @(posedge core_clk);
+            if (cycle - started > 8000) fail($sformatf("%s: request channels still closed %0d cycles after MBIST_START", where, cycle - started));
+        end
+        $display("%s: channels closed and open again %0d cycles after MBIST_START", where, cycle - started);
+
+        // Read every field once, all done and passing
+        mbist_seen = '0;
+        mbist_seen_done = '0;
+        read_mbist(status);
+        if (check_mbist_fields(where, status) != '1) fail($sformatf("%s: MBIST not done in every macro after the walk", where));
+        for (int k = 0; k < 18; k++) begin
+            if (status[10 * k + 1]) fail($sformatf("%s: MBIST macro %0d fails at address %0d", where, k, status[10 * k + 2 +: 8]));
+        end
+        expect_reg(REG_STATUS, 32'h31, 32'h11);
+        $display("%s: 18 macros done and passing", where);
+    endtask
+
+    // BI_ACK offered into a quiet slice while a read of the victim waits for it
+    task automatic wake_bi_ack();
+        string  where = "wake BI_ACK";
+        line_t  victim;
+        bit     found = 0;
+        ack_hold[1] = 1;
+        fill_set(1, 2'd3, 8'd240, 24000, 4, OP_READ_SHARED);
+        send(4, OP_READ_SHARED, make_line(31'(24004), 8'd240, 2'd3));
+        wait_idle_core(4);
+        foreach (u_board.bi_open[1][line]) begin
+            victim = line;
+            found = 1;
+        end
+        if (!found) fail($sformatf("%s: read into a full set sent no BACK_INVAL", where));
+        send(6, OP_READ_SHARED, victim);
+        wait_quiet(where, 0);
+        if (reads_pending(6) != 1) fail($sformatf("%s: read of victim %h finished earlier its BI_ACK", where, victim));
+        wake_channels[1] = 1'b1;
+        ack_hold[1] = 0;
+        wait_idle_core(6);
+        wait_cycles(10);
+        wake_channels = '0;
+        if (completion_of(6, victim).cycle <= u_board.bi_ack_cycle[1][victim]) begin
+            fail($sformatf("%s: read of victim %h completed earlier its BI_ACK", where, victim));
+        end
+        $display("%s: BI_ACK of victim %h taken at cycle %0d, the waiting read completed at cycle %0d",
+                 where, victim, u_board.bi_ack_cycle[1][victim], completion_of(6, victim).cycle);
+    endtask
+
+    // Every kind of work arriving at a slice whose top clock gate has closed
+    task automatic test_wake();
+        start_slice("wake");
+        wake_mbist();
+        wake_single_reads();
+        wake_read_pairs();
+        wake_register();
+        wake_credit_returns(5);
+        wake_bi_ack();
+        flush_all();
+        quiesce("wake");
+    endtask
+
     // Watchdog
     initial begin
         #400us;
@@ -2299,6 +2647,7 @@ module snoop_filter_tb;
             "reset_min":  test_reset_min();
             "mbist":      test_mbist();
             "stress":     test_stress();
+            "wake":       test_wake();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         $display("test %s finished at cycle %0d, %0d completions checked", test_name, cycle, u_board.reads_checked);

@@ -93,8 +93,7 @@
       "+test=reset_tap",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=mbist",
-      "+test=stress",
-      "+test=wake"
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

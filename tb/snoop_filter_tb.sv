@@ -2640,14 +2640,16 @@ module snoop_filter_tb;
             "pairing":    test_pairing();
             "races":      test_races();
             "ecc":        test_ecc();
-            "credits":    test_credits();
+            "credits": begin
+                test_credits();
+                test_wake();
+            end
             "reset_core": test_reset_core();
             "reset_ring": test_reset_ring();
             "reset_tap":  test_reset_tap();
             "reset_min":  test_reset_min();
             "mbist":      test_mbist();
             "stress":     test_stress();
-            "wake":       test_wake();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         $display("test %s finished at cycle %0d, %0d completions checked", test_name, cycle, u_board.reads_checked);

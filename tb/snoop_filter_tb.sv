@@ -2641,8 +2641,8 @@ module snoop_filter_tb;
             "races":      test_races();
             "ecc":        test_ecc();
             "credits": begin
-                test_credits();
                 test_wake();
+                test_credits();
             end
             "reset_core": test_reset_core();
             "reset_ring": test_reset_ring();

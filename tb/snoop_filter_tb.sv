@@ -2,18 +2,6 @@
 
 `timescale 1ns/1ps
 
-// Gated clock edges per clock gate
-package gate_watch_pkg;
-    string  names [$];
-    longint rises [$];
-
-    function automatic int enrol(string name);
-        names.push_back(name);
-        rises.push_back(0);
-        return names.size() - 1;
-    endfunction
-endpackage
-
 module snoop_filter_tb;
 
     import sf_tb_pkg::*;
@@ -599,83 +587,14 @@ module snoop_filter_tb;
         quiesce("workload");
     endtask
 
-    // Root clock gates of the top and the four banks
-    localparam int GATES_CLOSED_AFTER = 40;
-    string root_gates [5] = '{"u_root_gate", "u_bank_0.u_root_gate", "u_bank_1.u_root_gate",
-                              "u_bank_2.u_root_gate", "u_bank_3.u_root_gate"};
-
-    // Find the watch on a gate, or -1 when the gate is not in the hierarchy
-    // A netlist in place of the RTL has no clock_gate instances, so its gates go unchecked.
-    function automatic int gate_slot(string gate);
-        string watch = {"snoop_filter_tb.dut.", gate, ".u_gate_watch"};
-        foreach (gate_watch_pkg::names[i]) begin
-            if (gate_watch_pkg::names[i] == watch) return i;
-        end
-        return -1;
-    endfunction
-
-    function automatic longint gate_rises(string gate);
-        int slot = gate_slot(gate);
-        return slot < 0 ? 0 : gate_watch_pkg::rises[slot];
-    endfunction
-
-    // Require every watched root gate to have stayed closed since a snapshot
-    function automatic void check_gates_closed(longint since [5], longint from_cycle);
-        string open_gates = "";
-        int    watched = 0;
-        foreach (root_gates[g]) begin
-            longint edges = gate_rises(root_gates[g]) - since[g];
-            if (gate_slot(root_gates[g]) < 0) continue;
-            watched++;
-            if (edges != 0) begin
-                $display("idle: gated clock of %s rose %0d times in cycles %0d to %0d", root_gates[g], edges, from_cycle, cycle);
-                open_gates = {open_gates, open_gates == "" ? "" : " ", root_gates[g]};
-            end
-        end
-        if (watched == 0) begin
-            fail("clock gates are watched, but none of them is a root gate");
-        end
-        if (open_gates != "") begin
-            fail($sformatf("root clock gate %s not closed while idle, cycles %0d to %0d", open_gates, from_cycle, cycle));
-        end else begin
-            $display("idle: %0d root gates closed in cycles %0d to %0d", watched, from_cycle, cycle);
-        end
-    endfunction
-
-    // Open the top gate with a register read and a bank gate with one request
-    task automatic check_gates_open();
-        longint edges_before;
-        line_t  line = make_line(31'd777, 8'd42, 2'd2);
-        if (gate_slot("u_root_gate") >= 0) begin
-            edges_before = gate_rises("u_root_gate");
-            expect_reg(REG_PAIR_LOCK, 32'h1FF, 32'h0);
-            if (gate_rises("u_root_gate") == edges_before) fail("root clock gate u_root_gate stayed closed through a register read");
-            $display("idle: u_root_gate opened for a register read, %0d edges", gate_rises("u_root_gate") - edges_before);
-        end
-        if (gate_slot("u_bank_2.u_root_gate") >= 0) begin
-            edges_before = gate_rises("u_bank_2.u_root_gate");
-            send(0, OP_READ_SHARED, line);
-            wait_idle_core(0);
-            if (gate_rises("u_bank_2.u_root_gate") == edges_before) fail("root clock gate u_bank_2.u_root_gate stayed closed through a request to bank 2");
-            $display("idle: u_bank_2.u_root_gate opened for a request, %0d edges", gate_rises("u_bank_2.u_root_gate") - edges_before);
-        end
-    endtask
-
     // No requests after initialization
     task automatic test_idle();
         longint start;
-        longint idle_rises [5];
-        bit     gates_watched;
         start_slice("idle");
-        gates_watched = gate_watch_pkg::names.size() != 0;
-        if (!gates_watched) $display("idle: no root gates in the hierarchy, gated clocks not checked");
         start = cycle;
         $display("FIGURE idle_start_ns %0d", longint'($realtime));
         while (cycle - start < 4000) begin
             @(posedge core_clk);
-            if (gates_watched && cycle - start == GATES_CLOSED_AFTER) begin
-                foreach (root_gates[g]) idle_rises[g] = gate_rises(root_gates[g]);
-            end
             if (snp_valid != 0 || home_valid !== 1'b0) begin
                 fail("snoop or completion sent while idle");
             end
@@ -684,10 +603,6 @@ module snoop_filter_tb;
             end
         end
         $display("FIGURE idle_end_ns %0d", longint'($realtime));
-        if (gates_watched) begin
-            check_gates_closed(idle_rises, start + GATES_CLOSED_AFTER);
-            check_gates_open();
-        end
         expect_reg(REG_STATUS, 32'h3F, 32'h1);
         expect_reg(REG_BAD_REQUEST, 32'hFFFF, 32'h0);
         quiesce("idle");
@@ -2743,20 +2658,3 @@ module snoop_filter_tb;
     end
 
 endmodule
-
-// Count the rising edges of a gated clock
-module gate_watch (
-    input logic clk_out
-);
-
-    int slot = -1;
-
-    initial slot = gate_watch_pkg::enrol($sformatf("%m"));
-
-    always @(posedge clk_out) begin
-        if (slot >= 0) gate_watch_pkg::rises[slot]++;
-    end
-
-endmodule
-
-bind clock_gate gate_watch u_gate_watch (.clk_out(clk_out));

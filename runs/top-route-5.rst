@@ -1,0 +1,93 @@
+Top with a root clock gate and fitted layer parasitics
+======================================================
+
+Two top builds were made with ``make top-final`` at 7 threads from the signed
+bank of bank-route-3. Both reached GDS and views with 0 detailed-route
+violations. Build A came from commit c7be3cb and build B from commit 12709af,
+which differs from A only in the RTL of the root clock gate. These changes
+separate both from top-route-4:
+
+* The top's registers sit behind a root clock gate, held open 16 cycles after
+  the last activity. In top-route-4 the ungated tree and registers drew 4.67
+  of the top's 4.98 mW idle power.
+* The race table encodes its highest matching entry in a tree of halves.
+* The flow reads fitted layer parasitics at every stage. Before the fit the
+  estimate on the global route of top-route-4 read -6.8 ps at SS, and
+  extraction read -81.5 ps. With the fit it reads -45.2 ps, and the flow
+  repairs setup to a 40 ps margin to cover the rest.
+* The MBIST done synchronizers are gathered beside the TAP's state registers
+  after global placement. On a copy of top-route-4 the worst tap_tck pin slew
+  after the tree went from 143.1 to 53.6 ps (estimate at TT).
+* The scan chains are cut and ordered again on the globally placed flops. On
+  a copy of top-route-4 the placed scan wire went from 5.21% to 2.39%.
+* The grid carries M7 pairs at 2.7 um over the banks and 2 um M8 bump rows.
+  A model of the placed top put the outer banks' drop at 1.87% (VDD) and
+  1.41% (VSS), against 2.76% and 2.53% for the old grid.
+
+Build A fed the gate's enable from ``req_valid`` and ``snp_credit``. A port
+input arrives 560 ps after the registers' clock, later than a gate at the root
+can take it, and that path missed setup by 179 ps after the tree and 328 ps
+after global routing. Build B keeps the ingress units and snoop ports on the
+ungated clock, and a held request opens the gate in the next cycle. Every port
+of all 12 bench runs is unchanged cycle for cycle against the RTL before the
+gate, and the gate closed in each of them (4,934 of 5,885 cycles in the idle
+run).
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-route-4
+     - Build A
+     - Build B
+   * - Synthesized cells
+     - 49,920
+     - 51,178
+     - 50,434
+   * - Placed setup WNS / TNS (SS)
+     - -36.5 ps / -1.44 ns
+     - -28.8 ps / -0.36 ns
+     - -109.8 ps / -2.89 ns
+   * - Setup after the tree (estimate), worst endpoint
+     - 
+     - -179.4 ps, the root gate's enable
+     - -112.6 ps, ``u_completion_queue.stored[3]``
+   * - Hold buffers after the tree
+     - 4,667
+     - 6,091
+     - 8,520
+   * - Global route wire
+     - 843.8 mm
+     - 915.9 mm
+     - 851.7 mm
+   * - Repair after global routing (estimate)
+     - -5.2 ps
+     - -327.6 ps at the gate's enable, 83 endpoints
+     - -49.5 ps, 85 endpoints, TNS -2.27 ns
+   * - Detailed route
+     - 0 violations, 55 minutes, 730 mm
+     - 0 violations, 57 minutes, 803 mm
+     - 0 violations, 45 minutes, 731 mm
+
+The scan reorder roughly doubles the hold buffers after the tree, because the
+shorter scan paths carry less delay.
+
+Not done
+--------
+
+The figures script (idle power, scan wire, IR at 1.25 times the load), flat
+timing and the gate-level runs were not run on either build, so the idle
+power with the gate is not measured. Build B's sign-off run had not finished
+when this record was written. The testbench's check that the five root gates
+stay closed in the idle run worked on the RTL, and a forced enable failed it,
+but it reached into the design through a bind, which the sign-off design check
+rejects, so it was taken out. The bench adds the wake steps instead: single and
+paired reads, credit returns, a ring register access, an MBIST start and a
+BI_ACK, each from an idle slice, with the latencies compared against a busy
+slice.
+
+.. image:: images/snoop_filter_routed_5.png
+   :width: 400

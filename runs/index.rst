@@ -225,11 +225,11 @@ judged markers.
      - GDS and views (builds A and B); sign-off not finished
      - -49.5 (B, global route estimate), -109.8 (B, placed)
      - -2.27 (estimate)
-     - 
+     -
      - 0
      - 0
-     - 
-     - 
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -52,7 +52,7 @@ Flow
      - -28.8 ps / -0.36 ns
      - -109.8 ps / -2.89 ns
    * - Setup after the tree (estimate), worst endpoint
-     - 
+     -
      - -179.4 ps, the root gate's enable
      - -112.6 ps, ``u_completion_queue.stored[3]``
    * - Hold buffers after the tree

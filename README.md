@@ -25,6 +25,15 @@ electrical, clocks, IR and goals stay open on the pending list, and size and
 structure failed only because their pending rows were still listed (both pass
 without them, and the rows are removed). The RTL is not frozen.
 
+The RTL and flow on `main` are newer than top-route-4: the top's registers sit
+behind a root clock gate, the flow reads layer parasitics fitted to the
+sign-off extraction, the scan chains are ordered again after global placement,
+the TAP's done synchronizers are gathered beside the TAP, and the grid is
+denser over the banks. Run top-route-5 routed this design to GDS with 0
+violations (setup -49.5 ps by the global route's estimate), but its figures
+and sign-off were not complete when these results were written, so the table
+keeps the figures of top-route-4.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |

@@ -75,13 +75,56 @@ Flow
 The scan reorder roughly doubles the hold buffers after the tree, because the
 shorter scan paths carry less delay.
 
+Sign-off of build B
+-------------------
+
+``make signoff-top`` ran on build B from its own worktree at commit 12709af,
+whose RTL is the RTL on ``main``. These checks pass: lock, placement, size,
+grid, design, structure, equivalence, crossings, parasitics, corners, LVS,
+bench, coverage, macros, power, routing, gate-level simulation, constrained,
+exceptions, SDC and the RTL comparison. These stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-4
+     - top-route-5 (build B)
+   * - Setup at SS, internal
+     - -81.5 ps, 68 endpoints
+     - -20.8 ps, 12 endpoints (race table state into the snoop ports'
+       payload registers)
+   * - Setup at SS, outputs
+     - -14.0 ps at ``home_payload[33]``
+     - -2.4 ps at ``home_payload[33]``
+   * - Hold
+     - -2.6 ps at FF, 10 endpoints
+     - -17.9 ps at SS, 22 endpoints, from ungated ingress and ring
+       registers into gated ones
+   * - Slew pins over 0.32 ns at SS
+     - 7, worst 0.351 ns
+     - 5, worst 0.367 ns (an output port's buffer)
+   * - TAP clock slew at TT
+     - 178.1 ps at 32 pins
+     - 114.9 ps at 9 pins
+   * - Static IR drop
+     - 2.88% VDD at bank 3, 2.60% VSS at bank 0
+     - 2.32% VDD at the staging register file; the outer banks are off the
+       list
+
+The hold misses are new. The ingress units and the ring's core side now
+launch from the ungated clock, which reaches its registers earlier than the
+gated tree reaches the registers that they feed, and the flow's hold repair
+left those paths short.
+
 Not done
 --------
 
 The figures script (idle power, scan wire, IR at 1.25 times the load), flat
 timing and the gate-level runs were not run on either build, so the idle
-power with the gate is not measured. Build B's sign-off run had not finished
-when this record was written. The testbench's check that the five root gates
+power with the gate is not measured. The last checks of build B's sign-off
+run (DRC, antenna, goals, levels, faults, mutants, record) had not finished
+when this record was written, so it has no verdict line. The testbench's check that the five root gates
 stay closed in the idle run worked on the RTL, and a forced enable failed it,
 but it reached into the design through a bind, which the sign-off design check
 rejects, so it was taken out. The bench adds the wake steps instead: single and

@@ -222,10 +222,10 @@ judged markers.
      - 68,062 (with banks)
    * - top-route-5
      - top
-     - GDS and views (builds A and B); sign-off not finished
-     - -49.5 (B, global route estimate), -109.8 (B, placed)
-     - -2.27 (estimate)
-     -
+     - GDS, views (builds A and B), SIGNOFF FAIL (B: mutants row and the bank's levels record missing in its worktree)
+     - -20.8 (routed), -109.8 (placed)
+     - -0.088
+     - -17.9 (SS)
      - 0
      - 0
      -

@@ -112,6 +112,16 @@ exceptions, SDC and the RTL comparison. These stay open:
      - 2.32% VDD at the staging register file; the outer banks are off the
        list
 
+DRC passes. The run ends::
+
+   SIGNOFF FAIL snoop_filter (not signed off): 22 passed; failed: mutants, levels; open: ir, slack, clocks, electrical, goals
+
+Two failures belong to the worktree the run came from, not to the layout: its
+pending list did not yet carry the control-mutant row (65% against 70%, the
+same figure as on ``main``, where the row is listed), and its copy of the
+bank's GDS had no bank run of its own in that build folder (levels). The
+throughput goal stays at 498.
+
 The hold misses are new. The ingress units and the ring's core side now
 launch from the ungated clock, which reaches its registers earlier than the
 gated tree reaches the registers that they feed, and the flow's hold repair
@@ -122,9 +132,7 @@ Not done
 
 The figures script (idle power, scan wire, IR at 1.25 times the load), flat
 timing and the gate-level runs were not run on either build, so the idle
-power with the gate is not measured. The last checks of build B's sign-off
-run (DRC, antenna, goals, levels, faults, mutants, record) had not finished
-when this record was written, so it has no verdict line. The testbench's check that the five root gates
+power with the gate is not measured. The testbench's check that the five root gates
 stay closed in the idle run worked on the RTL, and a forced enable failed it,
 but it reached into the design through a bind, which the sign-off design check
 rejects, so it was taken out. The bench adds the wake steps instead: single and

@@ -32,9 +32,9 @@ the TAP's done synchronizers are gathered beside the TAP, and the grid is
 denser over the banks. Run top-route-5 routed this design to GDS with 0
 violations. Its sign-off run reads setup -20.8 ps and hold -17.9 ps at SS, 5
 slew pins, a TAP clock slew of 114.9 ps and 2.32% IR drop at the staging
-register file, but its last checks and the measured-figures script had not
-finished when these results were written, so the table keeps the figures of
-top-route-4.
+register file (SIGNOFF FAIL; see the run record). The measured-figures script,
+flat timing and the gate-level scan and MBIST runs were not run on it, so the
+table keeps the figures of top-route-4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -112,33 +112,84 @@ exceptions, SDC and the RTL comparison. These stay open:
      - 2.32% VDD at the staging register file; the outer banks are off the
        list
 
-DRC passes. The run ends::
+DRC passes. The first run, in the worktree, ended::
 
    SIGNOFF FAIL snoop_filter (not signed off): 22 passed; failed: mutants, levels; open: ir, slack, clocks, electrical, goals
 
-Two failures belong to the worktree the run came from, not to the layout: its
-pending list did not yet carry the control-mutant row (65% against 70%, the
-same figure as on ``main``, where the row is listed), and its copy of the
-bank's GDS had no bank run of its own in that build folder (levels). The
-throughput goal stays at 498.
+Its pending list did not yet carry the control-mutant row (65% against 70%),
+and its copy of the bank's GDS had no bank run of its own in that build
+folder. Build B was then copied into the build folder of ``main`` and signed
+off again with ``make signoff-top``, with the same figures::
+
+   SIGNOFF FAIL snoop_filter (not signed off): 22 passed; failed: levels; open: mutants, ir, slack, clocks, electrical, goals
+
+Levels fails because the bank's own sign-off record lists the top's RTL among
+its inputs (the bank is tested where it stands, in the top's testbench), and
+the root clock gate changed four top files after that run. The bank's GDS is
+unchanged. The throughput goal stays at 498.
 
 The hold misses are new. The ingress units and the ring's core side now
 launch from the ungated clock, which reaches its registers earlier than the
 gated tree reaches the registers that they feed, and the flow's hold repair
 left those paths short.
 
-Not done
---------
+Gate-level runs, flat timing and measured figures
+-------------------------------------------------
 
-The figures script (idle power, scan wire, IR at 1.25 times the load), flat
-timing and the gate-level runs were not run on either build, so the idle
-power with the gate is not measured. The testbench's check that the five root gates
-stay closed in the idle run worked on the RTL, and a forced enable failed it,
-but it reached into the design through a bind, which the sign-off design check
-rejects, so it was taken out. The bench adds the wake steps instead: single and
-paired reads, credit returns, a ring register access, an MBIST start and a
-BI_ACK, each from an idle slice, with the latencies compared against a busy
-slice.
+These ran on build B in the build folder of ``main``, after its sign-off run.
+
+* ``make scan-flush``: PASS, all 16 chains of the final netlist flush.
+* ``make mbist-gate``: PASS. Every macro's status reads as expected through
+  the TAP, and the planted fault in macro 6 at address 90 is reported.
+* ``make reset-x``: PASS, the control outputs stay known for 600 cycles after
+  reset.
+* ``make flat-timing``: 9 of 16 checks miss. Setup at SS reads -20.8 ps flat,
+  as the top alone. Hold reads -19.2 ps at SS (-17.9 ps for the top alone) and
+  -10.4 ps at FF (-5.6 ps), in func, capture and mbist. Shift passes at both
+  corners.
+* ``make figures``: every target is met but IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - top-route-4
+     - top-route-5 (build B)
+   * - Idle power of the top's standard cells
+     - at most 15% of full load
+     - 40.1% (4.98 of 12.41 mW)
+     - 10.2% (1.35 of 13.23 mW)
+   * - Idle power of the slice's standard cells
+     - at most 15%
+     - 23.8%
+     - 7.8%
+   * - Scan wire, top / slice
+     - at most 3% of routed wire
+     - 4.74% / 3.5%
+     - 2.18% / 2.14%
+   * - IR drop of the top, lookups / MBIST
+     - at most 2.0%
+     - 2.88% / 2.33%
+     - 2.32% / 1.48%
+   * - IR drop of the slice at 1.25 times the load
+     - at most 3%
+     - 3.87%
+     - 3.17%
+   * - SLVT share, top
+     - at most 28%
+     - 7.8%
+     - 8.7%
+
+The root clock gate brings the top's idle power within its target. The scan
+order after global placement does the same for the scan wire.
+
+The testbench has no check that the root gates close while the slice is idle.
+One that worked on the RTL, and failed on a forced enable, reached into the
+design through a bind, which the sign-off design check rejects, so it was
+taken out. The wake steps of the credits run check instead that a single and
+a paired read, credit returns, a ring register access, an MBIST start and a
+BI_ACK each behave from an idle slice as from a busy one.
 
 .. image:: images/snoop_filter_routed_5.png
    :width: 400

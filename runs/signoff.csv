@@ -31,7 +31,7 @@ snoop_filter,exceptions,51
 snoop_filter,hold_slack_ns,-0.017875
 snoop_filter,max_delays_ns,51.25
 snoop_filter,period_ns,1.25
-snoop_filter,power_mw,28.0922
+snoop_filter,power_mw,155.443
 snoop_filter,setup_slack_ns,-0.020769
 snoop_filter,synth_cells,50428
 snoop_filter,timed_endpoints,82065

@@ -67,6 +67,11 @@ export REGFILE_OFFSET = 140
 # Repair setup to 40 ps beyond zero, since the fitted layer values still read the worst path of top-route-4
 # 36 ps faster than extraction (the pin via stacks of high-fanout nets, which a per-layer value cannot carry)
 export SETUP_SLACK_MARGIN = 40
+# Repair hold to 20 ps and slew to 35% inside the limit. In top-route-5 the extracted hold paths from ungated into
+# gated registers read up to 33 ps worse than the estimate, and the long nets into the home agent's output buffers
+# 43% slower (0.367 ns against the 0.32 ns limit).
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 35
 
 # Placed design gate
 # The resets are asynchronous inputs, bounded by a maximum delay in place of an input delay
@@ -80,6 +85,8 @@ export ASYNC_INPUTS = core_rst_n ring_rst_n tap_trst_n
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 # The banks' registers sit behind their own tree, whose mean arrival comes from the bank's slow view.
 export MACRO_LATENCY_FILES = $(BANK_RESULTS)/filter_bank_latency_slow.txt
+# Split the long clock wires before the common repair after the tree
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # Routing
 # With the platform's capacity adjustment of 0.5 the spine's centre did not converge in four rounds of

@@ -62,10 +62,11 @@ add_pdn_connect -grid bank_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid bank_grid -layers {M7 M8}
 
 # Drop M5 straps of the register files' own onto their M4 rails
-# Three pairs at 2.7 um replace the cell grid's one or two over each macro and keep over 1.1 um clear of both edges,
-# so the pins stay reachable on M4 and M5.
+# Pairs at 1.35 um replace the cell grid's one or two over each macro and keep over 1.1 um clear of both edges,
+# so the pins stay reachable on M4 and M5. At 2.7 um the staging register file's supply pin read 8 mV below the
+# cells beside it (2.32% in all, top-route-5).
 define_pdn_grid -name regfile_grid -voltage_domains CORE -macro -orient {R0 MY} \
   -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid regfile_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid regfile_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.2
 add_pdn_connect -grid regfile_grid -layers {M4 M5}
 add_pdn_connect -grid regfile_grid -layers {M5 M6}

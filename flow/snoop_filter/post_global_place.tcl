@@ -37,5 +37,14 @@ if {$anchors > 0 && $synchronizers ne {}} {
   puts "TAP: [llength $synchronizers] done synchronizers moved beside $anchors state registers"
 }
 
+# Size up the root clock gate, which drives the whole gated tree of the top
+# The wrapper's ICGx1 drove its 45 um net at 0.297 ns of slew at SS in top-route-5 and put the gated registers
+# 80 ps behind the ungated ones after extraction, against the estimate that the tree was balanced on.
+set root_gate [$block findInst u_root_gate.u_icg]
+if {$root_gate ne "NULL"} {
+  $root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  puts "Clock tree: root gate sized to [[$root_gate getMaster] getName]"
+}
+
 # Order the scan chains on the placed flops
 source $::env(FLOW_COMMON)/scan_order.tcl

@@ -126,7 +126,7 @@ top-eco: top-route
 	fi
 
 # Fill, extract and stream out the top with the banks' layout
-top-final: top-route
+top-final: top-eco
 	@echo "flow: top final"
 	if [ ! -f $(TOP_RESULTS)/6_final.gds ]; then $(TOP_MAKE) finish; fi
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile top-views

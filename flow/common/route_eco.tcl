@@ -96,11 +96,33 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
+# Choose the repairs, slew, load and hold by default
+# A setup repair resizes cells on routed paths, and its new nets are timed by estimate, which left setup and hold
+# worse on top-route-4. Slew, load and hold alone took a copy of top-route-5 from -17.9 to +10.3 ps of hold and
+# from 5 slew violations to none, with setup -36.9 to -37.6 ps on the flow's constraints.
+set repairs {design hold}
+if {[env_var_exists_and_non_empty ECO_REPAIRS]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+puts "Route ECO: repairs $repairs"
+
 # Split the long clock wires, which left the TAP clock's sinks at up to 166 ps of slew at TT in top-route-3
-repair_clock_nets -max_wire_length 50
-repair_design_helper
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+if {"clock" in $repairs} {
+  repair_clock_nets -max_wire_length 50
+}
+if {"design" in $repairs} {
+  repair_design_helper
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+if {"hold" in $repairs} {
+  set hold_margin 10
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # Legalize the new and resized cells only
 set changed {}

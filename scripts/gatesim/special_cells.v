@@ -22,6 +22,23 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// The stronger gate that the flow puts at the top's clock root
+module ICGx4_ASAP7_75t_R (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    ICGx1_ASAP7_75t_R u_gate (
+        .CLK  (CLK),
+        .ENA  (ENA),
+        .SE   (SE),
+        .GCLK (GCLK)
+    );
+
+endmodule
+
 // The lockup latch opens on the edge that a falling-edge flop after it captures on. Its output
 // lags by 100 ps, so the flop keeps the old value, as its hold time makes it do in silicon.
 module DLLx1_ASAP7_75t_R (

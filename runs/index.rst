@@ -222,10 +222,20 @@ judged markers.
      - 68,062 (with banks)
    * - top-route-5
      - top
-     - GDS, views (builds A and B), SIGNOFF FAIL (B: mutants row and the bank's levels record missing in its worktree)
+     - GDS, views (builds A and B), SIGNOFF FAIL (B, run again in the main build folder: levels, since the bank's record predates the top's RTL)
      - -20.8 (routed), -109.8 (placed)
      - -0.088
      - -17.9 (SS)
+     - 0
+     - 0
+     -
+     -
+   * - top-route-6
+     - top
+     - GDS, views, route ECO, SIGNOFF OPEN (mutants, IR, port skew, goals)
+     - +2.8 (routed), -74.6 (placed)
+     - 0
+     - +7.0
      - 0
      - 0
      -

@@ -9,61 +9,55 @@ result to the home agent. It is implemented in ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) as a top level `snoop_filter` with four hardened copies of one bank
 partition `filter_bank`. The design is not signed off.
 
-![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed.png)
+![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_6.png)
 
-The picture shows the routed top (run top-route-4): the four banks in blue, the
-two register files low in the spine near its ends, scan flops in orange.
+The picture shows the routed top (run top-route-6): the four banks in blue,
+the two register files low in the spine near its ends, scan flops in orange.
 
 ## Targets and results
 
-Bank figures come from bank-route-3 and top figures from top-route-4, both
-recorded in `runs/`. The top run was built from commit 9bf3e1e, and the bank
-of that build was signed off again with the same figures. The bank is routed
-to GDS and passes every sign-off check in every mode (SIGNOFF PASS). The top
-is routed to GDS with its views, and its sign-off run ends SIGNOFF FAIL: slack,
-electrical, clocks, IR and goals stay open on the pending list, and size and
-structure failed only because their pending rows were still listed (both pass
-without them, and the rows are removed). The RTL is not frozen.
+Bank figures come from bank-route-3 and top figures from top-route-6, both
+recorded in `runs/`. The top was built from the RTL of commit 12709af with the
+flow of commit c67264a. The bank is routed to GDS and passes every sign-off
+check in every mode (SIGNOFF PASS, run again on the RTL of the top that it is
+tested in). The top is routed to GDS with its views. It meets setup, hold and
+slew in every mode and corner. Its sign-off run ends SIGNOFF OPEN: 25 checks pass, and the
+control mutants, the IR drop at the staging register file, the core_clk skew
+at the snoop ports and the throughput goal stay open on the pending list.
+Flat timing across the hierarchy passes in every mode and corner.
 
-The RTL and flow on `main` are newer than top-route-4: the top's registers sit
-behind a root clock gate, the flow reads layer parasitics fitted to the
-sign-off extraction, the scan chains are ordered again after global placement,
-the TAP's done synchronizers are gathered beside the TAP, and the grid is
-denser over the banks. Run top-route-5 routed this design to GDS with 0
-violations. Its sign-off run reads setup -20.8 ps and hold -17.9 ps at SS, 5
-slew pins, a TAP clock slew of 114.9 ps and 2.32% IR drop at the staging
-register file (SIGNOFF FAIL; see the run record). The measured-figures script,
-flat timing and the gate-level scan and MBIST runs were not run on it, so the
-table keeps the figures of top-route-4.
+The RTL is frozen at commit 12709af. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit
+and run record. Coverage runs in every CI build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 45,985 logic cells synthesized (49,920 with buffers), 59,360 in the final layout | top-route-4 |
-| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-4 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 46,436 logic cells synthesized (50,434 with buffers) | top-route-6 |
+| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-6 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
-| Pairing change per bank | at most 600 cycles | 535 | top-route-4 |
+| Pairing change per bank | at most 600 cycles | 535 | top-route-6 |
 | Bank setup / hold slack, every mode | 0 or better | +39.7 ps / +12.5 ps | bank-route-3 |
-| Top setup / hold slack, every mode | 0 or better | -81.5 ps / -2.6 ps | top-route-4 |
-| Top placed setup WNS | -62 ps or better | -36.5 ps | top-route-4 |
-| SLVT share of cells | at most 28% | 12.1% bank (placed), 7.8% top (final) | bank-route-2, top-route-4 |
+| Top setup / hold slack, every mode | 0 or better | +2.8 ps (output) and +20.7 ps (internal) / +7.0 ps | top-route-6 |
+| Top placed setup WNS | -62 ps or better | -74.6 ps | top-route-6 |
+| SLVT share of cells | at most 28% | 12.1% bank (placed), 8.4% top (final), 10.2% slice | bank-route-2, top-route-6 |
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
-| Channels between banks | at most 12 um | 8.0 to 8.1 um | top-route-4 |
-| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-4 |
-| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 2.88% top, on VDD halfway up bank 3; 3.87% slice | bank-route-3, top-route-4 |
-| Idle power | at most 15% of full load | standard cells: 4.8% bank, 40.1% top, 23.8% slice | top-route-4 |
-| Scan wire | at most 3% of routed wire | 2.09% bank, 4.74% top, 3.5% slice | top-route-4 |
-| Line / branch coverage | at least 90% | 99.5% / 97.7% | bench-3 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 15; bank 28 and 17 | top-route-4, bank-route-3 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF FAIL, with slack, electrical, clocks, IR and goals pending | bank-route-3, top-route-4 |
+| Channels between banks | at most 12 um | 8.1 um | top-route-6 |
+| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-6 |
+| core_clk skew at the ports | at most 62.5 ps | 69.4 ps at SS (44.7 ps at TT) | top-route-6 |
+| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 2.06% top, on VDD at the staging register file; 2.85% slice | bank-route-3, top-route-6 |
+| Idle power | at most 15% of full load | standard cells: 4.8% bank, 10.0% top, 7.7% slice | top-route-6 |
+| Scan wire | at most 3% of routed wire | 2.09% bank, 2.44% top, 2.28% slice | top-route-6 |
+| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-6 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-6, bank-route-3 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, IR, clocks, goals pending) | bank-route-3, top-route-6 |
 
 `signoff/pending` lists every open item with its figure, including the
 project's own measured figures and flat timing. The largest are the top's
-setup at SS (-81.5 ps on its own and -100 ps flat, a logic path of the race
-check, and an estimate in the flow that still reads the routed wires as faster
-than extraction), the top's idle power, its IR drop at the outer banks, the
-TAP clock's slew, the top's scan wire, the workload throughput, and WAYS (12 comes nearest the planned bank size but needs
-a second bank floorplan and 26 macros against the 18 of the requirements).
+IR drop at the staging register file, the core_clk skew at the snoop ports,
+the control mutants, the workload throughput, and WAYS (12 comes nearest the
+planned bank size but needs a second bank floorplan and 26 macros against the
+18 of the requirements).
 
 ## What you need
 
@@ -88,8 +82,8 @@ synthesis, and the early sign-off checks of both levels.
 | `make coverage` | line and branch coverage of the RTL over the twelve runs |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-final` | bank to GDS with its views, one corner a session |
-| `make top-final` | top to GDS with the banks' layout, and its views |
-| `make top-eco` | repair of the routed top on its extracted wires (not part of `top-final`: it routes cleanly but left setup and hold worse on top-route-4) |
+| `make top-final` | top to GDS with the banks' layout, and its views, after the route ECO |
+| `make top-eco` | repair of slew, load and hold on the routed top's extracted wires, with the changed nets routed again |
 | `make signoff` | both levels to GDS, sign-off of both, and the checks below |
 | `make scan-flush`, `make mbist-gate`, `make reset-x` | gate-level scan flush of all chains, MBIST through the TAP, four-state reset run |
 | `make flat-timing`, `make figures` | flat timing of both levels in every mode, and the measured figures |

@@ -425,11 +425,14 @@ low, so that no transfer happens in the cycle a reset starts.
      - Derivation
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - The longest chain is 6 cycles, made of the 3-stage reset pipeline to
-       each bank, one cycle for the bank's root clock gate to open, one for
-       the register-group gates and the edge that applies the reset. The
-       ring and TAP toggle synchronizers in the core domain settle within 2
-       cycles in parallel. 16 cycles leave 10 to spare.
+     - Each bank has its own synchronizer on ``core_rst_n``, which asserts
+       the bank's reset as soon as the pin falls. The reset is part of the
+       enables of the bank's root clock gate and of its register-group
+       gates, so the first rising edge after that applies it throughout the
+       bank. The top's root clock gate is open while the reset is asserted.
+       The ring and TAP toggle synchronizers in the core domain settle
+       within 2 cycles. The longest chain is therefore 2 cycles, and 16
+       cycles leave 14 to spare.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The 2-flop synchronizer of the returning acknowledge, the edge that

@@ -44,6 +44,12 @@ add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -of
 add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 30.5 -number_of_straps 1 -nets {VDD}
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 5.5
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 19.5
+
+# Add a second low VDD strap on M8 across the middle of the register files, 3 um above the first VSS strap.
+# It lies under the VSS bump row, so it carries no bump pin: the VDD M9 straps bring the current down to it from
+# the first VDD bump row. Without it the staging register file's current ran down 15 um of M7 from the strap above
+# (2.06% on VDD at its centre, top-route-6).
+add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 17.5 -number_of_straps 1 -nets {VDD}
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}

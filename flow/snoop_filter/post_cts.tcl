@@ -6,4 +6,113 @@
 repair_clock_nets -max_wire_length 50
 detailed_placement
 
+# Take delay buffers out of the feed of the ungated register tree, so that its registers are clocked about when the others are
+# The tree clocks the registers outside the root clock gate (the ingress queues, the race table, the credits and the snoop
+# ports' valid flags). The clock tree fed it from core_clk through 16 delay buffers in top-route-6, which put its port
+# registers up to 69.4 ps behind the mean of the port registers at SS (limit 62.5) and made them the latest of the design.
+set block [ord::get_db_block]
+
+# Return the instance that drives a net, or NULL at a port
+proc driving_inst {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
+# Return the clock pins of the registers below a net, through the tree's buffers and inverters only
+proc register_clock_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {$queue ne {}} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set register_mean [expr {$total / $count}]
+foreach root [$block getInsts] {
+  if {![string match clkbuf_regs_*_core_clk [$root getName]]} {
+    continue
+  }
+
+  # Walk up from the tree's root to the clock port through buffers only, and collect the single-load delay buffers
+  # next to the root, nearest first
+  set chain {}
+  set open 1
+  set ungated 0
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver [driving_inst $net]
+    if {$driver eq "NULL"} {
+      set ungated [expr {[llength [$net getBTerms]] > 0}]
+      break
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {$open && [string match delaybuf_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+      lappend chain $driver
+    } else {
+      set open 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {!$ungated || $chain eq {}} {
+    continue
+  }
+
+  # Take out as many as bring the tree's mean arrival nearest the mean of all the clock's registers
+  set total 0.0
+  set pins [register_clock_pins [[$root findITerm Y] getNet]]
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  set tree_mean [expr {$total / [llength $pins]}]
+  set step [expr {([get_property [get_pins "[$root getName]/A"] arrival_max_rise] - \
+    [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]) / [llength $chain]}]
+  set remove [expr {max(0, min([llength $chain], round(($tree_mean - $register_mean) / $step)))}]
+  foreach buffer [lrange $chain 0 [expr {$remove - 1}]] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts [format "Clock tree: %s clocks %d registers at %.1f ps against %.1f ps for all, %d of its %d delay buffers of %.1f ps taken out" \
+    [$root getName] [llength $pins] $tree_mean $register_mean $remove [llength $chain] $step]
+}
+estimate_parasitics -placement
+
 source $::env(FLOW_COMMON)/post_cts.tcl

@@ -559,11 +559,14 @@ The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'
 M6 pins, and M8 and M9 carry power from the bumps. Each rail's bumps lie on a
 50 um pitch, the VDD and VSS arrays offset by 25 um in x and y, and each bump
-feeds the M9 straps under its pad. Both register files stand in the spine's
-lowest 37 um, below the first VDD bump row, so the top adds a VDD strap on M8
-7 um below that row, M9 straps 7 um either side of each bump column, three M5
-pairs over each register file and M7 straps at 2.7 um over the register files
-(10.8 um elsewhere).
+feeds the M9 straps under its pad. The top's supply pins are drawn on M9
+within the pads only. Both register files stand in the spine's lowest 37 um,
+below the first VDD bump row, so the top adds a VDD strap on M8 7 um below
+that row, M9 straps 7 um either side of each bump column, M5 pairs at 1.35 um
+over each register file and M7 straps at 2.7 um over the register files
+(10.8 um elsewhere). A second VDD strap on M8 crosses the middle of the
+register files, under the first VSS bump row. It has no pin of its own and
+takes its current down the VDD M9 straps from the row above.
 
 Static IR drop must stay within 3% per rail at 1.25 times the larger of
 full-rate lookups and concurrent MBIST. Drop is linear in current, so the

@@ -240,6 +240,16 @@ judged markers.
      - 0
      -
      -
+   * - top-route-7
+     - top
+     - GDS, views, route ECO, SIGNOFF OPEN (mutants, goals); flat hold misses at FF
+     - +15.9 (routed), -74.6 (placed)
+     - 0
+     - +5.5
+     - 0
+     - 0
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

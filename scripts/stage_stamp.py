@@ -11,6 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Inputs of each stage, in flow order; a change reruns that stage and every later one
+# Stage 7 is the views: its change removes only the views and keeps a signed-off layout's bytes
 COMMON = ["flow/common/asap7.mk"]
 STAGES = {
     "bank": [
@@ -21,7 +22,8 @@ STAGES = {
         ("3", ["flow/common/scan_stitch.tcl", "flow/common/post_place.tcl"]),
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", []),
-        ("6", ["flow/common/write_views.tcl"]),
+        ("6", []),
+        ("7", ["flow/common/write_views.tcl"]),
     ],
     "top": [
         ("1", COMMON + ["rtl/sf_pkg.sv", "rtl/common/*.sv", "rtl/top/*.sv", "rtl/bank/*.sv", "rtl/macros/*.v",
@@ -34,6 +36,7 @@ STAGES = {
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", []),
         ("6", ["@bank/6_final.gds", "flow/common/route_eco.tcl"]),
+        ("7", ["flow/common/write_views.tcl"]),
     ],
 }
 

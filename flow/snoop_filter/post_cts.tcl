@@ -88,16 +88,22 @@ foreach root [$block getInsts] {
     continue
   }
 
-  # Take out as many as bring the tree's mean arrival nearest the mean of all the clock's registers
+  # Take out as many as bring the tree's latest register nearest the mean of all the clock's registers
+  # The port skew limit bounds the latest port register against that mean. Aimed at the tree's mean, top-route-7
+  # took out 1 of 16 buffers (582.0 ps against 557.6 ps estimated), and its latest port register, a snoop port's
+  # valid flag on this tree, was still 62.47 ps behind the mean at SS in sign-off against 62.5 ps.
   set total 0.0
+  set latest 0.0
   set pins [register_clock_pins [[$root findITerm Y] getNet]]
   foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
   }
   set tree_mean [expr {$total / [llength $pins]}]
   set step [expr {([get_property [get_pins "[$root getName]/A"] arrival_max_rise] - \
     [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]) / [llength $chain]}]
-  set remove [expr {max(0, min([llength $chain], round(($tree_mean - $register_mean) / $step)))}]
+  set remove [expr {max(0, min([llength $chain], round(($latest - $register_mean) / $step)))}]
   foreach buffer [lrange $chain 0 [expr {$remove - 1}]] {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
@@ -110,8 +116,8 @@ foreach root [$block getInsts] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  puts [format "Clock tree: %s clocks %d registers at %.1f ps against %.1f ps for all, %d of its %d delay buffers of %.1f ps taken out" \
-    [$root getName] [llength $pins] $tree_mean $register_mean $remove [llength $chain] $step]
+  puts [format "Clock tree: %s clocks %d registers at %.1f ps (latest %.1f ps) against %.1f ps for all, %d of its %d delay buffers of %.1f ps taken out" \
+    [$root getName] [llength $pins] $tree_mean $latest $register_mean $remove [llength $chain] $step]
 }
 estimate_parasitics -placement
 

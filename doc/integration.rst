@@ -14,8 +14,8 @@ Views
 
 The Makefile builds the hand-off views from a clean checkout. `make signoff`
 runs both levels to GDS (the top's LEF and Liberty are written by
-`make top-views`, one corner a session and without port drivers) and then the
-sign-off command and the project's own checks. The chain table of the test
+`make top-views`, one corner a session and without port drivers or loads) and
+then the sign-off command and the project's own checks. The chain table of the test
 definitions is written by `make scan-flush`, which traces every chain in the
 final netlists before it shifts a pattern through them.
 
@@ -31,7 +31,11 @@ final netlists before it shifts a pattern through them.
      - abstract of the top, pins on the south, north and west edges, signals
        up to M7, power on M9
    * - Liberty
-     - timing model of the top at SS and FF
+     - timing model of the top at SS, TT and FF, one arc per clocked output.
+       The SS view gives each output's latest clock-to-output delay, for
+       setup. The FF view gives the earliest, for hold, so it understates
+       setup delays at FF. Time setup with the SS view and hold with the FF
+       view. The banks inside the top are modelled the same way.
    * - Netlist
      - the top and the bank partition, with scan inserted
    * - SPEF

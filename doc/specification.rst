@@ -558,6 +558,13 @@ slice opens the gate in the next cycle, the first in which the issue logic
 acts on it, so the gate adds no latency and never changes what is seen at the
 ports.
 
+The tree builder balances the ungated registers against the gated ones with a
+chain of delay buffers ahead of their tree. After the tree is built, the flow
+takes out as many of these buffers as bring the ungated tree's latest register
+nearest the mean arrival of all ``core_clk`` registers. The snoop ports' valid
+flags are on this tree, and the port-register skew limit (5% of the period)
+bounds the latest port register against that mean.
+
 The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'
 M6 pins, and M8 and M9 carry power from the bumps. Each rail's bumps lie on a

@@ -250,6 +250,16 @@ judged markers.
      - 0
      -
      -
+   * - top-route-8
+     - top
+     - route ECO of top-route-7 with corrected bank views, GDS, views, SIGNOFF OPEN (mutants, goals); flat timing passes
+     - +15.9 (routed)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

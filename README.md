@@ -9,23 +9,26 @@ result to the home agent. It is implemented in ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) as a top level `snoop_filter` with four hardened copies of one bank
 partition `filter_bank`. The design is not signed off.
 
-![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_7.png)
+![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_8.png)
 
-The picture shows the routed top (run top-route-7): the four banks in blue,
+The picture shows the routed top (run top-route-8): the four banks in blue,
 the two register files low in the spine near its ends, scan flops in orange.
 
 ## Targets and results
 
-Bank figures come from bank-route-3 and top figures from top-route-7, both
+Bank figures come from bank-route-3 and top figures from top-route-8, both
 recorded in `runs/`. The top was built from the RTL of commit 12709af with the
-flow of commit a98de8f. The bank is routed to GDS and passes every sign-off
+flow of commit a98de8f through detailed routing (top-route-7), and its route
+ECO, stream-out and views were run again with the flow of commit 4956eeb,
+which corrects the timing views. A full rebuild with that flow was stopped at
+global route (-44.1 ps estimated setup), so the committed flow has not yet
+produced a routed top of its own. The bank is routed to GDS and passes every sign-off
 check in every mode (SIGNOFF PASS, run again on the RTL of the top that it is
 tested in). The top is routed to GDS with its views. It meets setup, hold,
 slew, clock skew and IR drop in every mode and corner, the skew and the drop by
 very thin margins. Its sign-off run ends SIGNOFF OPEN: 27 checks pass, and the
 control mutants and the throughput goal stay open on the pending list.
-Flat timing across the hierarchy misses hold at FF by 5.4 ps on the banks'
-output crossings, which the banks' fast views hide.
+Flat timing across the hierarchy passes in every mode, hold at FF by 1.7 ps.
 
 The RTL is frozen at commit 12709af. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit
@@ -34,28 +37,28 @@ and run record. Coverage runs in every CI build.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 46,436 logic cells synthesized (50,434 with buffers) | top-route-7 |
-| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-7 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 46,436 logic cells synthesized (50,434 with buffers) | top-route-8 |
+| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-8 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
-| Pairing change per bank | at most 600 cycles | 535 | top-route-7 |
+| Pairing change per bank | at most 600 cycles | 535 | top-route-8 |
 | Bank setup / hold slack, every mode | 0 or better | +39.7 ps / +12.5 ps | bank-route-3 |
-| Top setup / hold slack, every mode | 0 or better | +15.9 ps / +5.5 ps (flat across the hierarchy: +21.8 ps / -5.4 ps) | top-route-7 |
-| Top placed setup WNS | -62 ps or better | -74.6 ps | top-route-7 |
-| SLVT share of cells | at most 28% | 12.1% bank (placed), 8.3% top (final), 10.2% slice | bank-route-2, top-route-7 |
+| Top setup / hold slack, every mode | 0 or better | +15.9 ps / +4.0 ps (flat across the hierarchy: +22.3 ps / +1.7 ps) | top-route-8 |
+| Top placed setup WNS | -62 ps or better | -74.6 ps | top-route-7 (placement of top-route-8) |
+| SLVT share of cells | at most 28% | 12.1% bank (placed), 8.3% top (final), 10.2% slice | bank-route-2, top-route-8 |
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
-| Channels between banks | at most 12 um | 8.1 um | top-route-7 |
-| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-7 |
-| core_clk skew at the ports | at most 62.5 ps | 62.47 ps at SS (42.0 ps at TT) | top-route-7 |
-| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.98% top, on VDD at bank 3; 2.74% slice | bank-route-3, top-route-7 |
-| Idle power | at most 15% of full load | standard cells: 4.8% bank, 10.0% top, 7.7% slice | top-route-7 |
-| Scan wire | at most 3% of routed wire | 2.09% bank, 2.42% top, 2.27% slice | top-route-7 |
-| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-7 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-7, bank-route-3 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-7 |
+| Channels between banks | at most 12 um | 8.1 um | top-route-8 |
+| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-8 |
+| core_clk skew at the ports | at most 62.5 ps | 62.47 ps at SS (42.0 ps at TT) | top-route-8 |
+| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.98% top, on VDD at bank 3; 2.74% slice | bank-route-3, top-route-8 |
+| Idle power | at most 15% of full load | standard cells: 4.8% bank, 10.0% top, 7.7% slice | top-route-8 |
+| Scan wire | at most 3% of routed wire | 2.09% bank, 2.42% top, 2.27% slice | top-route-8 |
+| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-8 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-8, bank-route-3 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-8 |
 
 `signoff/pending` lists every open item with its figure, including the
-project's own measured figures and flat timing. The largest are the control
-mutants, the flat hold at FF, the workload throughput, and WAYS (12 comes nearest the
+project's own measured figures. The largest are the control
+mutants, the workload throughput, and WAYS (12 comes nearest the
 planned bank size but needs a second bank floorplan and 26 macros against the
 18 of the requirements).
 

@@ -56,8 +56,8 @@ and run record. Coverage runs in every CI build.
 | Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-8, bank-route-3 |
 | Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-8 |
 
-`signoff/pending` lists every open item with its figure, including the
-project's own measured figures. The largest are the control
+`signoff/pending` lists every open item with its figure. The project's own
+measured figures and flat timing have none open. The largest are the control
 mutants, the workload throughput, and WAYS (12 comes nearest the
 planned bank size but needs a second bank floorplan and 26 macros against the
 18 of the requirements).

@@ -33,9 +33,13 @@ foreach inst [$block getInsts] {
     -number_of_straps [expr {$last - $first + 1}]
 }
 
-# Carry the bump supply on M8 and M9, one strap a rail every 50 um, the two rails 25 um apart under their bump arrays
-# M8 is at pdngen's 2 um limit, because every bank draws its current along M8 from the bump columns.
+# Carry the bump supply on M8 and M9, the two rails 25 um apart under their bump arrays
+# M8 is at pdngen's 2 um limit, because every bank draws its current along M8 from the bump columns. M8 carries no
+# signal at the top, so each rail has two straps every 50 um, 12.5 um apart. The drop analysis draws each bank's
+# current at its centre, and bank 3's centre lies 24 um from the nearest VDD bump column: with one strap a rail, its
+# current ran that far along M8 (1.98% on VDD in top-route-8; 1.54% with the second strap, drawn on that layout).
 add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 25.0
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 
 # Add a 2 um VDD strap on M8 along the lower edge of the first VDD bump row's pads, 7 um below the row, and M9 straps

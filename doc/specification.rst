@@ -569,7 +569,9 @@ The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'
 M6 pins, and M8 and M9 carry power from the bumps. Each rail's bumps lie on a
 50 um pitch, the VDD and VSS arrays offset by 25 um in x and y, and each bump
-feeds the M9 straps under its pad. The top's supply pins are drawn on M9
+feeds the M9 straps under its pad. M8 carries no signal, so each rail has two
+M8 straps every 50 um, 12.5 um apart: the banks' current runs along M8 to the
+bump columns, up to 24 um at bank 3. The top's supply pins are drawn on M9
 within the pads only. Both register files stand in the spine's lowest 37 um,
 below the first VDD bump row, so the top adds a VDD strap on M8 7 um below
 that row, M9 straps 7 um either side of each bump column, M5 pairs at 1.35 um

@@ -260,6 +260,16 @@ judged markers.
      - 0
      -
      -
+   * - top-route-9
+     - top
+     - top-route-8 with a second M8 strap a rail, GDS, SIGNOFF FAIL (port skew 62.80 ps against 62.5 ps); IR 1.54%; not adopted
+     - +15.7 (routed)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

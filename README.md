@@ -22,7 +22,10 @@ flow of commit a98de8f through detailed routing (top-route-7), and its route
 ECO, stream-out and views were run again with the flow of commit 4956eeb,
 which corrects the timing views. A full rebuild with that flow was stopped at
 global route (-44.1 ps estimated setup), so the committed flow has not yet
-produced a routed top of its own. The bank is routed to GDS and passes every sign-off
+produced a routed top of its own. The second M8 strap of commit 15b999b was
+drawn on this layout as trial top-route-9: the top's IR drop fell to 1.54%,
+but the port skew read 62.80 ps against 62.5 ps, so that layout was not
+adopted and the grid change waits for the next rebuild. The bank is routed to GDS and passes every sign-off
 check in every mode (SIGNOFF PASS, run again on the RTL of the top that it is
 tested in). The top is routed to GDS with its views. It meets setup, hold,
 slew, clock skew and IR drop in every mode and corner, the skew and the drop by

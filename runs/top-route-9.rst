@@ -59,8 +59,10 @@ Sign-off
      - +15.7 / +4.2 ps
 
 The latest port register, a snoop port's valid flag, still arrives at
-598.7 ps at SS. The new straps' coupling to the M7 clock wires moved the mean
-of the port registers 0.3 ps earlier, and top-route-8 had passed by 0.03 ps.
+598.7 ps at SS. The mean that the check measures against moved 0.3 ps
+earlier (535.9 against 536.2 ps), most likely through the new straps'
+coupling to clock wires on M7, which was not traced. Top-route-8 had passed by
+0.03 ps.
 The failure comes from that thin margin, which only a new clock tree widens.
 The clock-tree hook of commit 4956eeb aims the ungated tree's latest register
 at the mean, and it ran only in the stopped rebuild of top-route-8. Every

@@ -46,5 +46,84 @@ if {$root_gate ne "NULL"} {
   puts "Clock tree: root gate sized to [[$root_gate getMaster] getName]"
 }
 
+# Gather the home agent's side of the completion queue under the home agent's channel
+# home_ready loads the completion output register and steps the queue's pointers and count within the
+# cycle, with 535 ps inside the port budget. Global placement puts these registers beside the queue's
+# entries at the east end of the spine, about 110 um east of the channel that carries the home agent's
+# wires down between banks 1 and 2, and the path then missed by 44 ps after global routing. The cells that
+# home_ready reaches before a register, and those registers, move under the channel with their spread
+# scaled to a quarter; detailed placement then legalizes them. The port buffers stay by their pins.
+set micron [$block getDbUnitsPerMicron]
+set home_port [$block findBTerm home_ready]
+set bank_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "filter_bank"} {
+    set y [lindex [$inst getLocation] 1]
+    if {$bank_bottom eq "" || $y < $bank_bottom} {
+      set bank_bottom $y
+    }
+  }
+}
+if {$home_port ne "NULL" && $bank_bottom ne ""} {
+  set home_x [expr {([[$home_port getBBox] xMin] + [[$home_port getBBox] xMax]) / 2}]
+  set seen [dict create]
+  set cone {}
+  set nets [list [$home_port getNet]]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen $name 1
+      set master [[$inst getMaster] getName]
+      if {![string match input* $name] && ![string match output* $name]} {
+        lappend cone $inst
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  if {[llength $cone] > 0 && [llength $cone] < 1000} {
+    set x_sum 0
+    set y_sum 0
+    foreach inst $cone {
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x_mean [expr {$x_sum / [llength $cone]}]
+    set y_mean [expr {$y_sum / [llength $cone]}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y_target [expr {$bank_bottom - 20 * $row_height}]
+    set y_floor [expr {[[$block getCoreArea] yMin] + $row_height}]
+    set y_ceiling [expr {$bank_bottom - 2 * $row_height}]
+    foreach inst $cone {
+      lassign [$inst getLocation] x y
+      set x_new [expr {round($home_x + 0.25 * ($x - $x_mean))}]
+      set y_new [expr {round($y_target + 0.25 * ($y - $y_mean))}]
+      set y_new [expr {min(max($y_new, $y_floor), $y_ceiling)}]
+      $inst setLocation $x_new $y_new
+    }
+    puts [format "Home agent: %d cells moved from (%.1f, %.1f) to (%.1f, %.1f) um" [llength $cone] \
+      [expr {double($x_mean) / $micron}] [expr {double($y_mean) / $micron}] [expr {double($home_x) / $micron}] \
+      [expr {double($y_target) / $micron}]]
+  } else {
+    utl::error FLW 942 "The home_ready cone holds [llength $cone] cells"
+  }
+}
+
 # Order the scan chains on the placed flops
 source $::env(FLOW_COMMON)/scan_order.tcl

@@ -51,8 +51,9 @@ if {$root_gate ne "NULL"} {
 # cycle, with 535 ps inside the port budget. Global placement puts these registers beside the queue's
 # entries at the east end of the spine, about 110 um east of the channel that carries the home agent's
 # wires down between banks 1 and 2, and the path then missed by 44 ps after global routing. The cells that
-# home_ready reaches before a register, and those registers, move under the channel with their spread
-# scaled to a quarter; detailed placement then legalizes them. The port buffers stay by their pins.
+# home_ready reaches before a register, those registers, and the gates from registers to the home agent's
+# outputs move under the channel with their spread scaled to a quarter; detailed placement then legalizes
+# them. The port buffers stay by their pins.
 set micron [$block getDbUnitsPerMicron]
 set home_port [$block findBTerm home_ready]
 set bank_bottom {}
@@ -92,6 +93,37 @@ if {$home_port ne "NULL" && $bank_bottom ne ""} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  # The gates between those registers and the home agent's outputs go with them
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match home_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+        continue
+      }
+      dict set seen $name 1
+      if {![string match input* $name] && ![string match output* $name]} {
+        lappend cone $inst
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend nets [$in getNet]
         }
       }
     }

@@ -655,7 +655,13 @@ The pins are placed as follows:
 * ``core_clk`` and ``core_rst_n`` sit at the spine's midpoint, and the scan
   ports of each bank's chains beside that bank.
 * The home agent's 74 pins are on the north edge above the channel between
-  banks 1 and 2, and their wires run down that channel.
+  banks 1 and 2, and their wires run down that channel. The completion
+  output register, the queue's count and pointers, the gates that
+  ``home_ready`` reaches before them and the gates between the output
+  register and the pins stand at the spine's top edge under that channel.
+  The 535 ps inside the ``home_ready`` budget then hold about 160 um of wire
+  and the count's logic. The queue's entries stay where placement puts them,
+  since the read from an entry into the output register has the whole cycle.
 * The ring, TAP, ``scan_en`` and ``test_mode`` pins are on the west edge at
   the spine's height.
 * Each bank has about 250 signal pins on its 100 um south edge, one every

@@ -18,13 +18,17 @@ if {[env_var_equals ECO_STEP extract]} {
   exit
 }
 
+# Read the parasitics before the constraints, as sign-off does
+# The port budgets count from the register nearest the mean clock arrival, which the constraints choose when
+# they are read. Chosen before the parasitics, on top-route-10 that register was clocked about 60 ps after
+# the mean of the extracted tree, and every port path read 60 ps worse than at sign-off.
+read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -96,11 +100,12 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-# Choose the repairs, slew, load and hold by default
-# A setup repair resizes cells on routed paths, and its new nets are timed by estimate, which left setup and hold
-# worse on top-route-4. Slew, load and hold alone took a copy of top-route-5 from -17.9 to +10.3 ps of hold and
-# from 5 slew violations to none, with setup -36.9 to -37.6 ps on the flow's constraints.
-set repairs {design hold}
+# Choose the repairs, slew, load, setup and hold by default
+# A setup repair that buffers or clones adds nets that are timed by estimate, which left setup and hold worse on
+# top-route-4, so the setup repair here only swaps threshold voltages, sizes cells and swaps pins, and adds no
+# net. Slew, load and hold alone took a copy of top-route-5 from -17.9 to +10.3 ps of hold and from 5 slew
+# violations to none, with setup -36.9 to -37.6 ps on the flow's constraints.
+set repairs {design setup hold}
 if {[env_var_exists_and_non_empty ECO_REPAIRS]} {
   set repairs $::env(ECO_REPAIRS)
 }
@@ -114,7 +119,12 @@ if {"design" in $repairs} {
   repair_design_helper
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  set setup_margin 10
+  if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
 }
 if {"hold" in $repairs} {
   set hold_margin 10

@@ -117,6 +117,7 @@ if {"clock" in $repairs} {
 }
 if {"design" in $repairs} {
   repair_design_helper
+  source $::env(FLOW_COMMON)/slew_eco.tcl
 }
 if {"setup" in $repairs} {
   set setup_margin 10

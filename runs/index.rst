@@ -270,6 +270,16 @@ judged markers.
      - 0
      -
      -
+   * - top-route-10
+     - top
+     - full rebuild with the committed flow, GDS, views, SIGNOFF FAIL (TAP clock slew 65.1 ps at TT against 60 ps); port skew 47.1 ps, IR 1.54%; not adopted
+     - +12.1 (routed), -73.0 (placed)
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 71,819
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -17,17 +17,22 @@ the two register files low in the spine near its ends, scan flops in orange.
 ## Targets and results
 
 Bank figures come from bank-route-3 and top figures from top-route-8, both
-recorded in `runs/`. The top was built from the RTL of commit 12709af with the
-flow of commit a98de8f through detailed routing (top-route-7), and its route
-ECO, stream-out and views were run again with the flow of commit 4956eeb,
-which corrects the timing views. A full rebuild with that flow was stopped at
-global route (-44.1 ps estimated setup), so the committed flow has not yet
-produced a routed top of its own. The second M8 strap of commit 15b999b was
-drawn on this layout as trial top-route-9: the top's IR drop fell to 1.54%,
-but the port skew read 62.80 ps against 62.5 ps, so that layout was not
-adopted and the grid change waits for the next rebuild. The bank is routed to GDS and passes every sign-off
+recorded in `runs/`. The top of top-route-8 was built from the RTL of commit
+12709af with the flow of commit a98de8f through detailed routing (top-route-7),
+and its route ECO, stream-out and views were run again with the flow of commit
+4956eeb, which corrects the timing views. The committed flow (commit 4e1b90d)
+has since built the top by itself from synthesis to GDS and views, as trial
+top-route-10: it passes setup (+12.1 ps), hold (+5.5 ps), slew, the core_clk
+port skew (47.1 ps against 62.5 ps) and the IR drop (1.54% VDD, 0.98% VSS,
+with the second M8 strap of commit 15b999b), but its sign-off ends SIGNOFF
+FAIL on the TAP clock's slew at TT (65.1 ps against 60 ps at 16 of 9,808
+clock pins), so top-route-8 stays the recorded layout. A `make top-final` from
+a clean checkout builds top-route-10, not top-route-8. Trial top-route-9 drew
+the second M8 strap on top-route-8 and failed the port skew (62.80 ps).
+The bank is routed to GDS and passes every sign-off
 check in every mode (SIGNOFF PASS, run again on the RTL of the top that it is
-tested in). The top is routed to GDS with its views. It meets setup, hold,
+tested in, and again on the build of top-route-10). The recorded top is routed
+to GDS with its views. It meets setup, hold,
 slew, clock skew and IR drop in every mode and corner, the skew and the drop by
 very thin margins. Its sign-off run ends SIGNOFF OPEN: 27 checks pass, and the
 control mutants and the throughput goal stay open on the pending list.
@@ -89,7 +94,7 @@ synthesis, and the early sign-off checks of both levels.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-final` | bank to GDS with its views, one corner a session |
 | `make top-final` | top to GDS with the banks' layout, and its views, after the route ECO |
-| `make top-eco` | repair of slew, load and hold on the routed top's extracted wires, with the changed nets routed again |
+| `make top-eco` | repair of slew, load, setup (threshold swaps and sizing only) and hold on the routed top's extracted wires, with the changed nets routed again |
 | `make signoff` | both levels to GDS, sign-off of both, and the checks below |
 | `make scan-flush`, `make mbist-gate`, `make reset-x` | gate-level scan flush of all chains, MBIST through the TAP, four-state reset run |
 | `make flat-timing`, `make figures` | flat timing of both levels in every mode, and the measured figures |

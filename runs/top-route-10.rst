@@ -6,7 +6,9 @@ that the committed flow has built by itself, from synthesis to GDS and views,
 with ``make top-final`` at 12 threads (commit 4e1b90d). It takes in the
 corrected timing views and the clock-tree hook of commit 4956eeb and the
 second M8 strap of commit 15b999b, which top-route-8 and top-route-9 only
-carried in part. The bank is the layout of bank-route-3: its fill, stream-out
+carried in part. The synthesized netlist was taken over from build B (below),
+whose synthesis inputs are the same byte for byte, so the stage stamps kept it;
+every later stage ran in this build. The bank is the layout of bank-route-3: its fill, stream-out
 and views were run again by the same make command, because the stage stamps
 of that build folder predated the view stage, and ``make signoff-bank`` on
 it ends SIGNOFF PASS, 27 passed.
@@ -52,8 +54,8 @@ stopped at -34.3 ps at FF (TNS -3.34 ns), on scan inputs of gated registers
 fed from the ungated ingress registers. The clock-tree hook of commit 4956eeb
 took out 2 of the ungated tree's 15 delay buffers (1 of 16 in top-route-7),
 which clocks those launching registers earlier; the repair's stop was not
-traced further. The hold buffers after the tree
-rose to 11,805 (8,520 in top-route-5). Detailed routing ended with 0
+traced further. The hold buffers after the tree rose to 11,805 (8,520 in
+top-route-5). Detailed routing ended with 0
 violations in 38.5 minutes.
 
 Route ECO

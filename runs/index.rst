@@ -280,6 +280,16 @@ judged markers.
      - 0
      - 71,819
      -
+   * - top-route-11
+     - top
+     - route ECO of top-route-10 with stronger TAP clock leaf drivers, GDS, views, SIGNOFF OPEN (mutants, goals); TAP clock slew 58.6 ps at TT; flat timing passes; recorded layout
+     - +12.6 (routed)
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 71,819
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -99,6 +99,11 @@ synthesis, and the early sign-off checks of both levels.
 | `make flat-timing`, `make figures` | flat timing of both levels in every mode, and the measured figures |
 | `make early` | early sign-off of both levels |
 
+The flow's placement and routing repeat exactly only at a fixed thread count.
+`FLOW_THREADS` sets it (8 by default); the recorded top was built with
+`make top-final FLOW_THREADS=12` through detailed routing and its route ECO
+at 10 threads.
+
 Each of the project's own checks has a `-bad` target that must fail on a
 planted fault. The flow reruns a stage when the content of its inputs changes
 (`scripts/stage_stamp.py`), so a kept `build/` is reused safely.

@@ -15,13 +15,12 @@ foreach line $lines {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
     continue
   }
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::warn FLW 943 "Slew repair: no instance for the pin $name"
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pins] != 1} {
+    utl::warn FLW 943 "Slew repair: no pin $name"
     continue
   }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set iterm [sta::sta_to_db_pin $pins]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} {
     continue
   }
@@ -72,3 +71,36 @@ dict for {net_name loads} $slow_loads {
   }
 }
 puts "Slew repair: $stronger drivers made stronger, $inserted buffers inserted"
+
+# Sharpen the clock edges at register clock pins
+# Sign-off bounds the clock's slew at register pins to 60 ps at TT. On top-route-10 two leaf buffers (BUFx8) of the
+# TAP clock drove data shift registers 25 to 42 um away at up to 75 ps at SS (65 ps at TT), which no repair of the
+# flow touches after the tree. The driver of each clock net whose register clock pins exceed 62 ps at SS (about
+# 54 ps at TT by that ratio) becomes a BUFx16f. The banks' clock pins are left to the tree's own buffers.
+set limit [sta::time_sta_ui 62e-12]
+set clock_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $limit} {
+    continue
+  }
+  set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$sink getMaster] isBlock]} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set clock_drivers [$inst getName] $inst
+  }
+}
+set sharpened 0
+dict for {name inst} $clock_drivers {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> size vt] && $size < 16} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    puts "Slew repair: clock driver $name $master to BUFx16f_ASAP7_75t_$vt"
+    incr sharpened
+  } else {
+    utl::warn FLW 945 "Slew repair: clock driver $name ($master) is left as it is"
+  }
+}
+puts "Slew repair: $sharpened clock drivers made stronger"

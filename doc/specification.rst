@@ -660,7 +660,9 @@ The pins are placed as follows:
   ``home_ready`` reaches before them and the gates between the output
   register and the pins stand at the spine's top edge under that channel.
   The 535 ps inside the ``home_ready`` budget then hold about 160 um of wire
-  and the count's logic. The queue's entries stay where placement puts them,
+  and the count's logic. The queue forms its next count and pointers for
+  both values of the output register's load enable, and ``home_ready`` only
+  picks one, so that no adder stands behind the port. The queue's entries stay where placement puts them,
   since the read from an entry into the output register has the whole cycle.
 * The ring, TAP, ``scan_en`` and ``test_mode`` pins are on the west edge at
   the spine's height.

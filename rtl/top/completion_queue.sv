@@ -35,15 +35,18 @@ module completion_queue
     logic                           fifo_empty;
     logic                           pop;
     logic                           direct;
-    logic                           push;
     logic                           transfer_seen;
+    logic [POINTER_W:0]             stored_loaded;
+    logic [POINTER_W:0]             stored_held;
+    logic [POINTER_W-1:0]           write_pointer_loaded;
+    logic [POINTER_W-1:0]           write_pointer_held;
+    logic [POINTER_W-1:0]           read_pointer_loaded;
 
     // Let home_ready load the output register directly
     assign output_load = home_ready || !home_valid;
     assign fifo_empty  = stored == '0;
     assign pop         = output_load && !fifo_empty;
     assign direct      = output_load && fifo_empty && write_valid;
-    assign push        = write_valid && !direct;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -75,19 +78,27 @@ module completion_queue
         end
     end
 
+    // Form the count and pointers for both values of the load enable, which home_ready picks late.
+    // When the output register loads, a completion from a non-empty queue pops and a new one is stored,
+    // and an empty queue sends the new one direct. When it holds, a new completion is stored.
+    assign stored_loaded        = fifo_empty ? stored : stored + (POINTER_W + 1)'(write_valid) - (POINTER_W + 1)'(1);
+    assign stored_held          = stored + (POINTER_W + 1)'(write_valid);
+    assign write_pointer_loaded = write_valid && !fifo_empty ? write_pointer + POINTER_W'(1) : write_pointer;
+    assign write_pointer_held   = write_valid ? write_pointer + POINTER_W'(1) : write_pointer;
+    assign read_pointer_loaded  = fifo_empty ? read_pointer : read_pointer + POINTER_W'(1);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             write_pointer <= '0;
             read_pointer  <= '0;
             stored        <= '0;
+        end else if (output_load) begin
+            write_pointer <= write_pointer_loaded;
+            read_pointer  <= read_pointer_loaded;
+            stored        <= stored_loaded;
         end else begin
-            if (push) begin
-                write_pointer <= write_pointer + POINTER_W'(1);
-            end
-            if (pop) begin
-                read_pointer <= read_pointer + POINTER_W'(1);
-            end
-            stored <= stored + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
+            write_pointer <= write_pointer_held;
+            stored        <= stored_held;
         end
     end
 

@@ -19,6 +19,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(BARRED_CELLS)"
 BANK_RESULTS = $(BANK_WORK)/results/asap7/filter_bank/base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/snoop_filter/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/snoop_filter/base
 
 .PHONY: bank-synth bank-floorplan bank-place bank-image bank-abstract bank-views bank-cts bank-route bank-final top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views ci-bank-place
 
@@ -121,8 +122,21 @@ top-eco: top-route
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run; \
 	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
-	  rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final*; \
+	  rm -f $(TOP_RESULTS)/6_0_eco2* $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final*; \
 	  cp $(TOP_RESULTS)/6_0_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+	# A second pass from the first one's result, when the first leaves a violation on its own extraction
+	# The first pass's new wires are extracted only at its end, so its last buffers are chosen on estimates.
+	status=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco.log || status=$$?; \
+	if [ $$status -eq 2 ]; then exit 1; fi; \
+	if [ $$status -eq 1 ] && [ ! -f $(TOP_RESULTS)/6_0_eco2.odb ]; then \
+	  $(TOP_MAKE) ECO_STEP=extract ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2_extract run && \
+	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run && \
+	  rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final* && \
+	  cp $(TOP_RESULTS)/6_0_eco2.odb $(TOP_RESULTS)/5_route.odb || exit 1; \
+	  $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log || true; \
 	fi
 
 # Fill, extract and stream out the top with the banks' layout

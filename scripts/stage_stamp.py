@@ -35,7 +35,8 @@ STAGES = {
         ("3", ["flow/common/scan_stitch.tcl", "flow/common/scan_order.tcl", "flow/common/post_place.tcl"]),
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", []),
-        ("6", ["@bank/6_final.gds", "flow/common/route_eco.tcl", "flow/common/slew_eco.tcl"]),
+        ("6", ["@bank/6_final.gds", "flow/common/route_eco.tcl", "flow/common/slew_eco.tcl",
+               "scripts/eco_result.py"]),
         ("7", ["flow/common/write_views.tcl"]),
     ],
 }

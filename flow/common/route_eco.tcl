@@ -3,7 +3,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The first pass starts from the filled route; a second pass starts from the first one's result
+set eco_input 5_3_fillcell
+set eco_stem 6_0_eco
+if {[env_var_exists_and_non_empty ECO_INPUT]} {
+  set eco_input $::env(ECO_INPUT)
+}
+if {[env_var_exists_and_non_empty ECO_STEM]} {
+  set eco_stem $::env(ECO_STEM)
+}
+read_db $::env(RESULTS_DIR)/$eco_input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
@@ -14,7 +23,7 @@ define_process_corner -ext_model_index 0 X
 # reported 1.5 million violations. The repair session therefore reads the parasitics and leaves the wires as routed.
 if {[env_var_equals ECO_STEP extract]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+  write_spef $::env(RESULTS_DIR)/${eco_stem}_before.spef
   exit
 }
 
@@ -22,7 +31,7 @@ if {[env_var_equals ECO_STEP extract]} {
 # The port budgets count from the register nearest the mean clock arrival, which the constraints choose when
 # they are read. Chosen before the parasitics, on top-route-10 that register was clocked about 60 ps after
 # the mean of the extracted tree, and every port path read 60 ps worse than at sign-off.
-read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+read_spef $::env(RESULTS_DIR)/${eco_stem}_before.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -33,7 +42,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "Route ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_0_eco_before_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/${eco_stem}_before_electrical.rpt
 
 # Rename each net that has a port's name but not its port, which the netlist writer would join to the port
 # The chain stitch of top-route-3 left the banks' scan outputs on nets named after the scan_out ports.
@@ -192,7 +201,7 @@ puts "Route ECO: $unrouted nets to route again, $stale of them left wired by the
 
 # Detailed routing with the flow's own arguments
 # Nets that keep their wires are marked as routed, so the first three passes route only the nets without wires.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -drc_report_iter_step 5 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -212,14 +221,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_db $::env(RESULTS_DIR)/$eco_stem.odb
 
 # Report on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+write_spef $::env(RESULTS_DIR)/$eco_stem.spef
+read_spef $::env(RESULTS_DIR)/$eco_stem.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "Route ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/6_0_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/${eco_stem}_electrical.rpt

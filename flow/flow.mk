@@ -117,26 +117,38 @@ top-route: top-cts
 top-eco: top-route
 	@echo "flow: top route ECO"
 	$(PYTHON) $(PROJECT_ROOT)/scripts/stage_stamp.py top $(TOP_WORK) $(BANK_WORK)
-	if [ ! -f $(TOP_RESULTS)/6_0_eco.odb ]; then \
+	# A pass counts as done when its database exists and its log has the figures after the route, so that a
+	# pass stopped during its last extraction runs again
+	first=0; [ -f $(TOP_RESULTS)/6_0_eco.odb ] || first=2; \
+	if [ $$first -eq 0 ]; then $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco.log > /dev/null || first=$$?; fi; \
+	if [ $$first -eq 2 ]; then \
 	  $(TOP_MAKE) ECO_STEP=extract \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run; \
 	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
-	  rm -f $(TOP_RESULTS)/6_0_eco2* $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final*; \
-	  cp $(TOP_RESULTS)/6_0_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	  rm -f $(TOP_RESULTS)/6_0_eco2*; \
 	fi
 	# A second pass from the first one's result, when the first leaves a violation on its own extraction
 	# The first pass's new wires are extracted only at its end, so its last buffers are chosen on estimates.
-	status=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco.log || status=$$?; \
-	if [ $$status -eq 2 ]; then exit 1; fi; \
-	if [ $$status -eq 1 ] && [ ! -f $(TOP_RESULTS)/6_0_eco2.odb ]; then \
-	  $(TOP_MAKE) ECO_STEP=extract ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2_extract run && \
-	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run && \
-	  rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final* && \
-	  cp $(TOP_RESULTS)/6_0_eco2.odb $(TOP_RESULTS)/5_route.odb || exit 1; \
-	  $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log || true; \
+	first=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco.log || first=$$?; \
+	if [ $$first -eq 2 ]; then exit 1; fi; \
+	result=6_0_eco; \
+	if [ $$first -eq 1 ]; then \
+	  second=0; [ -f $(TOP_RESULTS)/6_0_eco2.odb ] || second=2; \
+	  if [ $$second -eq 0 ]; then $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log > /dev/null || second=$$?; fi; \
+	  if [ $$second -eq 2 ]; then \
+	    $(TOP_MAKE) ECO_STEP=extract ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
+	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2_extract run; \
+	    $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
+	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run; \
+	  fi; \
+	  second=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log || second=$$?; \
+	  if [ $$second -eq 2 ]; then exit 1; fi; \
+	  result=6_0_eco2; \
+	fi; \
+	if ! cmp -s $(TOP_RESULTS)/$$result.odb $(TOP_RESULTS)/5_route.odb; then \
+	  rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final*; \
+	  cp $(TOP_RESULTS)/$$result.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 # Fill, extract and stream out the top with the banks' layout

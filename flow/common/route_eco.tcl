@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-# Choose the repairs, slew, load, setup and hold by default
+# Choose the repairs: design (slew and load), setup and hold by default
 # A setup repair that buffers or clones adds nets that are timed by estimate, which left setup and hold worse on
 # top-route-4, so the setup repair here only swaps threshold voltages, sizes cells and swaps pins, and adds no
 # net. Slew, load and hold alone took a copy of top-route-5 from -17.9 to +10.3 ps of hold and from 5 slew
@@ -124,8 +124,12 @@ puts "Route ECO: repairs $repairs"
 if {"clock" in $repairs} {
   repair_clock_nets -max_wire_length 50
 }
+# "slew" alone repairs only the slews that the extracted wires show, and leaves out repair_design, which times
+# every net here by wire load model
 if {"design" in $repairs} {
   repair_design_helper
+}
+if {"design" in $repairs || "slew" in $repairs} {
   source $::env(FLOW_COMMON)/slew_eco.tcl
 }
 if {"setup" in $repairs} {

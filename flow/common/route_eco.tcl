@@ -129,6 +129,8 @@ if {"clock" in $repairs} {
 if {"design" in $repairs} {
   repair_design_helper
 }
+# The slew-only pass also sizes up the scan flops that drive a slow load
+set slew_registers [expr {"slew" in $repairs}]
 if {"design" in $repairs || "slew" in $repairs} {
   source $::env(FLOW_COMMON)/slew_eco.tcl
 }

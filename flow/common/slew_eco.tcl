@@ -47,6 +47,14 @@ dict for {net_name loads} $slow_loads {
     $driver_inst swapMaster [[ord::get_db] findMaster $stronger_name]
     puts "Slew repair: $net_name driver [$driver_inst getName] $master to $stronger_name"
     incr stronger
+  } elseif {$slew_registers && [regexp {^SDF(H|L)x(\d)_ASAP7_75t_(\w+)$} $master -> edge size vt] && $size < 3} {
+    # A scan flop is barred from the resizer, so no repair of the flow sizes it up. In the second pass on the
+    # placed-timing rebuild, u_completion_queue.home_payload[47] (SDFHx1) still drove its two loads 6 and 9 um
+    # away at 320.2 ps against 320 ps.
+    set stronger_name SDF${edge}x3_ASAP7_75t_$vt
+    $driver_inst swapMaster [[ord::get_db] findMaster $stronger_name]
+    puts "Slew repair: $net_name driver [$driver_inst getName] $master to $stronger_name"
+    incr stronger
   }
   lassign [$driver_inst getLocation] x_driver y_driver
   set x_sum 0

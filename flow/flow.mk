@@ -128,27 +128,26 @@ top-eco: top-route
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
 	  rm -f $(TOP_RESULTS)/6_0_eco2*; \
 	fi
-	# A second pass from the first one's result, when the first leaves a violation on its own extraction
+	# A second pass from the first one's result, on its extracted wires
 	# The first pass's new wires are extracted only at its end, so its last buffers are chosen on estimates.
 	# The second pass leaves out repair_design, whose wire-load timing chose those buffers: with it, the second
 	# pass on the placed-timing rebuild added a buffer pair whose routed load read 429.9 ps against 320 ps.
+	# It always runs, because the core_clk port skew and the clock slew, which it also repairs, are not among
+	# the first pass's figures.
 	first=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco.log || first=$$?; \
 	if [ $$first -eq 2 ]; then exit 1; fi; \
-	result=6_0_eco; \
-	if [ $$first -eq 1 ]; then \
-	  second=0; [ -f $(TOP_RESULTS)/6_0_eco2.odb ] || second=2; \
-	  if [ $$second -eq 0 ]; then $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log > /dev/null || second=$$?; fi; \
-	  if [ $$second -eq 2 ]; then \
-	    $(TOP_MAKE) ECO_STEP=extract ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
-	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2_extract run; \
-	    $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
-	      ECO_REPAIRS="slew setup hold" \
-	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run; \
-	  fi; \
-	  second=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log || second=$$?; \
-	  if [ $$second -eq 2 ]; then exit 1; fi; \
-	  result=6_0_eco2; \
+	second=0; [ -f $(TOP_RESULTS)/6_0_eco2.odb ] || second=2; \
+	if [ $$second -eq 0 ]; then $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log > /dev/null || second=$$?; fi; \
+	if [ $$second -eq 2 ]; then \
+	  $(TOP_MAKE) ECO_STEP=extract ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2_extract run; \
+	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
+	    ECO_REPAIRS="slew skew setup hold" \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run; \
 	fi; \
+	second=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log || second=$$?; \
+	if [ $$second -eq 2 ]; then exit 1; fi; \
+	result=6_0_eco2; \
 	if ! cmp -s $(TOP_RESULTS)/$$result.odb $(TOP_RESULTS)/5_route.odb; then \
 	  rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final*; \
 	  cp $(TOP_RESULTS)/$$result.odb $(TOP_RESULTS)/5_route.odb; \

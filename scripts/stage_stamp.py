@@ -36,6 +36,7 @@ STAGES = {
         ("4", ["flow/common/pre_cts.tcl", "flow/common/post_cts.tcl"]),
         ("5", []),
         ("6", ["@bank/6_final.gds", "flow/common/route_eco.tcl", "flow/common/slew_eco.tcl",
+               "flow/common/skew_eco.tcl",
                "scripts/eco_result.py"]),
         ("7", ["flow/common/write_views.tcl"]),
     ],

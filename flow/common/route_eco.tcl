@@ -129,10 +129,15 @@ if {"clock" in $repairs} {
 if {"design" in $repairs} {
   repair_design_helper
 }
-# The slew-only pass also sizes up the scan flops that drive a slow load
-set slew_registers [expr {"slew" in $repairs}]
+# The pass that repairs on extracted wires alone ("slew") also sizes up the scan flops that drive a slow load and
+# splits a slow clock net whose driver is already the strongest buffer
+set extracted_pass [expr {"slew" in $repairs}]
 if {"design" in $repairs || "slew" in $repairs} {
   source $::env(FLOW_COMMON)/slew_eco.tcl
+}
+# Delay the early clock-gated groups of core_clk port registers
+if {"skew" in $repairs} {
+  source $::env(FLOW_COMMON)/skew_eco.tcl
 }
 if {"setup" in $repairs} {
   set setup_margin 10

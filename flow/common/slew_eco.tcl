@@ -47,7 +47,7 @@ dict for {net_name loads} $slow_loads {
     $driver_inst swapMaster [[ord::get_db] findMaster $stronger_name]
     puts "Slew repair: $net_name driver [$driver_inst getName] $master to $stronger_name"
     incr stronger
-  } elseif {$slew_registers && [regexp {^SDF(H|L)x(\d)_ASAP7_75t_(\w+)$} $master -> edge size vt] && $size < 3} {
+  } elseif {$extracted_pass && [regexp {^SDF(H|L)x(\d)_ASAP7_75t_(\w+)$} $master -> edge size vt] && $size < 3} {
     # A scan flop is barred from the resizer, so no repair of the flow sizes it up. In the second pass on the
     # placed-timing rebuild, u_completion_queue.home_payload[47] (SDFHx1) still drove its two loads 6 and 9 um
     # away at 320.2 ps against 320 ps.
@@ -87,6 +87,7 @@ puts "Slew repair: $stronger drivers made stronger, $inserted buffers inserted"
 # 54 ps at TT by that ratio) becomes a BUFx16f. The banks' clock pins are left to the tree's own buffers.
 set limit [sta::time_sta_ui 62e-12]
 set clock_drivers [dict create]
+set slow_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $limit} {
     continue
@@ -98,17 +99,39 @@ foreach pin [all_registers -clock_pins] {
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     dict set clock_drivers [$inst getName] $inst
+    dict lappend slow_clock_pins [$inst getName] $pin
   }
 }
 set sharpened 0
+set split 0
 dict for {name inst} $clock_drivers {
   set master [[$inst getMaster] getName]
   if {[regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> size vt] && $size < 16} {
     $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
     puts "Slew repair: clock driver $name $master to BUFx16f_ASAP7_75t_$vt"
     incr sharpened
+  } elseif {$extracted_pass && [regexp {^BUFx16f_ASAP7_75t_(\w+)$} $master -> vt]} {
+    # A driver that is already the strongest buffer gets a second one beside its slow pins, which then drives
+    # them alone. On the placed-timing rebuild, wire19694 (BUFx16f), a buffer of the TAP clock's long wire, left
+    # seven of the TAP's data shift registers at 63.6 ps at TT against 60 ps after the first pass.
+    set pins [dict get $slow_clock_pins $name]
+    set x_sum 0
+    set y_sum 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x_mid [expr {$x_sum / [llength $pins] / double($micron)}]
+    set y_mid [expr {$y_sum / [llength $pins] / double($micron)}]
+    set net_name [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -net $net_name -load_pins $pins -location [list $x_mid $y_mid] \
+      -buffer_name clock_slew_eco_$split
+    puts [format "Slew repair: clock net %s split by clock_slew_eco_%d at (%.1f, %.1f) for %d register clock pins" \
+      $net_name $split $x_mid $y_mid [llength $pins]]
+    incr split
   } else {
     utl::warn FLW 945 "Slew repair: clock driver $name ($master) is left as it is"
   }
 }
-puts "Slew repair: $sharpened clock drivers made stronger"
+puts "Slew repair: $sharpened clock drivers made stronger, $split clock nets split"

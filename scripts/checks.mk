@@ -18,3 +18,36 @@ floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py bank build/flow_bank
 	@echo "floorplan-check: the bad floorplan in tests/cases must fail"
 	! $(PYTHON) scripts/check_floorplan.py bank --geometry tests/cases/bank_floorplan_bad.txt
+
+# Prove the completion queue equal to its form at the RTL freeze, and see the proof fail on a planted fault
+# The queue's count and pointers were formed again after the freeze so that home_ready only picks one of two
+# ready values. The proof matches the registers of both modules and needs the freeze commit in the history.
+EQUIV_FREEZE = 12709af
+EQUIV_WORK = build/equiv
+EQUIV_SCRIPT = proc; opt_clean; memory -nomap; memory_map; opt_clean; async2sync; \
+	equiv_make cq_old cq_new equiv; hierarchy -top equiv; flatten; equiv_simple -seq 2; equiv_induct -seq 5; \
+	equiv_status -assert
+
+.PHONY: equiv-queue equiv-queue-bad
+$(EQUIV_WORK)/old.sv:
+	mkdir -p $(EQUIV_WORK)
+	git show $(EQUIV_FREEZE):rtl/top/completion_queue.sv | sed 's/^module completion_queue/module cq_old/' > $@.tmp
+	grep -q '^module cq_old' $@.tmp
+	mv $@.tmp $@
+
+equiv-queue: $(EQUIV_WORK)/old.sv
+	sed 's/^module completion_queue/module cq_new/' rtl/top/completion_queue.sv > $(EQUIV_WORK)/new.sv
+	yosys -q -l $(EQUIV_WORK)/equiv.log -p "read_slang rtl/sf_pkg.sv $(EQUIV_WORK)/old.sv $(EQUIV_WORK)/new.sv \
+	  --top cq_old --top cq_new; $(EQUIV_SCRIPT)"
+	grep -q "Found [0-9]* \$$equiv cells in equiv:" $(EQUIV_WORK)/equiv.log
+	@echo "equiv-queue: PASS, $$(grep -o 'Of those cells [0-9]* are proven' $(EQUIV_WORK)/equiv.log)"
+
+# The planted fault: the held count drops a write
+equiv-queue-bad: $(EQUIV_WORK)/old.sv
+	sed -e 's/^module completion_queue/module cq_new/' \
+	  -e 's/^\( *assign stored_held *=\) stored + .*;/\1 stored;/' rtl/top/completion_queue.sv > $(EQUIV_WORK)/bad.sv
+	! cmp -s $(EQUIV_WORK)/bad.sv <(sed 's/^module completion_queue/module cq_new/' rtl/top/completion_queue.sv)
+	! yosys -q -l $(EQUIV_WORK)/equiv_bad.log -p "read_slang rtl/sf_pkg.sv $(EQUIV_WORK)/old.sv \
+	  $(EQUIV_WORK)/bad.sv --top cq_old --top cq_new; $(EQUIV_SCRIPT)"
+	grep -q "unproven" $(EQUIV_WORK)/equiv_bad.log
+	@echo "equiv-queue-bad: the planted fault fails the proof, as it must"

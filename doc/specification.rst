@@ -563,7 +563,12 @@ chain of delay buffers ahead of their tree. After the tree is built, the flow
 takes out as many of these buffers as bring the ungated tree's latest register
 nearest the mean arrival of all ``core_clk`` registers. The snoop ports' valid
 flags are on this tree, and the port-register skew limit (5% of the period)
-bounds the latest port register against that mean.
+bounds the latest port register against that mean. The clock-gated groups of
+the ingress units and snoop ports hang below clock gates on the ungated tree
+and can come out early. After routing, the route ECO puts buffers ahead of
+the clock pin of each gate whose port registers are more than 40 ps before
+the mean at SS, until its earliest port register is within 40 ps of the mean
+or one more buffer would put its latest more than 40 ps after it.
 
 The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'

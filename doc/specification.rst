@@ -563,7 +563,12 @@ chain of delay buffers ahead of their tree. After the tree is built, the flow
 takes out as many of these buffers as bring the ungated tree's latest register
 nearest the mean arrival of all ``core_clk`` registers. The snoop ports' valid
 flags are on this tree, and the port-register skew limit (5% of the period)
-bounds the latest port register against that mean.
+bounds the latest port register against that mean. The clock-gated groups of
+the ingress units and snoop ports hang below clock gates on the ungated tree
+and can come out early. After routing, the route ECO puts buffers ahead of
+the clock pin of each gate whose port registers are more than 40 ps before
+the mean at SS, until its earliest port register is within 40 ps of the mean
+or one more buffer would put its latest more than 40 ps after it.
 
 The partitions use M1 to M6 for signals and power, with power pins on M6. The
 top routes signals up to M7. M7 carries top straps that reach the partitions'
@@ -660,7 +665,9 @@ The pins are placed as follows:
   ``home_ready`` reaches before them and the gates between the output
   register and the pins stand at the spine's top edge under that channel.
   The 535 ps inside the ``home_ready`` budget then hold about 160 um of wire
-  and the count's logic. The queue's entries stay where placement puts them,
+  and the count's logic. The queue forms its next count and pointers for
+  both values of the output register's load enable, and ``home_ready`` only
+  picks one, so that no adder stands behind the port. The queue's entries stay where placement puts them,
   since the read from an entry into the output register has the whole cycle.
 * The ring, TAP, ``scan_en`` and ``test_mode`` pins are on the west edge at
   the spine's height.

@@ -290,6 +290,16 @@ judged markers.
      - 0
      - 71,819
      -
+   * - top-route-12
+     - top
+     - full rebuild with the completion queue's count formed ahead of home_ready and the route ECO's second pass, GDS, views, SIGNOFF OPEN (mutants, goals); port skew 40.2 ps, TAP clock slew no longer the worst (55.3 ps at TT); flat timing passes; recorded layout
+     - +11.8 (routed), +5.5 (placed)
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 76,096
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -9,59 +9,61 @@ result to the home agent. It is implemented in ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) as a top level `snoop_filter` with four hardened copies of one bank
 partition `filter_bank`. The design is not signed off.
 
-![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_11.png)
+![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_12.png)
 
-The picture shows the routed top (run top-route-11): the four banks in blue,
+The picture shows the routed top (run top-route-12): the four banks in blue,
 the two register files low in the spine near its ends, scan flops in orange.
 
 ## Targets and results
 
-Bank figures come from bank-route-3 and top figures from top-route-11, both
-recorded in `runs/`. The top of top-route-11 was built from the RTL of commit
-12709af by `make top-final`: synthesis to detailed routing with the flow of
-commit 4e1b90d at 12 threads (the layout of trial top-route-10, whose stage
-stamps the later flow keeps), and the route ECO, stream-out and views with
-the flow of commit 9ea1333 at 10 threads. That ECO also makes the drivers of
-clock nets stronger where register clock pins are slow on the extracted
-wires, which cured top-route-10's one failure, the TAP clock's slew at TT
-(65.1 ps, now 58.6 ps against 60 ps). A `make top-final` from a clean
-checkout rebuilds this layout; its ECO's detailed route may differ in detail
-at another thread count. Earlier recorded layouts (top-route-8 and before)
-were built in parts by earlier flows and stay in `runs/`.
-The bank is routed to GDS and passes every sign-off
-check in every mode (SIGNOFF PASS, run again in the build of top-route-11,
-on the RTL of the top that it is tested in). The recorded top is routed
-to GDS with its views. It meets setup, hold, slew, clock skew and IR drop in
-every mode and corner. Its sign-off run ends SIGNOFF OPEN: 27 checks pass,
-and the control mutants and the throughput goal stay open on the pending
-list. Flat timing across the hierarchy passes in every mode, hold at FF by
-4.4 ps.
+Bank figures come from bank-route-3 and top figures from top-route-12, both
+recorded in `runs/`. The top of top-route-12 was built from the RTL of commit
+8cb18cd by `make top-final` at 12 threads: synthesis to detailed routing and
+the route ECO's first pass with the flow of commit 7aa25b8, whose inputs to
+those stages the later flow keeps, and the ECO's second pass, stream-out and
+views with the flow of commit 023e8a6. The second pass repairs on the first
+one's extracted wires: slews, early clock-gated groups of core_clk port
+registers (the port skew was 85.1 ps at SS before it, 40.2 ps after, against
+62.5 ps) and a slow TAP clock net. A `make top-final` from a clean checkout
+rebuilds this layout; its detailed routes may differ in detail at another
+thread count. Earlier recorded layouts (top-route-11 and before) stay in
+`runs/`. The bank is routed to GDS and passes every sign-off check in every
+mode (SIGNOFF PASS, run again in the build of top-route-12, on the RTL of the
+top that it is tested in). The recorded top is routed to GDS with its views.
+It meets setup, hold, slew, clock skew and IR drop in every mode and corner.
+Its sign-off run ends SIGNOFF OPEN: 27 checks pass, and the control mutants
+and the throughput goal stay open on the pending list. Flat timing across the
+hierarchy passes in every mode, hold at FF by 1.6 ps and setup at SS by
+4.6 ps.
 
-The RTL is frozen at commit 12709af. From here on an RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit
-and run record. Coverage runs in every CI build.
+The RTL was frozen at commit 12709af. An RTL change after it needs a reason
+from a report, a review finding or a failing test, named in its commit and
+run record. One change since: commit 8cb18cd forms the completion queue's
+next count and pointers ahead of `home_ready`, for the placed timing report
+(-73.0 ps against -62 ps, now +5.5 ps); `make equiv-queue` proves the queue
+equal to its form at the freeze. Coverage runs in every CI build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 46,436 logic cells synthesized (50,428 with buffers), 71,819 after the route ECO | top-route-11 |
-| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-11 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,894 logic cells synthesized (52,098 with buffers), 76,096 after the route ECO | top-route-12 |
+| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-12 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
-| Pairing change per bank | at most 600 cycles | 535 | top-route-11 |
+| Pairing change per bank | at most 600 cycles | 535 | top-route-12 |
 | Bank setup / hold slack, every mode | 0 or better | +39.7 ps / +12.5 ps | bank-route-3 |
-| Top setup / hold slack, every mode | 0 or better | +12.6 ps / +5.4 ps (flat across the hierarchy: +12.6 ps / +4.4 ps) | top-route-11 |
-| Top placed setup WNS | -62 ps or better | -73.0 ps | top-route-10 (placement of top-route-11) |
-| SLVT share of cells | at most 28% | 12.1% bank (placed), 8.8% top (final), 10.4% slice | bank-route-2, top-route-11 |
+| Top setup / hold slack, every mode | 0 or better | +11.8 ps / +3.9 ps (flat across the hierarchy: +4.6 ps / +1.6 ps) | top-route-12 |
+| Top placed setup WNS | -62 ps or better | +5.5 ps | top-route-12 |
+| SLVT share of cells | at most 28% | 12.1% bank (placed), 7.4% top (final), 9.6% slice | bank-route-2, top-route-12 |
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
-| Channels between banks | at most 12 um | 8.1 um | top-route-11 |
-| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-11 |
-| core_clk skew at the ports | at most 62.5 ps | 47.1 ps at SS (37.8 ps at TT) | top-route-11 |
-| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.54% top, on VDD at the staging register file; 2.20% slice | bank-route-3, top-route-11 |
-| Idle power | at most 15% of full load | standard cells: 4.8% bank, 9.4% top, 7.5% slice | top-route-11 |
-| Scan wire | at most 3% of routed wire | 2.09% bank, 2.37% top, 2.25% slice | top-route-11 |
-| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-11 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-11, bank-route-3 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-11 |
+| Channels between banks | at most 12 um | 8.1 um | top-route-12 |
+| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-12 |
+| core_clk skew at the ports | at most 62.5 ps | 40.2 ps at SS (33.2 ps at TT) | top-route-12 |
+| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.54% top, on VDD at the staging register file; 2.20% slice | bank-route-3, top-route-12 |
+| Idle power | at most 15% of full load | standard cells: 4.8% bank, 9.7% top, 7.7% slice | top-route-12 |
+| Scan wire | at most 3% of routed wire | 2.09% bank, 2.27% top, 2.20% slice | top-route-12 |
+| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-12 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-12, bank-route-3 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-12 |
 
 `signoff/pending` lists every open item with its figure. The project's own
 measured figures and flat timing have none open. The largest are the control
@@ -93,16 +95,16 @@ synthesis, and the early sign-off checks of both levels.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-final` | bank to GDS with its views, one corner a session |
 | `make top-final` | top to GDS with the banks' layout, and its views, after the route ECO |
-| `make top-eco` | repair of slew, load, setup (threshold swaps and sizing only) and hold on the routed top's extracted wires, with stronger drivers for slow data and clock nets, and the changed nets routed again |
+| `make top-eco` | repair of slew, load, setup (threshold swaps and sizing only) and hold on the routed top's extracted wires, with stronger drivers for slow data and clock nets, and the changed nets routed again; a second pass on the first one's extracted wires also delays early clock-gated groups of core_clk port registers and splits a slow clock net |
 | `make signoff` | both levels to GDS, sign-off of both, and the checks below |
 | `make scan-flush`, `make mbist-gate`, `make reset-x` | gate-level scan flush of all chains, MBIST through the TAP, four-state reset run |
 | `make flat-timing`, `make figures` | flat timing of both levels in every mode, and the measured figures |
 | `make early` | early sign-off of both levels |
+| `make equiv-queue` | proof that the completion queue equals its form at the RTL freeze (`equiv-queue-bad` must fail) |
 
 The flow's placement and routing repeat exactly only at a fixed thread count.
 `FLOW_THREADS` sets it (8 by default); the recorded top was built with
-`make top-final FLOW_THREADS=12` through detailed routing and its route ECO
-at 10 threads.
+`make top-final FLOW_THREADS=12`, route ECO included.
 
 Each of the project's own checks has a `-bad` target that must fail on a
 planted fault. The flow reruns a stage when the content of its inputs changes

@@ -7,7 +7,10 @@ detailed routing and the route ECO's first pass ran with the flow of commit
 7aa25b8, whose inputs to those stages the later flow keeps unchanged (the
 stage stamps match, and the first pass runs the same commands). The ECO's
 second pass, fill, stream-out and views ran with the flow of commit 023e8a6.
-The first pass ran twice on this build and repeated exactly. The bank is the
+The first pass ran twice on this build and repeated exactly. The route ECO
+was then run once more by ``make top-eco`` at 12 threads with the flow of
+commit 1da31e6, in a new build folder from the filled route: both passes gave
+databases byte for byte equal to the recorded ones. The bank is the
 layout of bank-route-3, and ``make signoff-bank`` on this build folder ends
 SIGNOFF PASS, 27 passed.
 

@@ -1,5 +1,5 @@
 Completion queue count formed ahead of home_ready, full rebuild of the top
-=========================================================================
+==========================================================================
 
 This run is a full rebuild of the top by ``make top-final`` at 12 threads,
 from synthesis to GDS and views, on the RTL of commit 8cb18cd. Synthesis to

@@ -1,5 +1,5 @@
 Top routed with repair after global routing, chains led by the banks
-===================================================================
+====================================================================
 
 The bank and the top were built again from an empty build folder with
 ``make top-final`` at 8 threads, from commit 3ea3314, and the top was signed

@@ -300,6 +300,16 @@ judged markers.
      - 0
      - 76,096
      -
+   * - survivors-1
+     - top
+     - RTL port traces of the seven control mutant survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -51,3 +51,20 @@ equiv-queue-bad: $(EQUIV_WORK)/old.sv
 	  $(EQUIV_WORK)/bad.sv --top cq_old --top cq_new; $(EQUIV_SCRIPT)"
 	grep -q "unproven" $(EQUIV_WORK)/equiv_bad.log
 	@echo "equiv-queue-bad: the planted fault fails the proof, as it must"
+
+# Compare the output ports of hand-made copies of the surviving control mutants with the unmodified RTL
+# in every sample of the twelve bench runs, and see the comparison find a mutant that the bench catches
+SURVIVORS_SCRIPT = scripts/survivors/survivor_traces.py
+SURVIVORS_JOBS ?= 4
+
+.PHONY: survivors survivors-bad
+survivors:
+	$(PYTHON) $(SURVIVORS_SCRIPT) m92 m94 m96 m98 m103 m106 m108 --work build/survivors --jobs $(SURVIVORS_JOBS)
+
+survivors-bad:
+	@echo "survivors-bad: copies of two caught mutants, each held to the same expectation, must fail the comparison (exit 1)"
+	for variant in bad_m91 bad_m111; do \
+	  status=0; $(PYTHON) $(SURVIVORS_SCRIPT) $$variant --work build/survivors_bad/$$variant --jobs $(SURVIVORS_JOBS) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "survivors-bad: expected $$variant to fail the comparison (exit 1), got exit $$status"; exit 1; fi; \
+	done
+	@echo "survivors-bad: both copies failed the comparison, as they must"

@@ -22,7 +22,7 @@ lock:
 
 # Run the testbench on the RTL
 bench:
-	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Test the reference model
 model-test:
@@ -32,11 +32,10 @@ include flow/flow.mk
 include protocol/model.mk
 include scripts/checks.mk
 -include scripts/gatesim.mk
--include scripts/coverage.mk
 -include scripts/figures.mk
 
 # Sign off both levels from the flow's results, then run the project's own checks on them
-SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures coverage
+SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures
 signoff-bank:
 	signoff run signoff/filter_bank.toml -j $(THREADS) --record --out build/signoff/filter_bank
 
@@ -53,7 +52,7 @@ signoff: bank-final top-final
 
 # Checks of every landing
 ci: BANK_VIEW_SOURCE = 3_place
-ci: lock model-test bench coverage ci-bank-place bank-views floorplan-check top-synth early
+ci: lock model-test bench ci-bank-place bank-views floorplan-check top-synth early
 	@echo "CI: all steps passed"
 
 clean:

@@ -35,7 +35,7 @@ include scripts/checks.mk
 -include scripts/figures.mk
 
 # Sign off both levels from the flow's results, then run the project's own checks on them
-SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures
+SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures survivors survivors-bad
 signoff-bank:
 	signoff run signoff/filter_bank.toml -j $(THREADS) --record --out build/signoff/filter_bank
 
@@ -52,7 +52,7 @@ signoff: bank-final top-final
 
 # Checks of every landing
 ci: BANK_VIEW_SOURCE = 3_place
-ci: lock model-test bench ci-bank-place bank-views floorplan-check top-synth early
+ci: lock model-test bench survivors ci-bank-place bank-views floorplan-check top-synth early
 	@echo "CI: all steps passed"
 
 clean:

@@ -32,7 +32,13 @@ mode (SIGNOFF PASS, run again in the build of top-route-12, on the RTL of the
 top that it is tested in). The recorded top is routed to GDS with its views.
 It meets setup, hold, slew, clock skew and IR drop in every mode and corner.
 Its sign-off run ends SIGNOFF OPEN: 27 checks pass, and the control mutants
-and the throughput goal stay open on the pending list. Flat timing across the
+and the throughput goal stay open on the pending list. The mutants row is a
+`tool:` row: three of the seven control survivors only change a clock gate's
+enable, which the mutant check replaces when its proof shows no output
+change, but its proofs of these three end without a result under their 20 s
+CPU limit, which the configuration's patience does not raise. `make survivors` stands in: hand-made copies of all seven survivors
+trace every output port the same as the unmodified RTL in every sample of the
+twelve runs (`tests/mutant_survivors.rst`). Flat timing across the
 hierarchy passes in every mode, hold at FF by 1.6 ps and setup at SS by
 4.6 ps.
 
@@ -41,7 +47,8 @@ from a report, a review finding or a failing test, named in its commit and
 run record. One change since: commit 8cb18cd forms the completion queue's
 next count and pointers ahead of `home_ready`, for the placed timing report
 (-73.0 ps against -62 ps, now +5.5 ps); `make equiv-queue` proves the queue
-equal to its form at the freeze. Coverage runs in every CI build.
+equal to its form at the freeze. Sign-off's coverage check runs in every CI
+build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +69,7 @@ equal to its form at the freeze. Coverage runs in every CI build.
 | Idle power | at most 15% of full load | standard cells: 4.8% bank, 9.7% top, 7.7% slice | top-route-12 |
 | Scan wire | at most 3% of routed wire | 2.09% bank, 2.27% top, 2.20% slice | top-route-12 |
 | Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-12 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13; bank 28 and 17 | top-route-12, bank-route-3 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | top-route-12, bank-route-3 |
 | Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-12 |
 
 `signoff/pending` lists every open item with its figure. The project's own
@@ -84,14 +91,15 @@ planned bank size but needs a second bank floorplan and 26 macros against the
 
 The test command of every landing is `bash .ci/run`, which installs its
 packages and runs `make ci`: the locked limits, the reference model's tests,
-the testbench with its mutants, line and branch coverage, the bank through
+the testbench with its line and branch coverage and mutants through
+`signoff`, the port traces of the control mutant survivors, the bank through
 global placement with the floorplan check, the bank's timing views, the top's
 synthesis, and the early sign-off checks of both levels.
 
 | Command | What it does |
 |---|---|
-| `make bench` | testbench and mutants through `signoff` |
-| `make coverage` | line and branch coverage of the RTL over the twelve runs |
+| `make bench` | testbench, line and branch coverage, and mutants through `signoff` |
+| `make survivors` | port traces of hand-made copies of the seven control mutant survivors against the unmodified RTL over the twelve runs (`survivors-bad` must fail) |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-final` | bank to GDS with its views, one corner a session |
 | `make top-final` | top to GDS with the banks' layout, and its views, after the route ECO |

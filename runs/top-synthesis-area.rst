@@ -44,3 +44,18 @@ and 15 of 20. The top was placed once from these changes, at 4 threads:
 clocks (-23.3 ps and -0.20 ns in top-route-3), the worst path from
 ``home_ready`` into the completion queue's payload registers. No layout of
 these changes has been routed or signed off.
+
+After the freeze
+----------------
+
+The RTL change after the freeze (commit 8cb18cd, the completion queue's count
+and pointers formed for both values of the output register's load enable)
+adds two small adders on the queue's pointers and count. Synthesized with
+the flow of 70369d6, the top counts 47,894 cells with buffers and ties aside
+by the sign-off size check (52,098 in all), against 46,436 when only
+``completion_queue.sv`` is taken back to its form at the freeze. Read from
+the RTL, the change adds five 4- and 5-bit increments and selections, a few
+tens of cells; the rest of the 1,458 is taken to be the mapper's response to
+the moved slowest path, as above, which was not traced further. The recorded top therefore
+stands 106 cells under the limit of 48,000 by a margin that a small RTL edit
+can take away.

@@ -152,6 +152,33 @@ if {"hold" in $repairs} {
   if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
   }
+  # The pass on extracted wires asks 10 ps more hold of the registers that capture from the banks' outputs within
+  # 30 ps of hold slack. The top alone times the banks by their fast views, and flat timing of top-route-12 found
+  # these paths up to about 8 ps tighter: +1.6 ps at the result stage's snoop_unique[3] from bank 3, and +2.8 ps
+  # at owner_valid[2] from bank 2, which the first pass's result read at +10.6 ps. A margin of 20 ps on every
+  # path instead inserted 1,110 hold buffers and left setup at -18.4 ps (run record top-eco-hold-trial).
+  if {$extracted_pass} {
+    set bank_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == filter_bank" *] \
+                        -filter "direction == output"]
+    set captures {}
+    foreach path [find_timing_paths -from $bank_outputs -path_delay min -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max [expr {$hold_margin + 20}]] {
+      set endpoint [get_property $path endpoint]
+      if {[get_property $endpoint is_port]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+          lappend captures $pin
+        }
+      }
+    }
+    if {[llength $captures] == 0} {
+      utl::error FLW 931 "Route ECO: no register captures from the banks' outputs"
+    }
+    set_clock_uncertainty -hold 18 $captures
+    puts "Route ECO: [llength $captures] registers that capture from the banks' outputs keep 10 ps more hold"
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 

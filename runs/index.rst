@@ -310,6 +310,16 @@ judged markers.
      -
      -
      -
+   * - top-eco-hold-trial
+     - top
+     - route ECO again from top-route-12's filled route with 20 ps of hold margin in the second pass; stopped after it, rejected
+     - -18.4 (ECO's own)
+     -
+     - +7.8 (ECO's own)
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -282,7 +282,7 @@ judged markers.
      -
    * - top-route-11
      - top
-     - route ECO of top-route-10 with stronger TAP clock leaf drivers, GDS, views, SIGNOFF OPEN (mutants, goals); TAP clock slew 58.6 ps at TT; flat timing passes; recorded layout
+     - route ECO of top-route-10 with stronger TAP clock leaf drivers, GDS, views, SIGNOFF OPEN (mutants, goals); TAP clock slew 58.6 ps at TT; flat timing passes; recorded until top-route-12
      - +12.6 (routed)
      - 0
      - +5.4
@@ -292,7 +292,7 @@ judged markers.
      -
    * - top-route-12
      - top
-     - full rebuild with the completion queue's count formed ahead of home_ready and the route ECO's second pass, GDS, views, SIGNOFF OPEN (mutants, goals); port skew 40.2 ps, TAP clock slew no longer the worst (55.3 ps at TT); flat timing passes; recorded layout
+     - full rebuild with the completion queue's count formed ahead of home_ready and the route ECO's second pass, GDS, views, SIGNOFF OPEN (mutants, goals); port skew 40.2 ps, TAP clock slew no longer the worst (55.3 ps at TT); flat timing passes; recorded until top-route-13
      - +11.8 (routed), +5.5 (placed)
      - 0
      - +3.9
@@ -319,6 +319,16 @@ judged markers.
      -
      -
      -
+     -
+   * - top-route-13
+     - top
+     - route ECO again from top-route-12's filled route, 10 ps more hold at the registers that capture from the banks; GDS, views, SIGNOFF OPEN (mutants, goals); flat hold at FF +3.4 ps (was +1.6); recorded layout
+     - +11.8 (routed), +5.5 (placed)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 76,256
      -
 
 The CI build of every landing repeats the bank through global placement; its

@@ -23,16 +23,16 @@ snoop_filter,bench_idle_start_ns,1917
 snoop_filter,bench_pairing_change_cycles,535
 snoop_filter,bench_window_end_ns,7166
 snoop_filter,bench_window_start_ns,3416
-snoop_filter,cell_area_um2,10130.8
+snoop_filter,cell_area_um2,10142.5
 snoop_filter,core_area_um2,93374.3
 snoop_filter,die_area_um2,96147.5
 snoop_filter,excepted_endpoints,7344
 snoop_filter,exceptions,51
-snoop_filter,hold_slack_ns,0.003864
+snoop_filter,hold_slack_ns,0.007808
 snoop_filter,max_delays_ns,51.25
 snoop_filter,period_ns,1.25
-snoop_filter,power_mw,157.254
-snoop_filter,setup_slack_ns,0.011771
+snoop_filter,power_mw,157.261
+snoop_filter,setup_slack_ns,0.011753
 snoop_filter,synth_cells,52098
 snoop_filter,timed_endpoints,82069
-snoop_filter,wire_length_um,886735
+snoop_filter,wire_length_um,887386

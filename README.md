@@ -9,38 +9,40 @@ result to the home agent. It is implemented in ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) as a top level `snoop_filter` with four hardened copies of one bank
 partition `filter_bank`. The design is not signed off.
 
-![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_12.png)
+![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_13.png)
 
-The picture shows the routed top (run top-route-12): the four banks in blue,
+The picture shows the routed top (run top-route-13): the four banks in blue,
 the two register files low in the spine near its ends, scan flops in orange.
 
 ## Targets and results
 
-Bank figures come from bank-route-3 and top figures from top-route-12, both
-recorded in `runs/`. The top of top-route-12 was built from the RTL of commit
-8cb18cd by `make top-final` at 12 threads: synthesis to detailed routing and
-the route ECO's first pass with the flow of commit 7aa25b8, whose inputs to
-those stages the later flow keeps, and the ECO's second pass, stream-out and
-views with the flow of commit 023e8a6. The second pass repairs on the first
-one's extracted wires: slews, early clock-gated groups of core_clk port
-registers (the port skew was 85.1 ps at SS before it, 40.2 ps after, against
-62.5 ps) and a slow TAP clock net. A `make top-final` from a clean checkout
-rebuilds this layout; its detailed routes may differ in detail at another
-thread count. Earlier recorded layouts (top-route-11 and before) stay in
-`runs/`. The bank is routed to GDS and passes every sign-off check in every
-mode (SIGNOFF PASS, run again in the build of top-route-12, on the RTL of the
-top that it is tested in). The recorded top is routed to GDS with its views.
+Bank figures come from bank-route-3 and top figures from top-route-13, both
+recorded in `runs/`. The top of top-route-13 was built from the RTL of commit
+8cb18cd by `make top-final` at 12 threads: synthesis to detailed routing are
+those of top-route-12 (flow of commit 7aa25b8, whose inputs to those stages
+the later flow keeps), and the route ECO's two passes, stream-out and views
+ran again from its filled route with the flow of commit 56aa5e4. The second
+pass repairs on the first one's extracted wires: slews, early clock-gated
+groups of core_clk port registers (the port skew was 85.1 ps at SS before
+it, 40.2 ps after, against 62.5 ps), a slow TAP clock net, and hold, with
+10 ps more asked of the registers that capture from the banks' outputs
+(hold at FF +7.8 ps against +3.9 ps in top-route-12). A `make top-final`
+from a clean checkout rebuilds this layout; its detailed routes may differ in
+detail at another thread count. Earlier recorded layouts (top-route-12 and
+before) stay in `runs/`. The bank is routed to GDS and passes every sign-off
+check in every mode (SIGNOFF PASS, run again in the build of top-route-12,
+on the RTL of the top that it is tested in). The recorded top is routed to GDS with its views.
 It meets setup, hold, slew, clock skew and IR drop in every mode and corner.
 Its sign-off run ends SIGNOFF OPEN: 27 checks pass, and the control mutants
 and the throughput goal stay open on the pending list. The mutants row is a
 `tool:` row: three of the seven control survivors only change a clock gate's
 enable, which the mutant check replaces when its proof shows no output
 change, but its proofs of these three end without a result under their 20 s
-CPU limit, which the configuration's patience does not raise. `make survivors` stands in: hand-made copies of all seven survivors
-trace every output port the same as the unmodified RTL in every sample of the
-twelve runs (`tests/mutant_survivors.rst`). Flat timing across the
-hierarchy passes in every mode, hold at FF by 1.6 ps and setup at SS by
-4.6 ps.
+CPU limit, which the configuration's patience does not raise. `make
+survivors` stands in: hand-made copies of all seven survivors trace every
+output port the same as the unmodified RTL in every sample of the twelve runs
+(`tests/mutant_survivors.rst`). Flat timing across the hierarchy passes in
+every mode, hold at FF by 3.4 ps (shift) and setup at SS by 4.6 ps.
 
 The RTL was frozen at commit 12709af. An RTL change after it needs a reason
 from a report, a review finding or a failing test, named in its commit and
@@ -53,24 +55,24 @@ build.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,894 logic cells synthesized (52,098 with buffers), 76,096 after the route ECO | top-route-12 |
-| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-12 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,894 logic cells synthesized (52,098 with buffers), 76,256 after the route ECO | top-route-12, top-route-13 |
+| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-13 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
-| Pairing change per bank | at most 600 cycles | 535 | top-route-12 |
+| Pairing change per bank | at most 600 cycles | 535 | top-route-13 |
 | Bank setup / hold slack, every mode | 0 or better | +39.7 ps / +12.5 ps | bank-route-3 |
-| Top setup / hold slack, every mode | 0 or better | +11.8 ps / +3.9 ps (flat across the hierarchy: +4.6 ps / +1.6 ps) | top-route-12 |
+| Top setup / hold slack, every mode | 0 or better | +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
 | Top placed setup WNS | -62 ps or better | +5.5 ps | top-route-12 |
-| SLVT share of cells | at most 28% | 12.1% bank (placed), 7.4% top (final), 9.6% slice | bank-route-2, top-route-12 |
+| SLVT share of cells | at most 28% | 12.1% bank (placed), 7.4% top (final), 9.6% slice | bank-route-2, top-route-13 |
 | Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
-| Channels between banks | at most 12 um | 8.1 um | top-route-12 |
-| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-12 |
-| core_clk skew at the ports | at most 62.5 ps | 40.2 ps at SS (33.2 ps at TT) | top-route-12 |
-| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.54% top, on VDD at the staging register file; 2.20% slice | bank-route-3, top-route-12 |
-| Idle power | at most 15% of full load | standard cells: 4.8% bank, 9.7% top, 7.7% slice | top-route-12 |
-| Scan wire | at most 3% of routed wire | 2.09% bank, 2.27% top, 2.20% slice | top-route-12 |
-| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-12 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | top-route-12, bank-route-3 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-12 |
+| Channels between banks | at most 12 um | 8.1 um | top-route-13 |
+| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-13 |
+| core_clk skew at the ports | at most 62.5 ps | 40.2 ps at SS (33.2 ps at TT) | top-route-13 |
+| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.54% top, on VDD at the staging register file; 2.20% slice | bank-route-3, top-route-13 |
+| Idle power | at most 15% of full load | standard cells: 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |
+| Scan wire | at most 3% of routed wire | 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
+| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-13 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | top-route-13, survivors-1, bank-route-3 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-13 |
 
 `signoff/pending` lists every open item with its figure. The project's own
 measured figures and flat timing have none open. The largest are the control

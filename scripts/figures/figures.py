@@ -125,7 +125,7 @@ def main():
         return number(layout[level], f"{level}_{name}", f"layout figures of the {level}") if layout[level] else None
 
     # Threshold flavours
-    section = f"{REQUIREMENTS}, 8 Targets"
+    section = f"{REQUIREMENTS}, section Targets"
     for level in ("bank", "top"):
         share = figure(level, "slvt_pct")
         table.add(f"{level}_slvt_share", share, "% of cells", "at most 28", section, share is not None and share <= 28.0)
@@ -171,7 +171,7 @@ def main():
     table.add("slice_scan_wire_share", share, "% of routed wire", "at most 3", section, share is not None and share <= 3.0)
 
     # Partition outline and channels
-    section = f"{REQUIREMENTS}, 7 Floorplan"
+    section = f"{REQUIREMENTS}, section Floorplan"
     value = figure("bank", "floorplan_utilization_pct")
     table.add("bank_utilization", value, "%", "54 (53 to 55)", section, value is not None and 53.0 <= value <= 55.0)
     value = figure("bank", "final_utilization_pct")
@@ -208,7 +208,7 @@ def main():
         table.add(f"{level}_ir_drop", shown, "% of supply", f"at most {shares[level]}",
                   f"{SPECIFICATION}, Clock and power plan", shown is not None and shown <= shares[level])
     value = None if None in worst.values() else 1.25 * (worst["bank"] + worst["top"])
-    table.add("slice_ir_drop", value, "% at 1.25 times load", "at most 3", f"{REQUIREMENTS}, 8 Targets",
+    table.add("slice_ir_drop", value, "% at 1.25 times load", "at most 3", f"{REQUIREMENTS}, section Targets",
               value is not None and value <= 3.0)
 
     # Write the table

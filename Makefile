@@ -51,9 +51,35 @@ signoff: bank-final top-final
 	echo "signoff: every step passed"
 
 # Checks of every landing
-ci: BANK_VIEW_SOURCE = 3_place
-ci: lock model-test bench survivors ci-bank-place bank-views floorplan-check top-synth early
+# Two streams run side by side, each line tagged with its stream: the RTL checks through the sign-off command,
+# and the survivor traces followed by the bank's placement, the top's synthesis and the early checks. Their
+# threads together stay within the machine's 15 cores.
+CI_FLOW_THREADS ?= 6
+CI_SURVIVORS_JOBS ?= 3
+
+.PHONY: ci-rtl ci-flow
+ci:
+	@echo "ci: RTL checks [rtl] beside survivors and flow [flow]"
+	rtl_status=0; flow_status=0; \
+	( $(MAKE) --no-print-directory ci-rtl 2>&1 | sed -u 's/^/[rtl] /' ) & rtl_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow 2>&1 | sed -u 's/^/[flow] /' || flow_status=$$?; \
+	wait $$rtl_job || rtl_status=$$?; \
+	echo "ci: RTL stream exit $$rtl_status, flow stream exit $$flow_status"; \
+	test $$rtl_status -eq 0 && test $$flow_status -eq 0
 	@echo "CI: all steps passed"
+
+ci-rtl:
+	$(MAKE) --no-print-directory lock
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory bench
+
+ci-flow:
+	$(MAKE) --no-print-directory survivors SURVIVORS_BUILDS=2 SURVIVORS_JOBS=$(CI_SURVIVORS_JOBS)
+	$(MAKE) --no-print-directory ci-bank-place FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory bank-views FLOW_THREADS=$(CI_FLOW_THREADS) BANK_VIEW_SOURCE=3_place
+	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory top-synth FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf build/*

@@ -56,10 +56,11 @@ equiv-queue-bad: $(EQUIV_WORK)/old.sv
 # in every sample of the twelve bench runs, and see the comparison find a mutant that the bench catches
 SURVIVORS_SCRIPT = scripts/survivors/survivor_traces.py
 SURVIVORS_JOBS ?= 4
+SURVIVORS_BUILDS ?= 3
 
 .PHONY: survivors survivors-bad
 survivors:
-	$(PYTHON) $(SURVIVORS_SCRIPT) m92 m94 m96 m98 m103 m106 m108 --work build/survivors --jobs $(SURVIVORS_JOBS)
+	$(PYTHON) $(SURVIVORS_SCRIPT) m92 m94 m96 m98 m103 m106 m108 --work build/survivors --jobs $(SURVIVORS_JOBS) --builds $(SURVIVORS_BUILDS)
 
 survivors-bad:
 	@echo "survivors-bad: copies of two caught mutants, each held to the same expectation, must fail the comparison (exit 1)"

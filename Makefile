@@ -56,13 +56,14 @@ signoff: bank-final top-final
 # threads together stay within the machine's 15 cores.
 CI_FLOW_THREADS ?= 6
 CI_SURVIVORS_JOBS ?= 3
+CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci-rtl ci-flow
 ci:
 	@echo "ci: RTL checks [rtl] beside survivors and flow [flow]"
 	rtl_status=0; flow_status=0; \
-	( $(MAKE) --no-print-directory ci-rtl 2>&1 | sed -u 's/^/[rtl] /' ) & rtl_job=$$!; \
-	$(MAKE) --no-print-directory ci-flow 2>&1 | sed -u 's/^/[flow] /' || flow_status=$$?; \
+	( $(CI_MAKE) ci-rtl 2>&1 | sed -u 's/^/[rtl] /' ) & rtl_job=$$!; \
+	$(CI_MAKE) ci-flow 2>&1 | sed -u 's/^/[flow] /' || flow_status=$$?; \
 	wait $$rtl_job || rtl_status=$$?; \
 	echo "ci: RTL stream exit $$rtl_status, flow stream exit $$flow_status"; \
 	test $$rtl_status -eq 0 && test $$flow_status -eq 0

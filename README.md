@@ -92,11 +92,14 @@ planned bank size but needs a second bank floorplan and 26 macros against the
 ## How to build and test
 
 The test command of every landing is `bash .ci/run`, which installs its
-packages and runs `make ci`: the locked limits, the reference model's tests,
-the testbench with its line and branch coverage and mutants through
-`signoff`, the port traces of the control mutant survivors, the bank through
-global placement with the floorplan check, the bank's timing views, the top's
-synthesis, and the early sign-off checks of both levels.
+packages and runs `make ci` in two streams side by side, whose lines are
+tagged `[rtl]` and `[flow]`. The first runs the locked limits, the reference
+model's tests, and the testbench with its line and branch coverage and
+mutants through `signoff`. The second runs the port traces of the control
+mutant survivors, the bank through global placement with the floorplan
+check, the bank's timing views, the top's synthesis, and the early sign-off
+checks of both levels. `make ci` fails when either stream fails, and takes
+about 18 minutes on this machine.
 
 | Command | What it does |
 |---|---|

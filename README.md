@@ -16,41 +16,38 @@ the two register files low in the spine near its ends, scan flops in orange.
 
 ## Targets and results
 
-Bank figures come from bank-route-3 and top figures from top-route-13, both
-recorded in `runs/`. The top of top-route-13 was built from the RTL of commit
-8cb18cd by `make top-final` at 12 threads: synthesis to detailed routing are
-those of top-route-12 (flow of commit 7aa25b8, whose inputs to those stages
-the later flow keeps), and the route ECO's two passes, stream-out and views
-ran again from its filled route with the flow of commit 56aa5e4. The second
-pass repairs on the first one's extracted wires: slews, early clock-gated
-groups of core_clk port registers (the port skew was 85.1 ps at SS before
-it, 40.2 ps after, against 62.5 ps), a slow TAP clock net, and hold, with
-10 ps more asked of the registers that capture from the banks' outputs
-(hold at FF +7.8 ps against +3.9 ps in top-route-12). A `make top-final`
-from a clean checkout rebuilds this layout; its detailed routes may differ in
-detail at another thread count. Earlier recorded layouts (top-route-12 and
-before) stay in `runs/`. The bank is routed to GDS and passes every sign-off
-check in every mode (SIGNOFF PASS, run again in the build of top-route-12,
-on the RTL of the top that it is tested in). The recorded top is routed to GDS with its views.
-It meets setup, hold, slew, clock skew and IR drop in every mode and corner.
-Its sign-off run ends SIGNOFF OPEN: 27 checks pass, and the control mutants
-and the throughput goal stay open on the pending list. The mutants row is a
-`tool:` row: three of the seven control survivors only change a clock gate's
-enable, which the mutant check replaces when its proof shows no output
-change, but its proofs of these three end without a result under their 20 s
-CPU limit, which the configuration's patience does not raise. `make
+The bank (bank-route-3) is routed to GDS and ends SIGNOFF PASS in every mode.
+The top (top-route-13) is routed to GDS with its views and meets setup, hold,
+slew, clock skew and IR drop in every mode and corner. Its sign-off ends
+SIGNOFF OPEN with 27 checks passed, and two items stay open on the pending
+list: the control mutants and the throughput goal. Flat timing across the
+hierarchy passes in every mode, hold at FF by 3.4 ps (shift) and setup at SS
+by 4.6 ps.
+
+The mutants row is a `tool:` row. Three of the seven control survivors only
+change a clock gate's enable, which the mutant check replaces when its proof
+shows no output change, but these proofs end without a result under their
+20 s CPU limit, which the configuration's patience does not raise. `make
 survivors` stands in: hand-made copies of all seven survivors trace every
 output port the same as the unmodified RTL in every sample of the twelve runs
-(`tests/mutant_survivors.rst`). Flat timing across the hierarchy passes in
-every mode, hold at FF by 3.4 ps (shift) and setup at SS by 4.6 ps.
+(`tests/mutant_survivors.rst`). This covers those runs only and proves nothing
+about other inputs.
+
+The top of top-route-13 was built from the RTL of commit 8cb18cd by `make
+top-final` at 12 threads. Synthesis to detailed routing are those of
+top-route-12 (flow of commit 7aa25b8, whose inputs to those stages the later
+flow keeps), and the route ECO's two passes, stream-out and views ran again
+from its filled route with the flow of commit 56aa5e4. The run records give
+the ECO's steps and their effect. A `make top-final` from a clean checkout
+rebuilds this layout, although its detailed routes may differ at another
+thread count.
 
 The RTL was frozen at commit 12709af. An RTL change after it needs a reason
 from a report, a review finding or a failing test, named in its commit and
-run record. One change since: commit 8cb18cd forms the completion queue's
-next count and pointers ahead of `home_ready`, for the placed timing report
-(-73.0 ps against -62 ps, now +5.5 ps); `make equiv-queue` proves the queue
-equal to its form at the freeze. Sign-off's coverage check runs in every CI
-build.
+run record. One change since, commit 8cb18cd, forms the completion queue's
+next count and pointers ahead of `home_ready` for the placed timing (-73.0 ps
+against -62 ps, now +5.5 ps). `make equiv-queue` proves the queue equal to
+its form at the freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

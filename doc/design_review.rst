@@ -2,13 +2,14 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work, and
-a second reading of it found six further cases (S1 to S6). Three more (T1
-to T3) were found by the protocol models, the testbench and the first
-placement. Every row gives a
-case that fails without the fix. The fixes are part of the specification and
-the interface specification, and each row names the test or run that covers
-it.
+Findings R1 to R18 are those of the design review of the architecture plan,
+made against the requirements before design work. A second reading of the plan
+found six further cases (S1 to S6). Three more (T1 to T3) were found by the
+protocol models, the testbench and the first placement. Every row gives a case
+that fails without the fix. The fixes are part of the specification and the
+interface specification, and each row names the test or run that checks the
+case. T2 is still open: its fix is partial, and the workload run measures 498
+lookups per 1,000 cycles against 500 (top-route-13).
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +19,7 @@ it.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - R1
      - A core's eviction waits at its ingress head for a race-table entry that
        waits for the same core's BI_ACK, which is queued behind the eviction.
@@ -37,7 +38,8 @@ it.
      - pipeline model, testbench run races
    * - R3
      - With one blocked head per channel, uniform traffic reaches only about
-       410 to 420 lookups per bank per 1,000 cycles.
+       410 to 420 lookups per bank per 1,000 cycles in the review's cycle
+       model.
      - serious
      - Each channel has a two-entry queue per bank. Order is kept per line and
        free between lines.
@@ -207,8 +209,9 @@ it.
      - Partly. Reads were already at the slice's one-read-per-cycle bound,
        and the empty slots came from banks with no eviction at any queue
        head. An eviction now enters its bank queue ahead of a queued read,
-       which raised the figure from 487 to 498. The rest needs the read
-       backlog to wait in staging rather than in the bank queues.
+       which raised the figure from 487 (bench-1) to 498 (bench-2). The rest
+       needs the read backlog to wait in staging rather than in the bank
+       queues. Open.
      - workload run
    * - T3
      - ``core_rst_n`` enters on the south edge and must clear ``home_valid``
@@ -220,6 +223,6 @@ it.
        register and forcing gate. That leaves 570 ps for the crossing.
      - early sign-off runs in CI, top placement
 
-Covering items that do not exist yet are the four-state reset simulation, the
-gate-level runs, the IR analysis, the scan-wire script and routed sign-off
-timing. They belong to the first full pass through layout.
+The four-state reset simulation, the gate-level runs, the IR analysis, the
+scan-wire measurement and routed sign-off timing were run on the layout of
+top-route-13, whose record gives their results.

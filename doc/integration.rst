@@ -123,8 +123,10 @@ synchronizers, so the tester drives the resets directly. The TAP and its
 registers are not on the chains, and the chain lengths are given in the test
 definitions.
 
-Chain k runs through chain (k mod 4) of its bank, 351 or 352 flops, and then
-through a segment of 608 or 609 top flops. A lockup latch follows every clock
+Chain k runs through chain (k mod 4) of its bank and then through a segment
+of top flops. In the layout of top-route-13 the bank chains hold 351 or 352
+flops and the top segments 596 or 597, 947 to 949 flops a chain, and the
+chain table of the test definitions gives each chain's length. A lockup latch follows every clock
 change and ends each segment, so a chain's shift length is its flop count. The
 scan flops have only an inverting output, so the data inverts at every flop,
 and the chain table gives each chain's parity. The bank chain's output enters
@@ -149,9 +151,11 @@ Power
 
 The slice's M9 straps are fed from bumps on a 50 um pitch per rail, with the
 VDD and VSS arrays offset by 25 um in x and y, and each bump feeds the straps
-under its pad. The slice meets 3% static drop per rail from its bumps at 1.25
-times its worst load, and it uses 2.4% at the workload's power, 0.4% in the
-banks and 2.0% at the top. Drops in the package and above the bumps belong to
+under its pad. The slice must meet 3% static drop per rail from its bumps at 1.25
+times its worst load, which leaves 2.4% at the workload's power, budgeted as
+0.4% in the banks and 2.0% at the top. The measured drop is 0.22% in the bank
+and 1.54% at the top, 2.20% for the slice at 1.25 times the load
+(top-route-13, on the bank of bank-route-3). Drops in the package and above the bumps belong to
 the chip's own budget. With no requests, the banks' root clock gates close,
 and 16 cycles after the last activity the top's root clock gate closes too.
 The idle power is recorded against its target in the run records.
@@ -165,9 +169,12 @@ These figures are estimates and are marked so wherever they appear:
   macro path carries a 10% derate.
 * The macro power in IR analysis, counted as 5 mW per ``fakeram_256x128``
   and 3 mW per two-port macro.
-* The cell counts, about 24,000 per bank and 16,000 in the top, until the
-  first synthesis sets WAYS and the outline.
-* The bank's port budgets, which are derived after the first top placement.
+* The bank's port budgets, which are derived from the top's registers at the
+  bank's pins.
+
+The planned cell counts (about 24,000 per bank and 16,000 in the top) were
+replaced by synthesis: 15,550 cells per bank at WAYS 8 (bank-synthesis-ways)
+and 47,894 logic cells in the top (top-route-12).
 
 Measured figures (cell counts, slack, power, IR drop and scan wire) are
 recorded in the run records.

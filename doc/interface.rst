@@ -472,8 +472,11 @@ derived in the specification, section Resets.
        the reset. ``snp_credit`` is ignored and every credit counter returns
        to 4. The registers return to their reset values. After release,
        ``req_ready`` stays low until ``STATUS[0]`` is set. It rises in the
-       524th ``core_clk`` cycle after ``core_rst_n`` rises: two cycles of
-       synchronizer, 512 cycles of initialization walk and the pipeline.
+       524th ``core_clk`` cycle after ``core_rst_n`` rises, which the
+       testbench checks after every core reset. The count is made of two
+       cycles of synchronizer, the initialization walk of 519 cycles (256
+       steps of two cycles and 7 of pipeline) and the registers from the
+       walk's end to ``req_ready``.
    * - ``ring_rst_n``
      - 4 ``ring_clk``
      - The frame in progress is dropped and ``ring_out_valid`` is low. No

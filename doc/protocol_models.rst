@@ -31,12 +31,12 @@ whole target takes about five minutes.
    * - ``messages``
      - pair 0 split or locked, pairing changes
      - 4,285,988
-     - 82 s
+     - 104 s
      - pass
    * - ``messages_locked``
      - pair 0 locked against split core 2
      - 14,540,737
-     - 148 s
+     - 152 s
      - pass
    * - ``pipeline``
      - one bank, hold of 8 cycles
@@ -45,23 +45,24 @@ whole target takes about five minutes.
      - pass
    * - ``messages_early_switch``
      - switch without waiting for the pair
-     - under 10,000
-     - under 1 s
+     - 11,690
+     - 1 s
      - fails as expected
    * - ``pipeline_short_hold``
      - hold of 4 cycles
-     - about 2,000
+     - 14,200
      - under 1 s
      - fails as expected
    * - ``pipeline_no_forward``
      - forward removed
-     - 65
+     - 80
      - under 1 s
      - fails as expected
 
-Times are for four threads. State counts of the passing builds do not depend
-on the thread count. Each failing build stops at its first error, so its count
-varies between runs.
+The table gives one run of ``make model`` at four threads on the RTL and models
+of commit c3f6b67, which took 5 minutes in all. State counts of the passing
+builds do not depend on the thread count. Each failing build stops at its
+first error, so its count varies between runs.
 
 Message model
 -------------
@@ -137,7 +138,8 @@ a BI_ACK that matches no race entry.
 
 Left out of the message model:
 
-* the bank pipeline, which the pipeline model covers
+* the bank pipeline, which the pipeline model checks in part (see the list
+  for that model below)
 * data values (ownership and the fill order stand in for them)
 * more than one bank, ECC errors, mask writes and groups without ways
 * the completion channel's back-pressure, since the home agent always accepts
@@ -213,9 +215,13 @@ completions in result order, so this is a rule for the home agent.
 
 The victim hold must last at least 6 cycles after the victim's L3. The reads
 that pass the issue check before the race entry is visible issue in t+2, t+4
-and t+6 and reach L3 in t+6, t+8 and t+10. The model passes with 6 and 8 and
-fails with 5 and 4 (``tests/cases/protocol_victim_hold_short.txt``). The
-design keeps 8 cycles, so it has one issue slot of margin.
+and t+6 and reach L3 in t+6, t+8 and t+10. The model passes with 8, and a copy
+with ``VICTIM_HOLD`` at 6 also passes (393,374 states). Copies at 5 and at 4
+fail on the read of a victim line
+(``tests/cases/protocol_victim_hold_short.txt``). ``make model`` builds the
+copy at 4 and requires it to fail; the copies at 6 and 5 were built by hand
+with the same edit. The design keeps 8 cycles, so it has one issue slot of
+margin.
 
 Without the forward, a lookup two cycles behind an update of its set reads the
 macro one edge before that update is written
@@ -252,6 +258,9 @@ Open items
   covered.
 * The drain check runs only in ``messages``. The locked configuration checks
   deadlock only.
-* Reads from a pair that are parked in staging when a pairing change starts
-  cannot complete correctly after the switch. The models rely on the cores
-  being quiet, so the specification must state this as a rule for software.
+* The models leave out reads of a pair that are parked in staging when a
+  pairing change starts, because they rely on the cores being quiet. The
+  interface specification gives the outcome (such reads issue under the new
+  pairing), the integration notes ask you to stop the pair's reads before the
+  change, and the testbench's ``pairing`` run changes the pairing with
+  traffic queued.

@@ -163,7 +163,8 @@ You must therefore give ways to every group that has members.
 Top level
 =========
 
-The top (``snoop_filter``, about 16,000 cells) contains these units:
+The top (``snoop_filter``) was planned at about 16,000 cells. Its synthesis
+gave 47,894 logic cells (top-route-12). It contains these units:
 
 * Eight request ingress units. Each has an ingress register and a two-entry
   queue per bank, so a request for a busy bank never blocks one for an idle
@@ -228,7 +229,8 @@ line. The core still acknowledges the back-invalidation.
 Bank partition
 ==============
 
-The bank (``filter_bank``, about 24,000 cells at WAYS = 8) contains:
+The bank (``filter_bank``) was planned at about 24,000 cells. Its synthesis
+gave 15,550 cells at WAYS = 8 (bank-synthesis-ways). It contains:
 
 * the lookup pipeline below, with one way slice per macro that decodes,
   corrects, compares, updates and encodes its two entries,
@@ -425,8 +427,10 @@ low, so that no transfer happens in the cycle a reset starts.
      - Derivation
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Each bank has its own synchronizer on ``core_rst_n``, which asserts
-       the bank's reset as soon as the pin falls. The reset is part of the
+     - Each bank has its own synchronizer on ``core_rst_n`` in the RTL,
+       which asserts the bank's reset as soon as the pin falls. Synthesis
+       merges the four, since they compute the same reset, so the netlist of
+       top-route-13 has one, whose flops the repairs clone. The reset is part of the
        enables of the bank's root clock gate and of its register-group
        gates, so the first rising edge after that applies it throughout the
        bank. The top's root clock gate is open while the reset is asserted.
@@ -515,8 +519,8 @@ Clock and power plan
 ``core_clk`` enters at the south edge under the spine's midpoint. The top's
 tree clocks the banks' registers and the top's registers together: each bank
 clock pin is fed ahead of the top's registers by the bank's own mean register
-insertion delay, which the bank's slow view records (390 ps at SS in the first
-routed bank). In each bank the pin feeds the root clock gate and then the
+insertion delay, which the bank's slow view records (393.7 ps at SS for the
+bank of bank-route-3). In each bank the pin feeds the root clock gate and then the
 bank's own tree.
 
 The macros' clock pins lie far from the registers that talk to them (the
@@ -631,7 +635,7 @@ the core-channel pins the routes around them overflowed.
      - the top's 7,945 um2 of cells with scan flops at 26.5%, and the
        register files' 515 um2, over the 409.8 um row, 74.5 um. The crossbars
        need the horizontal tracks: at 35% (55 um) global routing overflowed
-       in the spine's centre.
+       in the spine's centre (top-route-1).
    * - die width
      - 4 x 96.3 (bank) + 3 x 8 + 2 x 2.2 (margins) = 414.1 um
    * - die height
@@ -639,7 +643,10 @@ the core-channel pins the routes around them overflowed.
 
 Utilization is cells and macros over the core area. The bank outline is set
 from the placed cell area of the first full synthesis, and the die follows from
-it. The macros are not rotated, because their pins are on M4, which runs
+it. The spine and die figures in the table are those of the netlist of
+top-route-2. The floorplan script computes them again for each netlist, and
+for the netlist of top-route-12, which the recorded top keeps, it made the die
+232.2 um high. The macros are not rotated, because their pins are on M4, which runs
 horizontally.
 
 Inside a bank the macros stand in the north part in two facing pairs. The
@@ -674,9 +681,10 @@ The pins are placed as follows:
 * Each bank has about 250 signal pins on its 100 um south edge, one every
   0.4 um.
 
-Scan connection wire may use at most 3% of the total routed wire. The total is
-estimated at 450 to 500 mm, so scan may use about 13 to 15 mm. Chains that
-start and end beside their own bank keep well inside that.
+Scan connection wire may use at most 3% of the total routed wire. The total was
+estimated at 450 to 500 mm before layout, so scan could use about 13 to 15 mm.
+Chains that start and end beside their own bank keep well inside that. The
+routed top of top-route-13 has 887.4 mm of wire, of which scan uses 2.27%.
 
 Port budgets
 ------------
@@ -755,8 +763,9 @@ offering requests spread over the four banks, half reads and half evictions,
 with no back-invalidation in the window and the home agent always ready.
 Each channel visits the banks in rotation, starting at bank (c mod 4), and
 keeps within the limit of 8 reads outstanding. With independent random banks
-the cycle model reaches only about 470 per bank, because a request for a full
-bank queue holds its channel's ingress register. It
+the cycle model (``model/throughput.py --pattern random``, three seeds of
+20,000 cycles) reaches only about 460 per bank, because a request for a full
+bank queue holds its channel's ingress register. The workload run
 prints ``FIGURE bank_lookups_per_kcycle N``, the lowest bank's accepted
 lookups per 1,000 ``core_clk`` cycles in the steady-state window, against a
 goal of at least 500. The same run gives the activity for power and IR

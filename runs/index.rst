@@ -323,7 +323,7 @@ judged markers.
    * - top-route-13
      - top
      - route ECO again from top-route-12's filled route, 10 ps more hold at the registers that capture from the banks; GDS, views, SIGNOFF OPEN (mutants, goals); flat hold at FF +3.4 ps (was +1.6); recorded layout
-     - +11.8 (routed), +5.5 (placed)
+     - +11.8 (routed), +5.5 (placed in top-route-12)
      - 0
      - +7.8
      - 0

@@ -85,8 +85,10 @@ Sign-off
      - 76,256
 
 The control mutants (13 of 20, the same seven survivors) and the throughput
-goal (498) stay on the pending list. Every other figure of the sign-off
-report moved by less than 0.1%.
+goal (498) stay on the pending list. The general mutants are caught 28 of 30,
+and line and branch coverage are 99.3% (1,449 of 1,459 lines) and 97.5% (707
+of 725 branches). Every other figure of the sign-off report moved by less
+than 0.1%.
 
 Gate-level runs and flat timing
 -------------------------------
@@ -109,17 +111,57 @@ Measured figures
 ----------------
 
 ``make figures`` on this build meets all 15 targets, each within rounding of
-top-route-12: idle power 9.7% top and 7.7% slice, scan wire 2.27% top and
-2.20% slice, top IR 1.54% at lookups and 1.09% in MBIST, slice IR 2.20% at
-1.25 times the load, SLVT 7.4% top and 9.6% slice, top clock skew 202.8 ps
-and insertion 587.3 ps at SS.
+top-route-12. It measures the bank of bank-route-3 and the top of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank
+     - Top
+     - Slice
+     - Target
+   * - SLVT share of cells
+     - 12.1%
+     - 7.4%
+     - 9.6%
+     - at most 28%
+   * - Idle power, standard cells
+     - 4.8%
+     - 9.7%
+     - 7.7%
+     - at most 15% of full load
+   * - Scan wire
+     - 2.09%
+     - 2.27%
+     - 2.20%
+     - at most 3% of routed wire
+   * - Static IR drop, lookups / MBIST
+     - 0.22% / 0.17%
+     - 1.54% / 1.09%
+     - 2.20% at 1.25 times the load
+     - 0.4%, 2.0%, 3%
+   * - Outline
+     - 1.60:1 at 53.9% (55.5% routed)
+     - channels 8.1 um
+     -
+     - 1.6:1 at 54%, channels at most 12 um
+   * - Clock skew / insertion at SS
+     - 56.9 ps / 366.5 ps
+     - 202.8 ps / 587.3 ps
+     -
+     - recorded
+
+The scan flush traced 16 chains of 947 to 949 flops, each a bank chain of 351
+or 352 flops and a top segment of 596 or 597.
 
 Reading the final netlist for the flat setup path showed that synthesis
 merged the four banks' reset synchronizers into one, named
 ``g_bank_reset[3].u_bank_reset_sync``, whose flops the repairs later cloned.
-The specification places a synchronizer beside each bank. The merged ones
-compute the same reset; the netlist was not changed, and this holds for
-top-route-12 as well.
+The RTL places a synchronizer beside each bank, and the specification gives
+each bank its own. The merged ones compute the same reset, so the netlist was
+not changed. The merge holds for top-route-12 as well and was first noted in
+top-route-4.
 
 Decision
 --------

@@ -46,12 +46,12 @@ The RTL was frozen at commit 12709af. An RTL change after it needs a reason
 from a report, a review finding or a failing test, named in its commit and
 run record. One change since, commit 8cb18cd, forms the completion queue's
 next count and pointers ahead of `home_ready` for the placed timing (-73.0 ps
-against -62 ps, now +5.5 ps). `make equiv-queue` proves the queue equal to
+in top-route-10 against -62 ps, +5.5 ps in top-route-12). `make equiv-queue` proves the queue equal to
 its form at the freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per bank | about 24,000 | 15,546 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
+| Cells per bank | about 24,000 | 15,550 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
 | Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,894 logic cells synthesized (52,098 with buffers), 76,256 after the route ECO | top-route-12, top-route-13 |
 | Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-13 |
 | Request to snoop port | at most 14 cycles | 13 | bench-1 |
@@ -59,8 +59,8 @@ its form at the freeze.
 | Bank setup / hold slack, every mode | 0 or better | +39.7 ps / +12.5 ps | bank-route-3 |
 | Top setup / hold slack, every mode | 0 or better | +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
 | Top placed setup WNS | -62 ps or better | +5.5 ps | top-route-12 |
-| SLVT share of cells | at most 28% | 12.1% bank (placed), 7.4% top (final), 9.6% slice | bank-route-2, top-route-13 |
-| Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.8% routed) | bank-route-1 |
+| SLVT share of cells | at most 28% | 12.1% bank, 7.4% top, 9.6% slice | top-route-13 (bank of bank-route-3) |
+| Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.5% routed) | top-route-13 (bank of bank-route-3) |
 | Channels between banks | at most 12 um | 8.1 um | top-route-13 |
 | Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-13 |
 | core_clk skew at the ports | at most 62.5 ps | 40.2 ps at SS (33.2 ps at TT) | top-route-13 |
@@ -95,8 +95,7 @@ model's tests, and the testbench with its line and branch coverage and
 mutants through `signoff`. The second runs the port traces of the control
 mutant survivors, the bank through global placement with the floorplan
 check, the bank's timing views, the top's synthesis, and the early sign-off
-checks of both levels. `make ci` fails when either stream fails, and takes
-about 18 minutes on this machine.
+checks of both levels. `make ci` fails when either stream fails.
 
 | Command | What it does |
 |---|---|

@@ -33,9 +33,10 @@ include protocol/model.mk
 include scripts/checks.mk
 -include scripts/gatesim.mk
 -include scripts/figures.mk
+-include scripts/handoff.mk
 
 # Sign off both levels from the flow's results, then run the project's own checks on them
-SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures survivors survivors-bad
+SIGNOFF_STEPS = signoff-bank signoff-top scan-flush mbist-gate reset-x flat-timing figures survivors survivors-bad handoff handoff-bad
 signoff-bank:
 	signoff run signoff/filter_bank.toml -j $(THREADS) --record --out build/signoff/filter_bank
 

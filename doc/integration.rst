@@ -17,7 +17,18 @@ runs both levels to GDS (the top's LEF and Liberty are written by
 `make top-views`, one corner a session and without port drivers or loads) and
 then the sign-off command and the project's own checks. The chain table of the test
 definitions is written by `make scan-flush`, which traces every chain in the
-final netlists before it shifts a pattern through them.
+final netlists before it shifts a pattern through them. `make handoff`, the
+last step of `make signoff`, collects the package in `build/handoff/`, where
+`MANIFEST.txt` lists each file with its size, SHA-256 digest and source, and
+the commit it was built from. It refuses to write a package when any view is
+missing.
+
+The constraints in `constraints/` take their port budgets from the mean clock
+arrival of the registers, which a helper of the sign-off command computes. The
+package holds them resolved on the final netlist instead, as plain SDC in
+which each port delay refers to one register clock pin (`-reference_pin`).
+The kit's extraction rules have one RC corner, so one SPEF of each level
+serves SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +54,11 @@ final netlists before it shifts a pattern through them.
    * - SDC
      - one file per mode (``func``, ``shift``, ``capture``, ``mbist``)
    * - Test definitions
-     - the 16 chains with their lengths and order, and the TAP instructions
-       and data registers
+     - the 16 chains with their lengths, parity and order of flops, and the
+       interface specification with the TAP instructions and data registers
    * - IR report
-     - static drop per rail at each level
+     - static drop per rail at each level, at the workload and in MBIST, and
+       the measured figures
 
 Clocks and resets
 =================

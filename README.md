@@ -109,6 +109,7 @@ checks of both levels. `make ci` fails when either stream fails.
 | `make scan-flush`, `make mbist-gate`, `make reset-x` | gate-level scan flush of all chains, MBIST through the TAP, four-state reset run |
 | `make flat-timing`, `make figures` | flat timing of both levels in every mode, and the measured figures |
 | `make early` | early sign-off of both levels |
+| `make handoff` | the hand-off package in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode with its references resolved, scan chain tables, IR reports and documents, listed with their digests in `MANIFEST.txt` (`handoff-bad` must refuse a package without chain tables) |
 | `make equiv-queue` | proof that the completion queue equals its form at the RTL freeze (`equiv-queue-bad` must fail) |
 
 The flow's placement and routing repeat exactly only at a fixed thread count.

@@ -16,7 +16,7 @@ handoff-bad: $(FIGURES)/libs_SS.txt
 	@echo "handoff-bad: a package without scan chain tables must be refused (exit 1)"
 	rm -rf build/handoff_bad && mkdir -p build/handoff_bad/scan
 	status=0; $(PYTHON) scripts/handoff/handoff.py $(HANDOFF_ARGS) --scan build/handoff_bad/scan \
-	  --out build/handoff_bad/package || status=$$?; \
+	  --out build/handoff_bad/package --work build/handoff_bad/work || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "handoff-bad: expected exit 1, got $$status"; exit 1; fi; \
 	test ! -e build/handoff_bad/package
 	@echo "handoff-bad: the package was refused, as it must be"

@@ -78,7 +78,7 @@ def sources(arguments):
     return files
 
 
-def resolve_sdc(arguments, out):
+def resolve_sdc(arguments, out, work):
     top = Path(arguments.top_results)
     environment = dict(os.environ,
                        HANDOFF_LIBS=str(need(arguments.libs, "Liberty list of SS")),
@@ -90,21 +90,30 @@ def resolve_sdc(arguments, out):
         sdc = need(ROOT / "constraints" / f"snoop_filter_{mode}.sdc", f"{mode} constraints")
         target = out / "sdc" / f"snoop_filter_{mode}.sdc"
         target.parent.mkdir(parents=True, exist_ok=True)
-        log = out / "sdc" / f"snoop_filter_{mode}.log"
-        environment.update(HANDOFF_MODE=mode, HANDOFF_SDC=str(sdc), HANDOFF_OUT=str(target))
-        with open(log, "w") as stream:
-            result = subprocess.run(["sta", "-threads", "1", "-no_init", "-no_splash", "-exit",
-                                     str(ROOT / "scripts" / "handoff" / "resolve_sdc.tcl")],
-                                    cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT)
-        text = log.read_text()
-        if result.returncode != 0 or f"handoff: {mode} written" not in text:
-            raise HandoffError(f"the {mode} constraints were not resolved, see {log}")
-        written_text = need(target, f"resolved {mode} constraints").read_text()
-        if "create_clock" not in written_text or "source " in written_text:
-            raise HandoffError(f"the resolved {mode} constraints lack a clock or still source a file: {target}")
-        log.unlink()
+
+        # Resolve the constraints, then read the written file back, and time the top at SS with each
+        slacks = {}
+        for step in ["resolve", "reread"]:
+            log = work / f"{mode}_{step}.log"
+            environment.update(HANDOFF_MODE=mode, HANDOFF_SDC=str(sdc), HANDOFF_OUT=str(target), HANDOFF_STEP=step)
+            with open(log, "w") as stream:
+                result = subprocess.run(["sta", "-threads", "1", "-no_init", "-no_splash", "-exit",
+                                         str(ROOT / "scripts" / "handoff" / "resolve_sdc.tcl")],
+                                        cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT)
+            lines = [line.split() for line in log.read_text().splitlines() if line.startswith(f"SLACK {step} ")]
+            if result.returncode != 0 or len(lines) != 1 or len(lines[0]) != 6:
+                raise HandoffError(f"the {mode} constraints stopped at step {step}, see {log}")
+            slacks[step] = (float(lines[0][3]), float(lines[0][5]))
+            if step == "resolve":
+                written_text = need(target, f"resolved {mode} constraints").read_text()
+                if "create_clock" not in written_text or "source " in written_text:
+                    raise HandoffError(f"the resolved {mode} constraints lack a clock or still source a file: {target}")
+        if any(abs(left - right) > 0.01 for left, right in zip(slacks["resolve"], slacks["reread"])):
+            raise HandoffError(f"the resolved {mode} constraints time the top differently: setup and hold "
+                               f"{slacks['resolve']} ps from constraints/, {slacks['reread']} ps from {target}")
         written.append((f"sdc/snoop_filter_{mode}.sdc", target, f"{mode} constraints, references resolved on the final netlist"))
-        say(f"resolved the {mode} constraints")
+        say(f"resolved the {mode} constraints: setup {slacks['reread'][0]:+.2f} ps, hold {slacks['reread'][1]:+.2f} ps "
+            "at SS, the same from both files")
     return written
 
 
@@ -127,6 +136,7 @@ def main():
     parser.add_argument("--libs", required=True, help="list of the kit's Liberty files at SS")
     parser.add_argument("--commit", required=True, help="commit of the checkout that builds the package")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--work", default="build/handoff_work", help="logs of the constraint sessions")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -146,7 +156,9 @@ def main():
             shutil.copyfile(source, target)
         say(f"copied {len(files)} files")
 
-        files += resolve_sdc(arguments, out)
+        work = Path(arguments.work)
+        work.mkdir(parents=True, exist_ok=True)
+        files += resolve_sdc(arguments, out, work)
 
         # List every file with its digest and source
         lines = [f"Hand-off package of snoop_filter, built from commit {arguments.commit} by scripts/handoff/handoff.py",

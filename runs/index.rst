@@ -330,6 +330,16 @@ judged markers.
      - 0
      - 76,256
      -
+   * - handoff-1
+     - top
+     - hand-off package of top-route-13's layout (made again from top-route-12's filled route, netlist and DEF identical); resolved SDC of four modes time the top alike
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -163,6 +163,10 @@ each bank its own. The merged ones compute the same reset, so the netlist was
 not changed. The merge holds for top-route-12 as well and was first noted in
 top-route-4.
 
+A second ``make top-final`` at 12 threads in a copy of top-route-12's build
+folder (handoff-1) gave a final netlist and DEF byte for byte equal to this
+run's.
+
 Decision
 --------
 

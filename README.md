@@ -113,8 +113,9 @@ checks of both levels. `make ci` fails when either stream fails.
 | `make equiv-queue` | proof that the completion queue equals its form at the RTL freeze (`equiv-queue-bad` must fail) |
 
 The flow's placement and routing repeat exactly only at a fixed thread count.
-`FLOW_THREADS` sets it (8 by default); the recorded top was built with
-`make top-final FLOW_THREADS=12`, route ECO included.
+`FLOW_THREADS` sets it (8 by default). The recorded top was built with
+`make top-final FLOW_THREADS=12`, route ECO included, and a second such build
+from top-route-12's filled route gave the same netlist and DEF (handoff-1).
 
 Each of the project's own checks has a `-bad` target that must fail on a
 planted fault. The flow reruns a stage when the content of its inputs changes

@@ -340,6 +340,16 @@ judged markers.
      -
      -
      -
+   * - top-queue-depth-trial
+     - top
+     - bank queues of 3 and 4 entries on a branch: workload 499 at seed 1 (498 to 500 and 497 to 500 over 12 seeds), synthesis only; not merged
+     -
+     -
+     -
+     -
+     -
+     - 52,101 and 59,194 logic
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

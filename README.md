@@ -21,8 +21,8 @@ The top (top-route-13) is routed to GDS with its views and meets setup, hold,
 slew, clock skew and IR drop in every mode and corner. Its sign-off ends
 SIGNOFF OPEN with 27 checks passed, and two items stay open on the pending
 list: the control mutants and the throughput goal. Flat timing across the
-hierarchy passes in every mode, hold at FF by 3.4 ps (shift) and setup at SS
-by 4.6 ps.
+hierarchy passes in every mode, hold at FF by 3.4 ps (shift, at the TAP input
+`tap_tms`) and setup at SS by 4.6 ps.
 
 The mutants row is a `tool:` row. Three of the seven control survivors only
 change a clock gate's enable, which the mutant check replaces when its proof

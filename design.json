@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/mbist_march.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/scan_lockup.sv",
     "rtl/common/secded_decode.sv",
     "rtl/common/secded_encode.sv",
     "rtl/common/sync_bits.sv",

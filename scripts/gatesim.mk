@@ -101,10 +101,17 @@ scan-flush-bad: gatesim-netlists
 		--chains $(SCAN_BAD)/good_top_chains.json --out $(SCAN_BAD)/snoop_filter_cut.v
 	$(GATESIM_PYTHON) $(GATESIM_SCRIPTS)/make_bad.py --netlist $(BANK_NETLIST) --mode swap --chain 1 --other 2 \
 		--chains $(SCAN_BAD)/good_bank_chains.json --out $(SCAN_BAD)/filter_bank_swap.v
+	$(GATESIM_PYTHON) $(GATESIM_SCRIPTS)/make_bad.py --netlist $(TOP_NETLIST) --mode entry --chain 9 \
+		--chains $(SCAN_BAD)/good_top_chains.json --out $(SCAN_BAD)/snoop_filter_entry.v
 	@echo "scan-flush-bad: the trace must fail on the cut top chain"
 	$(call must_fail,$(TRACE) --bank $(BANK_NETLIST) --top $(SCAN_BAD)/snoop_filter_cut.v \
 		--out $(SCAN_BAD)/cut_chains.txt,$(SCAN_BAD)/cut_trace.log)
 	grep -q "1 top flops on no chain" $(SCAN_BAD)/cut_trace.log
+	@echo "scan-flush-bad: the trace must fail on the chain that enters its bank past the latch"
+	$(call must_fail,$(TRACE) --bank $(BANK_NETLIST) --top $(SCAN_BAD)/snoop_filter_entry.v \
+		--out $(SCAN_BAD)/entry_chains.txt,$(SCAN_BAD)/entry_trace.log)
+	grep -q "no latch ahead of u_bank_2/" $(SCAN_BAD)/entry_trace.log
+	test "$$(grep -c 'no latch ahead of' $(SCAN_BAD)/entry_trace.log)" -eq 1
 	@echo "scan-flush-bad: the trace must fail on the swapped bank flops"
 	$(call must_fail,$(TRACE) --bank $(SCAN_BAD)/filter_bank_swap.v --out $(SCAN_BAD)/swap_chains.txt, \
 		$(SCAN_BAD)/swap_trace.log)
@@ -122,7 +129,7 @@ scan-flush-bad: gatesim-netlists
 	test "$$(grep -c FAILS $(SCAN_BAD)/swap_flush.log)" -eq 2
 	grep -q "chain  1 FAILS" $(SCAN_BAD)/swap_flush.log
 	grep -q "chain  2 FAILS" $(SCAN_BAD)/swap_flush.log
-	@echo "scan-flush-bad: PASS, the trace and the flush failed on both broken netlists"
+	@echo "scan-flush-bad: PASS, the trace failed on all three broken netlists and the flush on both it runs"
 
 # MBIST through the TAP, clean with the project's macro models, then with one stuck bit
 MBIST_WORK = $(GATESIM_WORK)/mbist

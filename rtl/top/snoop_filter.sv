@@ -142,6 +142,18 @@ module snoop_filter
     logic [BANKS-1:0][BANK_MACROS-1:0] bank_mbist_fail;
     logic [BANKS-1:0][8*BANK_MACROS-1:0] bank_mbist_fail_addr;
     logic [BANKS-1:0][3:0]             bank_scan_out;
+    logic [15:0]                       bank_scan_in;
+
+    // Enter each bank's chains through lockup latches
+    // A latch passes the tester's bit while core_clk is low, so the bank's first scan flop, clocked late behind
+    // the bank's own tree, captures it half a cycle after the launch.
+    for (genvar chain = 0; chain < 16; chain++) begin : scan_lockup_entry
+        scan_lockup u_lockup (
+            .clk (core_clk),
+            .d   (scan_in[chain]),
+            .q   (bank_scan_in[chain])
+        );
+    end
 
     // Directory banks
     filter_bank u_bank_0 (
@@ -165,7 +177,7 @@ module snoop_filter
         .cfg_mask_lock            (cfg_mask_lock),
         .cfg_mask_split           (cfg_mask_split),
         .mbist_start              (bank_mbist_start),
-        .scan_in                  (scan_in[3:0]),
+        .scan_in                  (bank_scan_in[3:0]),
         .result_valid             (result_valid[0]),
         .result_opcode            (result_opcode[0]),
         .result_retry             (result_retry[0]),
@@ -214,7 +226,7 @@ module snoop_filter
         .cfg_mask_lock            (cfg_mask_lock),
         .cfg_mask_split           (cfg_mask_split),
         .mbist_start              (bank_mbist_start),
-        .scan_in                  (scan_in[7:4]),
+        .scan_in                  (bank_scan_in[7:4]),
         .result_valid             (result_valid[1]),
         .result_opcode            (result_opcode[1]),
         .result_retry             (result_retry[1]),
@@ -263,7 +275,7 @@ module snoop_filter
         .cfg_mask_lock            (cfg_mask_lock),
         .cfg_mask_split           (cfg_mask_split),
         .mbist_start              (bank_mbist_start),
-        .scan_in                  (scan_in[11:8]),
+        .scan_in                  (bank_scan_in[11:8]),
         .result_valid             (result_valid[2]),
         .result_opcode            (result_opcode[2]),
         .result_retry             (result_retry[2]),
@@ -312,7 +324,7 @@ module snoop_filter
         .cfg_mask_lock            (cfg_mask_lock),
         .cfg_mask_split           (cfg_mask_split),
         .mbist_start              (bank_mbist_start),
-        .scan_in                  (scan_in[15:12]),
+        .scan_in                  (bank_scan_in[15:12]),
         .result_valid             (result_valid[3]),
         .result_opcode            (result_opcode[3]),
         .result_retry             (result_retry[3]),
@@ -341,7 +353,7 @@ module snoop_filter
     );
 
     // Join each bank chain to its scan output
-    // Scan insertion puts the top's segment of each chain ahead of the bank's scan input.
+    // Scan insertion puts the top's segment of each chain behind the bank's scan output.
     assign scan_out = bank_scan_out;
 
     // Track the initialization walk of every bank

@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="order of the good netlist, as the trace wrote it")
-    parser.add_argument("--mode", choices=["cut", "swap"], required=True)
+    parser.add_argument("--mode", choices=["cut", "swap", "entry"], required=True)
     parser.add_argument("--chain", type=int, default=5)
     parser.add_argument("--other", type=int, default=2, help="second chain of a swap")
     parser.add_argument("--out", required=True)
@@ -68,6 +68,22 @@ def main():
         start, end, _ = pin_text(text, instance_span(text, fed), "SI")
         text = replace(text, [(start, end, qn)])
         print(f"make bad: chain {arguments.chain} cut, {fed}.SI now from {first}.QN, {skipped} left off")
+    elif arguments.mode == "entry":
+        # Feed the bank from the scan input port past the chain's entry latch
+        latches = [name for kind, name in order[str(arguments.chain)] if kind == "latch" and "/" not in name]
+        if not latches:
+            sys.exit(f"make bad: ERROR no top latch on chain {arguments.chain}")
+        latch = latches[0]
+        span = instance_span(text, latch)
+        d_start, d_end, d_net = pin_text(text, span, "D")
+        q_start, q_end, q_net = pin_text(text, span, "Q")
+        loads = [match.start() for match in re.finditer(re.escape(q_net.strip()) + r"(?=[\s),])", text)
+                 if not q_start <= match.start() < q_end]
+        if not loads:
+            sys.exit(f"make bad: ERROR the output of {latch} has no load")
+        edits = [(start, start + len(q_net.strip()), d_net.strip()) for start in loads]
+        text = replace(text, edits)
+        print(f"make bad: chain {arguments.chain} enters its bank from {d_net.strip()}, past {latch}")
     else:
         # Swap the scan inputs of two flops on different chains
         flops_a = [name for kind, name in order[str(arguments.chain)] if kind == "flop"]

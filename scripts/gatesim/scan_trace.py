@@ -211,7 +211,8 @@ def summarize(tracer, chain):
 
 
 def check_lockups(tracer, number, chain):
-    """A lockup latch must separate flops on different clocks or partitions and close every chain."""
+    """A lockup latch must separate flops on different clocks or partitions, lead into a partition and close every
+    chain."""
     missing = []
     previous = None
     latch_since = False
@@ -226,6 +227,10 @@ def check_lockups(tracer, number, chain):
             continue
         if element["kind"] != "flop":
             continue
+
+        # A chain that enters a partition at its first flop needs a latch ahead of it
+        if previous is None and element.get("owner") and not latch_since:
+            missing.append(f"no latch ahead of {element['name']}, where the chain enters {element['owner']}")
 
         # A latch that opens on the edge the next flop captures on leaves that flop no hold margin
         if latch is not None and tracer.clock_of(latch).endswith("~") != tracer.clock_of(element).endswith("~"):

@@ -105,7 +105,7 @@ def build(design, name, variant, work, jobs):
         "--Mdir", str(obj), "--prefix", "Vbench", "-o", "bench",
         "--output-groups", str(jobs), "--output-split-cfuncs", "1000",
         *includes,
-        str(HERE / "icg_model.sv"),
+        str(HERE / "cell_models.sv"),
         *(str(source / relative) for relative in files),
         *(str(ROOT / relative) for relative in bench["files"]),
         str(TRACE_MODULE),

@@ -242,6 +242,8 @@ module filter_bank
     logic [1:0]  l2_inject;
     logic        l2_forward;
     logic        l2_read;
+    logic        l2_forward_uncorrectable;
+    logic [1:0]  l3_inject;
 
     always_ff @(posedge bank_clk) begin
         if (bank_reset) begin
@@ -251,19 +253,23 @@ module filter_bank
         end
     end
 
+    // Read the set as invalid, without the forward, when the lookup ahead writes it with a double-bit flip.
+    // The macro would return an uncorrectable codeword in every way, and the invalid read state gives the same
+    // update, result and walk step as that read would.
     always_ff @(posedge bank_clk) begin
         if (l1_valid) begin
-            l2_internal <= l1_internal;
-            l2_opcode   <= l1_opcode;
-            l2_core     <= l1_core;
-            l2_locked   <= l1_locked;
-            l2_set      <= l1_set;
-            l2_tag      <= l1_tag;
-            l2_race     <= l1_race;
-            l2_pair     <= l1_pair;
-            l2_inject   <= l1_inject;
-            l2_forward  <= l1_forward;
-            l2_read     <= l1_read;
+            l2_internal              <= l1_internal;
+            l2_opcode                <= l1_opcode;
+            l2_core                  <= l1_core;
+            l2_locked                <= l1_locked;
+            l2_set                   <= l1_set;
+            l2_tag                   <= l1_tag;
+            l2_race                  <= l1_race;
+            l2_pair                  <= l1_pair;
+            l2_inject                <= l1_inject;
+            l2_forward               <= l1_forward && !l3_inject[1];
+            l2_read                  <= l1_read && !(l1_forward && l3_inject[1]);
+            l2_forward_uncorrectable <= l1_read && l1_forward && l3_inject[1];
         end
     end
 
@@ -303,8 +309,10 @@ module filter_bank
     logic [7:0]      l3_set;
     logic [30:0]     l3_tag;
     logic [4:0]      l3_race;
-    logic [1:0]      l3_inject;
     logic            l3_forward;
+    logic            l3_forward_corrected;
+    logic            l3_forward_uncorrectable;
+    logic [1:0]      l4_inject;
     logic            l3_read_shared;
     logic            l3_read_unique;
     logic            l3_evict;
@@ -325,25 +333,28 @@ module filter_bank
         end
     end
 
+    // Flag a single-bit flip of the forwarded update, which the lookup ahead writes in this cycle
     always_ff @(posedge bank_clk) begin
         if (l2_valid) begin
-            l3_internal    <= l2_internal;
-            l3_opcode      <= l2_opcode;
-            l3_core        <= l2_core;
-            l3_set         <= l2_set;
-            l3_tag         <= l2_tag;
-            l3_race        <= l2_race;
-            l3_inject      <= l2_inject;
-            l3_forward     <= l2_forward;
-            l3_read_shared <= l2_opcode == LOOKUP_READ_SHARED;
-            l3_read_unique <= l2_opcode == LOOKUP_READ_UNIQUE;
-            l3_evict       <= l2_opcode == LOOKUP_EVICT;
-            l3_walk        <= l2_walk;
-            l3_unlock      <= l2_opcode == LOOKUP_WALK_UNLOCK;
-            l3_init        <= l2_opcode == LOOKUP_INIT;
-            l3_own_mask    <= l2_own_mask;
-            l3_other_mask  <= l2_target_lock ? mask_split : mask_lock;
-            l3_victim_way  <= (l2_after_pointer != '0) ? lowest_way(l2_after_pointer) : lowest_way(l2_own_mask);
+            l3_internal              <= l2_internal;
+            l3_opcode                <= l2_opcode;
+            l3_core                  <= l2_core;
+            l3_set                   <= l2_set;
+            l3_tag                   <= l2_tag;
+            l3_race                  <= l2_race;
+            l3_inject                <= l2_inject;
+            l3_forward               <= l2_forward;
+            l3_forward_corrected     <= l2_forward && l2_read && l4_inject == 2'd1;
+            l3_forward_uncorrectable <= l2_forward_uncorrectable;
+            l3_read_shared           <= l2_opcode == LOOKUP_READ_SHARED;
+            l3_read_unique           <= l2_opcode == LOOKUP_READ_UNIQUE;
+            l3_evict                 <= l2_opcode == LOOKUP_EVICT;
+            l3_walk                  <= l2_walk;
+            l3_unlock                <= l2_opcode == LOOKUP_WALK_UNLOCK;
+            l3_init                  <= l2_opcode == LOOKUP_INIT;
+            l3_own_mask              <= l2_own_mask;
+            l3_other_mask            <= l2_target_lock ? mask_split : mask_lock;
+            l3_victim_way            <= (l2_after_pointer != '0) ? lowest_way(l2_after_pointer) : lowest_way(l2_own_mask);
             if (l2_walk) begin
                 l3_requester_bit <= (l2_opcode == LOOKUP_WALK_LOCK) ? l2_pair_one : l2_pair_both;
                 l3_pair_old      <= l2_walk_pair;
@@ -379,7 +390,6 @@ module filter_bank
     logic                   l4_valid;
     logic                   l4_internal;
     logic [7:0]             l4_set;
-    logic [1:0]             l4_inject;
 
     logic                   read_enable;
     logic                   write_enable;
@@ -621,8 +631,8 @@ module filter_bank
             result_victim_valid      <= select_victim_valid || drop_valid;
             result_victim_tag        <= select_victim_tag | drop_tag;
             result_victim_vector     <= select_victim_vector | drop_vector;
-            result_ecc_corrected     <= !l3_forward && corrected != '0;
-            result_ecc_uncorrectable <= !l3_forward && uncorrectable != '0;
+            result_ecc_corrected     <= l3_forward_corrected || (!l3_forward && corrected != '0);
+            result_ecc_uncorrectable <= l3_forward_uncorrectable || (!l3_forward && uncorrectable != '0);
         end
     end
 

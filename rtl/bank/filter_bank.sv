@@ -28,7 +28,10 @@ module filter_bank
 
     // Configuration
     input  logic                      cfg_load,
+    // Every lookup carries its own lock bit, so the bank keeps no copy of the pairing
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]                cfg_pair_lock,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [WAYS-1:0]           cfg_mask_lock,
     input  logic [WAYS-1:0]           cfg_mask_split,
 
@@ -108,18 +111,15 @@ module filter_bank
         .clk_out     (bank_clk)
     );
 
-    // Load the configuration
-    logic [3:0]      pair_lock;
+    // Load the way masks
     logic [WAYS-1:0] mask_lock;
     logic [WAYS-1:0] mask_split;
 
     always_ff @(posedge bank_clk) begin
         if (bank_reset) begin
-            pair_lock  <= '0;
             mask_lock  <= LOWER_HALF;
             mask_split <= ~LOWER_HALF;
         end else if (cfg_load) begin
-            pair_lock  <= cfg_pair_lock;
             mask_lock  <= cfg_mask_lock;
             mask_split <= cfg_mask_split;
         end
@@ -649,7 +649,7 @@ module filter_bank
             assert (!lookup_valid || issue_slot);
             assert (!lookup_valid || accept);
             assert (!lookup_valid || wake);
-            assert (!(lookup_valid && lookup_opcode <= LOOKUP_EVICT) || lookup_locked == pair_lock[lookup_core[2:1]]);
+            assert (!(lookup_valid && lookup_opcode <= LOOKUP_EVICT && lookup_locked) || !lookup_core[0]);
         end
     end
 

@@ -19,8 +19,8 @@ reason = "lockup latches between chain segments on different clocks and at the p
 
 [[allow]]
 what = "unread_input"
-names = ["test_mode", "cfg_pair_lock"]
-reason = "the bank has no test-mode logic of its own, and reads the pair-lock vector only in an assertion that the top's lock flag agrees with it"
+names = ["test_mode"]
+reason = "the bank has no test-mode logic of its own"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -28,10 +28,6 @@ module filter_bank
 
     // Configuration
     input  logic                      cfg_load,
-    // Every lookup carries its own lock bit, so the bank keeps no copy of the pairing
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [3:0]                cfg_pair_lock,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [WAYS-1:0]           cfg_mask_lock,
     input  logic [WAYS-1:0]           cfg_mask_split,
 

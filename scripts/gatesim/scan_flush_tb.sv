@@ -37,7 +37,6 @@ module scan_flush_tb;
         .lookup_pair   (2'd0),
         .lookup_inject (2'd0),
         .cfg_load      (1'b0),
-        .cfg_pair_lock (4'd0),
         .cfg_mask_lock (8'd0),
         .cfg_mask_split(8'd0),
         .mbist_start   (1'b0),

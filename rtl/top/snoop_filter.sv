@@ -1085,10 +1085,10 @@ module snoop_filter
         end
     end
 
-    // Start MBIST on each toggle from the TAP
-    logic mbist_start_toggle;
-    logic mbist_toggle_sync;
-    logic mbist_toggle_seen;
+    // Start MBIST on the rising edge of the TAP's start pulse
+    logic mbist_start_pulse;
+    logic mbist_start_sync;
+    logic mbist_start_seen;
     logic mbist_event;
     logic mbist_stage;
     logic mbist_ran;
@@ -1097,14 +1097,21 @@ module snoop_filter
         .WIDTH (1)
     ) u_mbist_start_sync (
         .clk (core_clk),
-        .d   (mbist_start_toggle),
-        .q   (mbist_toggle_sync)
+        .d   (mbist_start_pulse),
+        .q   (mbist_start_sync)
     );
 
-    assign mbist_event = mbist_toggle_sync != mbist_toggle_seen;
+    assign mbist_event = mbist_start_sync && !mbist_start_seen;
 
+    // Leave core reset as if the pulse were already high
+    // A pulse can stay high for as long as TCK is stopped, so one that began before or during the reset
+    // must not start a run at its release. The next start needs the pulse low first.
     always_ff @(posedge core_clk) begin
-        mbist_toggle_seen <= mbist_toggle_sync;
+        if (core_reset) begin
+            mbist_start_seen <= 1'b1;
+        end else begin
+            mbist_start_seen <= mbist_start_sync;
+        end
     end
 
     always_ff @(posedge top_clk) begin
@@ -1341,7 +1348,7 @@ module snoop_filter
         .tap_tms            (tap_tms),
         .tap_tdi            (tap_tdi),
         .tap_tdo            (tap_tdo),
-        .mbist_start_toggle (mbist_start_toggle),
+        .mbist_start_pulse  (mbist_start_pulse),
         .mbist_status       (mbist_status)
     );
 

@@ -6,7 +6,7 @@ module tap_controller (
     input  logic         tap_tms,
     input  logic         tap_tdi,
     output logic         tap_tdo,
-    output logic         mbist_start_toggle,
+    output logic         mbist_start_pulse,
     input  logic [179:0] mbist_status
 );
 
@@ -159,14 +159,13 @@ module tap_controller (
     end
 
     // Request MBIST
-    // The request is a one-cycle pulse rather than a held toggle. A held toggle reset by tap_trst_n would
-    // return to zero and look like a new start to the core, which would rerun MBIST and the banks'
-    // initialization walks under traffic.
+    // The pulse lasts one TCK cycle, which has no upper bound because TCK may stop in Run-Test/Idle. The
+    // core starts on the rising edge alone and ignores the fall, whether at the next TCK edge or at tap_trst_n.
     always_ff @(posedge tap_tck or negedge tap_trst_n) begin
         if (!tap_trst_n) begin
-            mbist_start_toggle <= 1'b0;
+            mbist_start_pulse <= 1'b0;
         end else begin
-            mbist_start_toggle <= tap_state == UPDATE_DR && select_start && data_shift[0];
+            mbist_start_pulse <= tap_state == UPDATE_DR && select_start && data_shift[0];
         end
     end
 

@@ -9,6 +9,8 @@ module ring_node (
     output logic [7:0]  ring_out_data,
     input  logic        core_clk,
     input  logic        core_reset,
+    input  logic        core_rst_n,
+    input  logic        test_mode,
     output logic        reg_request,
     output logic        reg_write,
     output logic [7:0]  reg_address,
@@ -42,6 +44,8 @@ module ring_node (
     logic [2:0]  send_index;
     logic        ring_request;
     logic        acknowledge_seen;
+    logic        core_rst_n_ring;
+    logic        core_reset_seen;
 
     logic        core_acknowledge;
     logic        request_seen;
@@ -71,7 +75,7 @@ module ring_node (
     assign take_frame        = header_is_request && header_hops == 6'd0;
     assign forward_byte      = ring_in_valid && (header_byte ? !take_frame : !frame_taken);
     assign output_free       = !ring_in_valid && header_byte;
-    assign send_byte         = ring_state == RING_SEND && (send_index != 3'd0 || output_free);
+    assign send_byte         = ring_state == RING_SEND && (send_index != 3'd0 || (output_free && !core_reset_seen));
 
     // Track frame position
     always_ff @(posedge ring_clk) begin
@@ -108,11 +112,17 @@ module ring_node (
             frame_data   <= response_data;
             frame_status <= response_status;
         end
+
+        // Ask again with a read after a core reset, because the register may have lost the write
+        if (ring_state == RING_HOLD && core_reset_seen) begin
+            frame_write <= 1'b0;
+        end
     end
 
     // Run the ring side of the handshake
     // A new request waits until the core has dropped its previous acknowledge, which can still be high
-    // after a ring reset alone.
+    // after a ring reset alone. A core reset before the response's first byte has left returns the node to
+    // RING_HOLD, which drops the response and raises the request again once the core is out of reset.
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
             ring_state   <= RING_IDLE;
@@ -126,13 +136,16 @@ module ring_node (
                     end
                 end
                 RING_HOLD: begin
-                    if (!acknowledge_seen) begin
+                    if (!acknowledge_seen && !core_reset_seen) begin
                         ring_request <= 1'b1;
                         ring_state   <= RING_WAIT;
                     end
                 end
                 RING_WAIT: begin
-                    if (acknowledge_seen) begin
+                    if (core_reset_seen) begin
+                        ring_request <= 1'b0;
+                        ring_state   <= RING_HOLD;
+                    end else if (acknowledge_seen) begin
                         ring_request <= 1'b0;
                         ring_state   <= RING_SEND;
                     end
@@ -143,6 +156,9 @@ module ring_node (
                     end
                     if (send_byte && send_index == LAST_BYTE) begin
                         ring_state <= RING_IDLE;
+                    end
+                    if (core_reset_seen && send_index == 3'd0) begin
+                        ring_state <= RING_HOLD;
                     end
                 end
             endcase
@@ -175,6 +191,18 @@ module ring_node (
             ring_out_valid <= 1'b0;
         end
     end
+
+    // Synchronize the core reset into the ring domain
+    // The synchronizer asserts its output as soon as core_rst_n falls, so a core reset that starts before the
+    // response's first byte is already seen at the edge that would send that byte.
+    reset_sync u_core_reset_sync (
+        .clk       (ring_clk),
+        .arst_n    (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_rst_n_ring)
+    );
+
+    assign core_reset_seen = !core_rst_n_ring;
 
     // Synchronize the handshake levels
     sync_bits #(

@@ -1262,6 +1262,8 @@ module snoop_filter
         .ring_out_data  (ring_out_data),
         .core_clk       (core_clk),
         .core_reset     (core_reset),
+        .core_rst_n     (core_rst_n),
+        .test_mode      (test_mode),
         .reg_request    (reg_request),
         .reg_write      (reg_write),
         .reg_address    (reg_address),

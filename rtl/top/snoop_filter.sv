@@ -1252,13 +1252,14 @@ module snoop_filter
     logic        reg_done;
     logic [31:0] reg_read_data;
     logic [1:0]  reg_status;
+    logic        ring_out_valid_register;
 
     ring_node u_ring_node (
         .ring_clk       (ring_clk),
         .ring_reset     (ring_reset),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_out_valid),
+        .ring_out_valid (ring_out_valid_register),
         .ring_out_data  (ring_out_data),
         .core_clk       (core_clk),
         .core_reset     (core_reset),
@@ -1272,6 +1273,9 @@ module snoop_filter
         .reg_read_data  (reg_read_data),
         .reg_status     (reg_status)
     );
+
+    // Clear the ring output at once while the ring reset is asserted
+    assign ring_out_valid = ring_out_valid_register && ring_rst_n;
 
     config_regs #(
         .WAYS (WAYS)

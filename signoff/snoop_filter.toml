@@ -26,8 +26,8 @@ reason = "the chains are stitched by placement after synthesis, through the bank
 # Clock crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.core_acknowledge", "u_ring_node.ring_request", "u_tap.mbist_start_toggle"]
-reason = "handshake and toggle levels, each through a two-stage synchronizer"
+from = ["u_ring_node.core_acknowledge", "u_ring_node.ring_request", "u_tap.mbist_start_pulse"]
+reason = "the ring handshake levels and the TAP's one-TCK MBIST start pulse, which lasts 32 core cycles, each through a two-stage synchronizer; the core starts MBIST on the pulse's synchronized rising edge alone"
 
 [[crossing]]
 scheme = "synchroniser"

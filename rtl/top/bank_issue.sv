@@ -14,7 +14,6 @@ module bank_issue
     input  logic [CORES-1:0][1:0]            head_select,
     input  logic [CORES-1:0][1:0][TAG_W-1:0] queue_tag,
     input  logic [CORES-1:0][1:0][SET_W-1:0] queue_set,
-    input  logic [CORES-1:0]                 head_waiting,
     output logic [CORES-1:0]                 queue_pop,
     input  logic                             staged_valid,
     input  logic                             staged_unique,
@@ -203,7 +202,6 @@ module bank_issue
     // and read_go only select between the finished next states. This keeps the bank's late busy output off the
     // arbitration.
     for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-        logic [CORES:0]   waiting_request;
         logic [CORES:0]   request;
         logic [CORES:0]   masked_request;
         logic [CORES:0]   winner;
@@ -219,9 +217,7 @@ module bank_issue
         logic             request_evict;
         pre_fields_t      fields;
 
-        // Serve first the channels whose ingress waits on this bank, to keep them flowing
-        assign waiting_request = candidate_request[candidate] & {1'b0, head_waiting};
-        assign request         = (waiting_request != '0) ? waiting_request : candidate_request[candidate];
+        assign request = candidate_request[candidate];
 
         // Pick the lowest request at or above the pointer, else the lowest overall
         assign masked_request = request & priority_mask;

@@ -74,7 +74,9 @@ module bank_issue
     localparam logic [1:0] KIND_EVICT       = 2'd2;
     localparam logic [1:0] KIND_WALK        = 2'd3;
 
-    localparam int SOURCES         = CORES + 1;
+    localparam int SOURCES         = CORES + 2;
+    localparam int SOURCE_STAGED   = CORES;
+    localparam int SOURCE_WALK     = CORES + 1;
     localparam int CANDIDATES      = 2;
     localparam int CANDIDATE_EVICT = 0;
     localparam int CANDIDATE_READ  = 1;
@@ -93,41 +95,40 @@ module bank_issue
         logic [2:0]       core;
     } pre_fields_t;
 
-    logic             open_slot;
-    logic             walk_ready;
-    logic             walk_go;
-    logic             serve;
-    logic             served;
-    logic             picked;
-    logic [CORES:0]   read_request;
-    logic [CORES:0]   hold_request;
-    logic [CORES:0]   evict_request;
-    logic [CORES:0]   grant;
-    logic [CORES-1:0] head_read;
-    logic             request_check;
-    logic [TAG_W-1:0] request_tag;
-    logic [SET_W-1:0] request_set;
-    logic [CORES-1:0] request_mask;
-    logic [TAG_W-1:0] check_tag;
-    logic [SET_W-1:0] check_set;
-    logic [CORES:0]   priority_mask;
-    logic [CORES:0]   priority_next;
-    pre_fields_t      pre_current;
-    pre_fields_t      pre_walk;
-    pre_fields_t      pre_next;
+    logic               open_slot;
+    logic               serve;
+    logic               served;
+    logic               picked;
+    logic [SOURCES-1:0] read_request;
+    logic [SOURCES-1:0] hold_request;
+    logic [SOURCES-1:0] evict_request;
+    logic [SOURCES-1:0] walk_request;
+    logic [SOURCES-1:0] grant;
+    logic [CORES-1:0]   head_read;
+    logic               request_check;
+    logic [TAG_W-1:0]   request_tag;
+    logic [SET_W-1:0]   request_set;
+    logic [CORES-1:0]   request_mask;
+    logic [TAG_W-1:0]   check_tag;
+    logic [SET_W-1:0]   check_set;
+    logic [SOURCES-1:0] priority_mask;
+    logic [SOURCES-1:0] priority_next;
+    pre_fields_t        pre_current;
+    pre_fields_t        pre_next;
 
     logic [CORES-1:0][TAG_W-1:0] head_tag;
     logic [CORES-1:0][SET_W-1:0] head_set;
 
     // Per candidate class
-    logic [CANDIDATES-1:0][CORES:0]   candidate_request;
-    logic [CANDIDATES-1:0][CORES:0]   candidate_grant;
-    logic [CANDIDATES-1:0]            candidate_any;
-    logic [CANDIDATES-1:0][CORES:0]   candidate_priority;
-    logic [CANDIDATES-1:0][TAG_W-1:0] candidate_tag;
-    logic [CANDIDATES-1:0][SET_W-1:0] candidate_set;
-    logic [CANDIDATES-1:0][CORES-1:0] candidate_mask;
-    pre_fields_t [CANDIDATES-1:0]     candidate_pre;
+    logic [CANDIDATES-1:0][SOURCES-1:0] candidate_request;
+    logic [CANDIDATES-1:0][SOURCES-1:0] candidate_grant;
+    logic [CANDIDATES-1:0]              candidate_any;
+    logic [CANDIDATES-1:0]              candidate_check;
+    logic [CANDIDATES-1:0][SOURCES-1:0] candidate_priority;
+    logic [CANDIDATES-1:0][TAG_W-1:0]   candidate_tag;
+    logic [CANDIDATES-1:0][SET_W-1:0]   candidate_set;
+    logic [CANDIDATES-1:0][CORES-1:0]   candidate_mask;
+    pre_fields_t [CANDIDATES-1:0]       candidate_pre;
 
     // Pre-issue register
     logic             pre_valid;
@@ -161,61 +162,51 @@ module bank_issue
         assign head_set[channel]      = ({SET_W{head_select[channel][0]}} & queue_set[channel][0]) |
                                         ({SET_W{head_select[channel][1]}} & queue_set[channel][1]);
     end
-    assign read_request[CORES]  = staged_valid;
-    assign evict_request[CORES] = 1'b0;
+    assign read_request[SOURCE_STAGED]  = staged_valid;
+    assign read_request[SOURCE_WALK]    = 1'b0;
+    assign evict_request[SOURCE_STAGED] = 1'b0;
+    assign evict_request[SOURCE_WALK]   = 1'b0;
 
     // Move queued reads to staging while their resources are short, so that evictions and BI_ACKs behind them flow
-    assign hold_request = {1'b0, read_request[CORES-1:0]};
+    assign hold_request = {2'b00, read_request[CORES-1:0]};
 
-    // Give walk steps the slot first, then reads when allowed, then evictions
+    // Offer walk steps as the tenth requester of both classes
+    assign walk_request = {walk_valid && walk_resources_ok, {(SOURCES - 1){1'b0}}};
+
+    // Offer reads when allowed, else evictions
     // The slot's wishes leave without the bank's open check, which the top applies last to the read turn.
     assign open_slot  = arbitrate && bank_open;
     assign want_read  = arbitrate && (read_resources_ok ? read_request != '0 : hold_request != '0);
     assign want_evict = arbitrate && evict_request != '0;
-    assign walk_ready = walk_valid && walk_resources_ok;
-    assign walk_go    = open_slot && walk_ready;
 
     // Offer the reads, or held reads with evictions while resources are short, against evictions alone
-    assign candidate_request[CANDIDATE_READ]  = read_resources_ok ? read_request : hold_request | evict_request;
-    assign candidate_request[CANDIDATE_EVICT] = evict_request;
+    assign candidate_request[CANDIDATE_READ]  = (read_resources_ok ? read_request : hold_request | evict_request) |
+                                                walk_request;
+    assign candidate_request[CANDIDATE_EVICT] = evict_request | walk_request;
 
     // Keep the current fields unless a grant loads them
     assign pre_current = {pre_race, pre_hold, pre_kind, pre_opcode, pre_set, pre_pair, pre_staging, pre_channel,
                           pre_locked, pre_core};
-
-    // Walk steps carry channel 0 and the lock bit of pair 0
-    assign pre_walk = '{
-        race:    race_free_index,
-        hold:    !read_resources_ok,
-        kind:    KIND_WALK,
-        opcode:  walk_opcode,
-        set:     walk_set,
-        pair:    walk_pair,
-        staging: '0,
-        channel: '0,
-        locked:  pair_locked[0],
-        core:    '0
-    };
 
     // Arbitrate both candidate classes ahead of the late slot and read decisions
     // Each class runs the full arbitration, head select and register load from the shared pointer, and bank_open
     // and read_go only select between the finished next states. This keeps the bank's late busy output off the
     // arbitration.
     for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-        logic [CORES:0]   request;
-        logic [CORES:0]   masked_request;
-        logic [CORES:0]   winner;
-        logic [2:0]       chosen_channel;
-        logic [1:0]       chosen_opcode;
-        logic [TAG_W-1:0] chosen_tag;
-        logic [SET_W-1:0] chosen_set;
-        logic [2:0]       chosen_slot;
-        logic [2:0]       request_channel;
-        logic             request_locked;
-        logic [2:0]       request_core;
-        logic             request_read;
-        logic             request_evict;
-        pre_fields_t      fields;
+        logic [SOURCES-1:0] request;
+        logic [SOURCES-1:0] masked_request;
+        logic [SOURCES-1:0] winner;
+        logic [2:0]         chosen_channel;
+        logic [1:0]         chosen_opcode;
+        logic [TAG_W-1:0]   chosen_tag;
+        logic [SET_W-1:0]   chosen_set;
+        logic [2:0]         chosen_slot;
+        logic [2:0]         request_channel;
+        logic               request_locked;
+        logic [2:0]         request_core;
+        logic               request_read;
+        logic               request_evict;
+        pre_fields_t        fields;
 
         assign request = candidate_request[candidate];
 
@@ -226,9 +217,10 @@ module bank_issue
 
         assign candidate_grant[candidate] = winner;
         assign candidate_any[candidate]   = request != '0;
+        assign candidate_check[candidate] = candidate_any[candidate] && !winner[SOURCE_WALK];
 
         // Move the pointer past the winner
-        assign candidate_priority[candidate] = (walk_ready || !candidate_any[candidate]) ? priority_mask :
+        assign candidate_priority[candidate] = !candidate_any[candidate] ? priority_mask :
                                                ~(winner | (winner - SOURCES'(1)));
 
         // Select the winning queue head
@@ -247,8 +239,8 @@ module bank_issue
             end
         end
 
-        // Lock pairs issue as core 2p
-        assign request_channel = winner[CORES] ? staged_index[5:3] : chosen_channel;
+        // Lock pairs issue as core 2p, and walk steps carry channel 0 and the lock bit of pair 0
+        assign request_channel = winner[SOURCE_STAGED] ? staged_index[5:3] : chosen_channel;
         assign request_locked  = pair_locked[request_channel[2:1]];
         assign request_core    = request_locked ? {request_channel[2:1], 1'b0} : request_channel;
 
@@ -259,7 +251,12 @@ module bank_issue
             fields.channel = request_channel;
             fields.locked  = request_locked;
             fields.core    = request_core;
-            if (winner[CORES]) begin
+            if (winner[SOURCE_WALK]) begin
+                fields.kind    = KIND_WALK;
+                fields.opcode  = walk_opcode;
+                fields.set     = walk_set;
+                fields.pair    = walk_pair;
+            end else if (winner[SOURCE_STAGED]) begin
                 fields.kind    = KIND_STAGED_READ;
                 fields.opcode  = staged_unique ? LOOKUP_READ_UNIQUE : LOOKUP_READ_SHARED;
                 fields.set     = staged_set;
@@ -277,20 +274,19 @@ module bank_issue
             end
         end
 
-        // Load the walk step first, then the winner, else hold
-        assign candidate_pre[candidate] = walk_ready               ? pre_walk :
-                                          candidate_any[candidate] ? fields   : pre_current;
+        // Load the winner, else hold
+        assign candidate_pre[candidate] = candidate_any[candidate] ? fields : pre_current;
 
         // Mask every core for a read and the requester for an eviction
         if (candidate == CANDIDATE_EVICT) begin : g_evict_mask
             assign request_read  = 1'b0;
-            assign request_evict = winner != '0;
+            assign request_evict = winner[CORES-1:0] != '0;
         end else begin : g_read_mask
-            assign request_read  = winner[CORES] || (winner[CORES-1:0] & head_read) != '0;
+            assign request_read  = winner[SOURCE_STAGED] || (winner[CORES-1:0] & head_read) != '0;
             assign request_evict = (winner[CORES-1:0] & ~head_read) != '0;
         end
 
-        assign candidate_tag[candidate]  = winner[CORES] ? staged_tag : chosen_tag;
+        assign candidate_tag[candidate]  = winner[SOURCE_STAGED] ? staged_tag : chosen_tag;
         assign candidate_set[candidate]  = fields.set;
         assign candidate_mask[candidate] = {CORES{request_read}} |
                                            ({CORES{request_evict}} & (CORES'(1) << request_core));
@@ -298,16 +294,18 @@ module bank_issue
 
     // Pick the finished candidate with the late decisions
     assign picked = read_go ? 1'(CANDIDATE_READ) : 1'(CANDIDATE_EVICT);
-    assign serve  = open_slot && !walk_ready;
+    assign serve  = open_slot;
     assign served = serve && candidate_any[picked];
     assign grant  = {SOURCES{serve}} & candidate_grant[picked];
 
     assign queue_pop    = grant[CORES-1:0];
-    assign staged_take  = grant[CORES];
-    assign walk_take    = walk_go;
-    assign grant_any    = walk_go || served;
-    assign read_reserve = !walk_go && read_go && read_resources_ok;
-    assign walk_reserve = walk_go;
+    assign staged_take  = grant[SOURCE_STAGED];
+    assign walk_take    = grant[SOURCE_WALK];
+    assign grant_any    = served;
+    assign walk_reserve = grant[SOURCE_WALK];
+
+    // Walk steps come only during a pairing change, in which read_resources_ok stays low
+    assign read_reserve = read_go && read_resources_ok;
 
     // Select the next pointer and pre-issue fields last
     assign priority_next = open_slot ? candidate_priority[picked] : priority_mask;
@@ -345,11 +343,11 @@ module bank_issue
 
     // Prepare the race check of the next cycle
     // The check fields are zero when no check is due, because the top merges the two banks of a port with an OR.
-    // A walk step's tag is zero as well, so the tag register also serves the issue register.
-    assign request_check = served;
-    assign request_tag   = {TAG_W{serve}} & candidate_tag[picked];
-    assign request_set   = {SET_W{serve}} & candidate_set[picked];
-    assign request_mask  = {CORES{serve}} & candidate_mask[picked];
+    // A walk step takes no check and its tag is zero, so the tag register also serves the issue register.
+    assign request_check = serve && candidate_check[picked];
+    assign request_tag   = {TAG_W{request_check}} & candidate_tag[picked];
+    assign request_set   = {SET_W{request_check}} & candidate_set[picked];
+    assign request_mask  = {CORES{request_check}} & candidate_mask[picked];
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -52,11 +52,16 @@ module staging_buffer
     logic [ENTRIES-1:0] load_select;
     logic [BANKS-1:0]   head_loading;
     logic [BANKS-1:0]   bank_wants;
+    logic [1:0]         load_bank;
+    logic [BANKS-1:0][2:0] last_channel;
+    logic [CORES-1:0]   channel_ready;
+    logic [CORES-1:0]   channel_after;
+    logic [CORES-1:0]   channel_masked;
+    logic [CORES-1:0]   channel_select;
     logic [5:0]         load_index;
     logic               load_valid;
     logic               load_pending;
     logic [5:0]         pending_index;
-    logic [1:0]         load_bank;
     logic [1:0]         pending_bank;
     logic               retire_seen;
     logic [4:0]         retire_seen_index;
@@ -99,7 +104,17 @@ module staging_buffer
         end
     end
 
-    // Pick one ready entry for a bank whose head register is empty
+    // Give each bank its load turn in every fourth cycle
+    // A bank takes at most one staged read every four cycles from load to take, so the turn costs no rate.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            load_bank <= '0;
+        end else begin
+            load_bank <= load_bank + 2'd1;
+        end
+    end
+
+    // Pick one ready entry for the bank in turn if its head register is empty
     assign bank_wants = ~head_valid & ~head_loading;
 
     // Count an entry parked on a conflict as parked and blocked in the cycle after its outcome
@@ -107,25 +122,43 @@ module staging_buffer
         assign block_hold[entry]    = block_valid && block_entry == 6'(entry);
         assign still_blocked[entry] = blocked[entry] && !(retire_seen && retire_seen_index == block_index[entry]);
         assign ready[entry]         = (state[entry] == STATE_PARKED || block_hold[entry]) && !still_blocked[entry] &&
-                                      !(block_hold[entry] && !block_race_retired) && bank_wants[bank[entry]];
+                                      !(block_hold[entry] && !block_race_retired) && bank[entry] == load_bank &&
+                                      bank_wants[load_bank];
     end
 
-    priority_select #(
-        .WIDTH (ENTRIES),
-        .GROUP (8)
-    ) u_load_select (
-        .request (ready),
-        .select  (load_select)
-    );
+    // Take the channels in turn per bank, after the channel that bank loaded last
+    for (genvar channel = 0; channel < CORES; channel++) begin : g_channel
+        assign channel_ready[channel] = ready[8 * channel +: 8] != '0;
+        assign channel_after[channel] = 3'(channel) > last_channel[load_bank];
+    end
 
-    assign load_valid  = ready != '0;
+    assign channel_masked = channel_ready & channel_after;
+    assign channel_select = (channel_masked != '0) ? channel_masked & (~channel_masked + CORES'(1)) :
+                                                     channel_ready & (~channel_ready + CORES'(1));
+
+    // Take the lowest ready slot of the chosen channel
+    for (genvar channel = 0; channel < CORES; channel++) begin : g_slot
+        logic [7:0] member;
+
+        assign member                        = ready[8 * channel +: 8];
+        assign load_select[8 * channel +: 8] = {8{channel_select[channel]}} & member & (~member + 8'd1);
+    end
+
+    assign load_valid = channel_ready != '0;
 
     always_comb begin
         load_index = '0;
-        load_bank  = '0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
             load_index = load_index | ({6{load_select[entry]}} & 6'(entry));
-            load_bank  = load_bank  | ({2{load_select[entry]}} & bank[entry]);
+        end
+    end
+
+    // Remember the channel that each bank loaded last
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            last_channel <= '0;
+        end else if (load_valid) begin
+            last_channel[load_bank] <= load_index[5:3];
         end
     end
 

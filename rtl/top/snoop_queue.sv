@@ -49,6 +49,10 @@ module snoop_queue
 
     logic               push_valid;
     logic [SNOOP_ENTRY_W-1:0] push_entry;
+    logic [SNOOP_ENTRY_W-1:0] read_entry;
+    logic [SNOOP_ENTRY_W-1:0] bi_entry;
+    logic               held_valid;
+    logic [SNOOP_ENTRY_W-1:0] held_entry;
     logic               queue_empty;
     logic               bypass;
     logic [SNOOP_ENTRY_W-1:0] candidate;
@@ -95,13 +99,32 @@ module snoop_queue
 
     assign empty = reserved == '0;
 
-    // Read entries take the push port ahead of back-invalidations
-    assign push_valid     = read_push_valid || bi_push_valid;
-    assign bi_push_accept = bi_push_valid && !read_push_valid;
-    assign push_entry     = read_push_valid
-                          ? {read_push_grant_core, read_push_grant_valid, read_push_targets, read_push_opcode,
-                             read_push_line}
-                          : {3'd0, 1'b0, bi_push_targets, SNP_BACK_INVAL, bi_push_line};
+    // Push a held read first, then a back-invalidation, then the read of this cycle
+    // A back-invalidation is offered from the cycle after its result, so it is older than the read result that
+    // arrives with it. That read waits one cycle in the held register. While a read is held, a new
+    // back-invalidation waits in the race table, so it can still fall behind reads that keep arriving every cycle.
+    assign read_entry = {read_push_grant_core, read_push_grant_valid, read_push_targets, read_push_opcode,
+                         read_push_line};
+    assign bi_entry   = {3'd0, 1'b0, bi_push_targets, SNP_BACK_INVAL, bi_push_line};
+
+    assign push_valid     = held_valid || bi_push_valid || read_push_valid;
+    assign bi_push_accept = bi_push_valid && !held_valid;
+    assign push_entry     = held_valid    ? held_entry :
+                            bi_push_valid ? bi_entry   : read_entry;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_valid <= 1'b0;
+        end else begin
+            held_valid <= read_push_valid && (held_valid || bi_push_valid);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_push_valid) begin
+            held_entry <= read_entry;
+        end
+    end
 
     // Send the head, or the pushed entry when the queue is empty
     assign queue_empty     = !head_valid && !prefetch_valid && stored == '0;

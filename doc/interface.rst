@@ -252,7 +252,7 @@ resource.
    * - The same set in consecutive lookups
      - Each lookup sees the update of the lookup ahead, so lookups to one set
        take effect in issue order. An eviction whose line was just victimized
-       gets retry and is dropped.
+       finds no entry in its group and has no effect.
    * - A pairing change with queued traffic
      - Reads stop issuing and wait in queues and staging until the switch,
        then issue under the new pairing. A read from core 2p+1 that issues

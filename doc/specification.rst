@@ -302,10 +302,8 @@ cycle t:
 The last unguarded lookup reaches L3 six cycles after the victim's own L3.
 The bank holds each victim's set and tag for 8 cycles after its L3, which
 covers four later lookups (L3 in t+6 to t+12) and leaves one lookup slot as
-margin. A lookup of any group whose set and tag match a held victim returns
-retry. The top parks a read that gets retry and ignores the result of an
-eviction, which is correct because the victimization already removed the
-entry that the eviction would clear.
+margin. A read of any group whose set and tag match a held victim returns
+retry, and the top parks it. An eviction is looked up as usual.
 
 Latency and throughput
 ======================

@@ -153,8 +153,9 @@ entry's state as follows.
 Allocation takes the lowest invalid way in the group's mask. When there is
 none, the victim is the first way in the mask at or after a 4-bit round-robin
 pointer, wrapping to way 0. The bank has one such pointer for all sets, and it
-advances by one on every victimization of a valid entry. Every sharer of the
-victim gets BACK_INVAL.
+advances by one on every victimization of a valid entry. The pointer counts
+from 0 to WAYS-1 and then returns to 0. Every sharer of the victim gets
+BACK_INVAL.
 
 A group whose mask is empty cannot record lines. Its reads still send their
 snoops to other holders and get a completion (hit 0, sharers 0), but no GRANT.
@@ -201,7 +202,8 @@ gave 47,894 logic cells (top-route-12). It contains these units:
   It serializes core evictions against back-invalidations of the same line.
 * The back-invalidation queue, 128 multicast entries (line, opcode, target
   vector, GRANT target) in a ``fakeregfile_128x64``. An empty queue is
-  bypassed.
+  bypassed. Entries leave in order, each to all its targets in one cycle, so a
+  channel without credits holds back the snoops of every channel behind it.
 * The return crossbar (4 to 8) and the snoop ports, with one credit counter and
   output register per channel.
 * The completion queue and the completion output register.

@@ -362,12 +362,17 @@ rebuild sequencer runs in five steps:
    pairing. Evictions from the changing pairs' cores are dropped from now on
    until the switch. The directory may then list a core that no longer holds
    the line, which is safe because every BACK_INVAL is acknowledged.
-#. The sequencer waits until no read is in flight in the race table and the
-   banks are idle. Entries that wait for BI_ACK may stay.
+#. The sequencer waits until no read is in flight in the race table, the
+   banks are idle, the back-invalidation queue is empty and no entry waits for
+   a BI_ACK from a changing pair's core. Entries that wait for other cores'
+   BI_ACK may stay.
 #. The walkers of all four banks visit sets 0 to 255, one walk step per bank
    slot. A step reserves one race-table entry and one queue slot, then reads
-   and rewrites the set.
-#. The active pairing switches.
+   and rewrites the set. A write that changes several pairs walks the banks
+   once per changed pair, in ascending pair order, each walk under the groups
+   that the earlier ones left.
+#. After the last walk the sequencer waits again as in step 2. The whole new
+   pairing then takes effect at once, and ``PAIR_LOCK[8]`` falls.
 #. Reads resume and issue under the new pairing.
 
 A locking walk folds the pair (bit 2p+1 is ORed into bit 2p). An unlocking walk
@@ -375,15 +380,18 @@ unfolds it, copying bit 2p into 2p+1 for shared entries. A unique entry of the
 pair is not copied, because two unique owners would result, so it is dropped
 with BACK_INVAL to channel 2p. The pair's bits then move into an entry in the
 new group's ways, merging with an entry of the same tag or taking a free way.
-Where the new group has no free way, the pair's bits are dropped with
-BACK_INVAL to the pair's cores under the pairing active during the walk.
+The old entries are visited in ascending way order, and the n-th of them is
+offered the n-th free way of the new group, counted from the lowest. An entry
+that merges leaves its offered way free. Where the new group has no free way,
+the pair's bits are dropped with BACK_INVAL to each of the pair's cores listed
+in the entry, under the pairing active during the walk.
 
 A step drops at most one line, because it owns one race-table entry and one
 queue slot. When more drops remain in the set, the result is ``again`` and the
 step repeats the set. Without drops, a bank's walk takes 256 steps of two
 cycles plus 7 cycles of pipeline, 519 cycles, within the required 600. With
-drops, each drop adds a step, and the walk waits for a free race-table entry
-when all 32 wait for BI_ACK, so its length is then bounded by the cores'
+drops, each drop adds a step, and the walk waits for race-table entries while
+fewer than four are free, so its length is then bounded by the cores'
 acknowledgements.
 
 The initialization walk after core reset and after MBIST writes every set to

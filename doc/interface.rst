@@ -472,13 +472,17 @@ derived in the specification, section Resets.
      - From the moment it is low, ``req_ready``, ``snp_valid`` and
        ``home_valid`` are low, so no transfer happens on the first edge of
        the reset. ``snp_credit`` is ignored and every credit counter returns
-       to 4. The registers return to their reset values. After release,
-       ``req_ready`` stays low until ``STATUS[0]`` is set. It rises in the
-       524th ``core_clk`` cycle after ``core_rst_n`` rises, which the
-       testbench checks after every core reset. The count is made of two
-       cycles of synchronizer, the initialization walk of 519 cycles (256
-       steps of two cycles and 7 of pipeline) and the registers from the
-       walk's end to ``req_ready``.
+       to 4. The registers return to their reset values. A run, or an
+       MBIST_START that reaches the core while ``core_rst_n`` is low, is
+       cleared. A start that arrives after the release runs once, and the
+       banks' engines start after their initialization walk. After release,
+       ``req_ready`` stays low until ``STATUS[0]`` is set. ``req_ready`` is
+       first high at the 524th rising edge of ``core_clk`` after
+       ``core_rst_n`` rises (the 522nd with ``test_mode`` high, which bypasses
+       the synchronizer), which the testbench checks after every core reset.
+       The count is made of two cycles of synchronizer, the initialization
+       walk of 519 cycles (256 steps of two cycles and 7 of pipeline) and the
+       registers from the walk's end to ``req_ready``.
    * - ``ring_rst_n``
      - 4 ``ring_clk``
      - The frame in progress is dropped and ``ring_out_valid`` is low. No

@@ -295,9 +295,10 @@ A request with hop count 0 is for this node. The node takes it off the ring,
 performs the access in the core domain, and then sends a response with the
 same address and the register value after the access. Every other frame is
 forwarded one ``ring_clk`` cycle later, a request with its hop count
-decremented by one and a response unchanged. A frame whose valid drops before
-the sixth byte is discarded. While ``ring_rst_n`` is low, ``ring_out_valid``
-is low and input frames are discarded.
+decremented by one and a response unchanged. A frame for this node whose valid
+drops before the sixth byte is discarded. A truncated frame for another node
+is forwarded as far as it came. While ``ring_rst_n`` is low,
+``ring_out_valid`` is low and input frames are discarded.
 
 .. list-table::
    :header-rows: 1
@@ -348,16 +349,19 @@ zero.
      - ``STATUS``
      - RO
      - [0] initialization done in all banks, [1] pairing change in progress,
-       [2] mask write refused (sticky), [3] uncorrectable ECC seen (sticky),
+       [2] mask write refused (sticky), [3] uncorrectable ECC seen in a
+       lookup or pairing walk step (sticky),
        [4] MBIST ran since reset, [5] MBIST failed in some macro
    * - 0x05
      - ``ECC_CORRECTED``
      - RO
-     - [15:0] lookups in which at least one entry was corrected, saturating
+     - [15:0] lookups and pairing walk steps in which at least one entry
+       was corrected, saturating
    * - 0x06
      - ``ECC_UNCORRECTABLE``
      - RO
-     - [15:0] lookups that found at least one uncorrectable entry, saturating
+     - [15:0] lookups and pairing walk steps that found at least one
+       uncorrectable entry, saturating
    * - 0x07
      - ``BAD_REQUEST``
      - RO
@@ -389,10 +393,10 @@ under the groups that the earlier ones left. The whole new pairing takes
 effect at once when bit [8] falls. Each walk takes at most 600 cycles without
 drops, so reads stop for up to 600 cycles for each changed pair.
 
-``ECC_INJECT`` stays armed until used. The next lookup write in the selected
-bank flips data bit 0 (and bit 1 for code 2) of every way's codeword in that
-set, and the field then returns to 0. The next lookup of that set reports a
-corrected or an uncorrectable error in every way.
+``ECC_INJECT`` stays armed until used. The write of the next lookup or pairing
+walk step in the selected bank flips data bit 0 (and bit 1 for code 2) of
+every way's codeword in that set, and the field then returns to 0. The next
+lookup of that set reports a corrected or an uncorrectable error in every way.
 
 TAP
 ===

@@ -131,7 +131,8 @@ snoop.
      - no
 
 Other opcodes are never sent. Snoops to one channel leave in the order in which
-the slice produced them.
+the slice produced them. A read's snoops and GRANT leave ahead of its victim's
+BACK_INVAL.
 
 Credits
 -------

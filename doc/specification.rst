@@ -182,7 +182,9 @@ gave 47,894 logic cells (top-route-12). It contains these units:
   rebuild sequencer. Banks 0 and 2 issue in even cycles and banks 1 and 3 in
   odd cycles of a free-running phase counter that is never gated. The arbiter
   serves its ten requesters in turn, so a requester that keeps offering to a
-  bank waits for at most nine lookups of others between two of its own.
+  bank waits for at most nine lookups of others between two of its own. The
+  parked reads of a bank are served in turn over the channels, so no
+  channel's parked reads wait behind the continuing traffic of others.
   BI_ACKs that all eight channels offer together are taken in turn in the
   same way, with at most seven of other channels between two of one channel.
 * The read turn. Banks 0 and 2 (and banks 1 and 3) share an issue cycle, and

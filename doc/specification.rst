@@ -247,10 +247,96 @@ gave 15,550 cells at WAYS = 8 (bank-synthesis-ways). It contains:
 
 The root clock gate is enabled by the bank's pipelined reset, by
 ``lookup_wake`` and by the bank's own busy state (a lookup in any stage, a walk
-or MBIST). The top asserts ``lookup_wake`` one cycle before every lookup, walk
-start, MBIST start and configuration load. A register group with synchronous
-reset is clock-gated only where the reset is part of the gate's enable,
-because otherwise a closed gate would hold it out of reset.
+or MBIST). A register group with synchronous reset is clock-gated only where
+the reset is part of the gate's enable, because otherwise a closed gate would
+hold it out of reset.
+
+The bank is hardened and signed off as a block of its own, with the ports
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Port
+     - Use
+   * - ``bank_reset`` (in)
+     - Active high. The top raises it when ``core_rst_n`` falls and lowers it
+       at the second rising edge of ``core_clk`` after ``core_rst_n`` rises
+       (in ``test_mode`` it follows ``core_rst_n``), so it lasts at least 16
+       cycles. The first rising edge with it high resets the bank, and the
+       initialization walk starts when it is low.
+   * - ``issue_slot`` (in)
+     - High in alternate cycles, in phase for banks 0 and 2 and in the other
+       phase for banks 1 and 3. The bank takes lookups and reads its macros
+       in these cycles and writes them in the others. The walker, MBIST and
+       the victim hold registers keep the same phase.
+   * - ``lookup_wake`` (in)
+     - High in the cycle before every ``lookup_valid``, ``mbist_start`` and
+       ``cfg_load``. It opens the root clock gate through a register.
+   * - ``lookup_valid`` (in)
+     - A lookup or walk step. The top sends none during the initialization
+       walk or an MBIST run.
+   * - ``lookup_opcode[2:0]`` (in)
+     - 0 READ_SHARED, 1 READ_UNIQUE, 2 EVICT, 3 lock walk step, 4 unlock
+       walk step, 5 initialization step. Code 5 is issued only by the bank's
+       own walker.
+   * - ``lookup_core[2:0]``, ``lookup_locked`` (in)
+     - The requesting channel, and high when its pair is locked. For a locked
+       pair p the top sends core 2p with ``lookup_locked`` high, and the
+       lookup uses the lock group's ways and sharer bit 2p. A walk step takes
+       its groups from the opcode and its pair from ``lookup_pair`` instead.
+   * - ``lookup_set[7:0]``, ``lookup_tag[30:0]``, ``lookup_race[4:0]``,
+       ``lookup_pair[1:0]`` (in)
+     - The line's set and tag, the race-table entry, and the pair of a walk
+       step.
+   * - ``lookup_inject[1:0]`` (in)
+     - Injection code, as in ``ECC_INJECT[1:0]``, for the write of this
+       lookup.
+   * - ``cfg_load``, ``cfg_pair_lock[3:0]``, ``cfg_mask_lock``,
+       ``cfg_mask_split`` (in)
+     - A one-cycle pulse that loads the pairing and both way masks.
+   * - ``mbist_start`` (in)
+     - A one-cycle pulse. MBIST starts once the pipeline is empty, or after
+       the initialization walk if one is running, and the initialization
+       walk follows it. A start during an MBIST run is ignored.
+   * - ``result_valid`` (out)
+     - High for one cycle, six cycles after the ``lookup_valid`` of every
+       lookup and walk step. Initialization steps give no result.
+   * - ``result_opcode``, ``result_core``, ``result_race``, ``result_set``,
+       ``result_tag`` (out)
+     - The lookup's opcode, core, race-table entry, set and tag, with bit 0 of
+       the core cleared when ``lookup_locked`` was high.
+   * - ``result_retry`` (out)
+     - The read matched a victim or walk drop that the bank holds (see Victim
+       hold window) and changed nothing. Every outcome field except the ECC
+       flags is zero.
+   * - ``result_again`` (out)
+     - The walk step must be issued again for its set. Lines of the pair
+       remain to be moved or dropped, or the step followed a lookup of the
+       same set in the bank's previous slot and changed nothing.
+   * - ``result_snoop_vector``, ``result_snoop_unique``,
+       ``result_owner_valid``, ``result_owner``, ``result_sharers``,
+       ``result_hit``, ``result_other_group`` (out)
+     - The read's snoop targets (SNP_INVALIDATE when unique), owner, the own
+       group's sharers after the lookup, and the hit flags.
+   * - ``result_victim_valid``, ``result_victim_tag``,
+       ``result_victim_vector`` (out)
+     - The victim of a read, or the line a walk step dropped, with the cores
+       that get BACK_INVAL.
+   * - ``result_ecc_corrected``, ``result_ecc_uncorrectable`` (out)
+     - An entry of the set was corrected, or was uncorrectable or in state
+       11.
+   * - ``busy`` (out)
+     - High from reset until the initialization walk has drained, and from
+       the cycle after ``mbist_start`` until the walk after MBIST has
+       drained.
+   * - ``mbist_done``, ``mbist_fail``, ``mbist_fail_addr`` (out)
+     - Done, fail and first failing address per macro, held until the next
+       start or reset.
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]`` (in),
+       ``scan_out[3:0]`` (out)
+     - The bank's four scan chains, connected by scan insertion.
 
 Bank pipeline
 =============
@@ -271,8 +357,7 @@ L4     t+5    SEC-DED encode, macro write, result register to the top
 =====  =====  ==================================================================
 
 Cycle t is the cycle in which ``lookup_valid`` is high, and ``result_valid``
-is high for one cycle in t+6. Every lookup and walk step gives exactly one
-result.
+follows in t+6.
 
 Pipeline stage L2 starts from the macro's clock-to-output time of 218 ps plus the
 10% derate, which leaves 1,250 - 35 - 240 = 975 ps for the check, correction

@@ -502,7 +502,8 @@ derived in the specification, section Resets.
        ``tap_tck`` after release is already used. As IEEE 1149.1 requires,
        ``tap_tms`` must be high while ``tap_trst_n`` rises.
 
-A ring access in flight when ``core_rst_n`` alone is asserted still gets one
+A ring access stays in flight until the response's first byte leaves the
+node. An access in flight when ``core_rst_n`` alone is asserted still gets one
 response, with status 0 and the register value read after the reset. A write
 in that case may be lost, so you compare the returned value and repeat the
 write if needed. A write that reached the core domain before a ring reset

@@ -484,7 +484,7 @@ derived in the specification, section Resets.
        ``req_ready`` stays low until ``STATUS[0]`` is set. ``req_ready`` is
        first high at the 524th rising edge of ``core_clk`` after
        ``core_rst_n`` rises (the 522nd with ``test_mode`` high, which bypasses
-       the synchronizer), which the testbench checks after every core reset.
+       the synchronizer). The testbench checks this after every core reset.
        The count is made of two cycles of synchronizer, the initialization
        walk of 519 cycles (256 steps of two cycles and 7 of pipeline) and the
        registers from the walk's end to ``req_ready``.

@@ -138,8 +138,10 @@ definitions.
 Chain k runs through chain (k mod 4) of its bank and then through a segment
 of top flops. In the layout of top-route-13 the bank chains hold 351 or 352
 flops and the top segments 596 or 597, 947 to 949 flops a chain, and the
-chain table of the test definitions gives each chain's length. A lockup latch follows every clock
-change and ends each segment, so a chain's shift length is its flop count. The
+chain table of the test definitions gives each chain's length. A lockup latch
+on ``core_clk`` leads each ``scan_in`` into its bank, another follows every
+clock change and one ends each segment, so a chain's shift length is its flop
+count. The
 scan flops have only an inverting output, so the data inverts at every flop,
 and the chain table gives each chain's parity. The bank chain's output enters
 the top segment through a gate with ``scan_en``, and every ``scan_out`` is

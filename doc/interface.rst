@@ -397,7 +397,8 @@ drops, so reads stop for up to 600 cycles for each changed pair.
 ``ECC_INJECT`` stays armed until used. The write of the next lookup or pairing
 walk step in the selected bank flips data bit 0 (and bit 1 for code 2) of
 every way's codeword in that set, and the field then returns to 0. The next
-lookup of that set reports a corrected or an uncorrectable error in every way.
+lookup of that set reports a corrected or an uncorrectable error in every way,
+also when it issues in the bank's next slot.
 
 TAP
 ===
@@ -426,8 +427,9 @@ falling edge of ``tap_tck``.
    * - 4'b1000
      - MBIST_START
      - 1
-     - Update-DR with a 1 starts MBIST in all 18 macros. A start while MBIST
-       runs is ignored.
+     - Update-DR with a 1 starts one MBIST run in all 18 macros. TCK may stop
+       in Run-Test/Idle and resume without starting another, and
+       ``tap_trst_n`` starts nothing. A start while MBIST runs is ignored.
    * - 4'b1001
      - MBIST_STATUS
      - 180
@@ -490,7 +492,8 @@ derived in the specification, section Resets.
        registers from the walk's end to ``req_ready``.
    * - ``ring_rst_n``
      - 4 ``ring_clk``
-     - The frame in progress is dropped and ``ring_out_valid`` is low. No
+     - The frame in progress is dropped, and ``ring_out_valid`` is low from
+       the moment ``ring_rst_n`` is low. No
        register changes. The release passes a two-stage synchronizer, so the
        node takes its first byte on the third rising edge of ``ring_clk``
        after ``ring_rst_n`` rises. A ring master must start no frame earlier.
@@ -502,8 +505,8 @@ derived in the specification, section Resets.
        ``tap_tck`` after release is already used. As IEEE 1149.1 requires,
        ``tap_tms`` must be high while ``tap_trst_n`` rises.
 
-A ring access stays in flight until the response's first byte leaves the
-node. An access in flight when ``core_rst_n`` alone is asserted still gets one
+A ring access is in flight from the last byte of its request frame until the
+first byte of its response leaves the node. An access in flight when ``core_rst_n`` alone is asserted still gets one
 response, with status 0 and the register value read after the reset. A write
 in that case may be lost, so you compare the returned value and repeat the
 write if needed. A write that reached the core domain before a ring reset

@@ -183,8 +183,11 @@ gave 47,894 logic cells (top-route-12). It contains these units:
   odd cycles of a free-running phase counter that is never gated. The arbiter
   serves its ten requesters in turn, so a requester that keeps offering to a
   bank waits for at most nine lookups of others between two of its own. The
-  parked reads of a bank are served in turn over the channels, so no
-  channel's parked reads wait behind the continuing traffic of others.
+  parked reads of a bank are taken in turn over the channels: in every fourth
+  cycle the bank's staging head is loaded from the next channel after the one
+  it loaded last that has a ready parked read for the bank, lowest slot of that
+  channel first. No channel's parked reads wait behind the continuing traffic
+  of others.
   BI_ACKs that all eight channels offer together are taken in turn in the
   same way, with at most seven of other channels between two of one channel.
 * The read turn. Banks 0 and 2 (and banks 1 and 3) share an issue cycle, and
@@ -205,7 +208,9 @@ gave 47,894 logic cells (top-route-12). It contains these units:
 * The back-invalidation queue, 128 multicast entries (line, opcode, target
   vector, GRANT target) in a ``fakeregfile_128x64``. An empty queue is
   bypassed. Entries leave in order, each to all its targets in one cycle, so a
-  channel without credits holds back the snoops of every channel behind it.
+  channel without credits holds back the snoops of every channel behind it. A
+  back-invalidation from the race table takes the queue's push port ahead of a
+  read result of the same cycle, which waits one cycle in a holding register.
 * The return crossbar (4 to 8) and the snoop ports, with one credit counter and
   output register per channel.
 * The completion queue and the completion output register.
@@ -293,9 +298,9 @@ below.
    * - ``lookup_inject[1:0]`` (in)
      - Injection code, as in ``ECC_INJECT[1:0]``, for the write of this
        lookup.
-   * - ``cfg_load``, ``cfg_pair_lock[3:0]``, ``cfg_mask_lock``,
-       ``cfg_mask_split`` (in)
-     - A one-cycle pulse that loads the pairing and both way masks.
+   * - ``cfg_load``, ``cfg_mask_lock``, ``cfg_mask_split`` (in)
+     - A one-cycle pulse that loads both way masks. The bank keeps no copy of
+       the pairing, because every lookup carries its own lock bit.
    * - ``mbist_start`` (in)
      - A one-cycle pulse. MBIST starts once the pipeline is empty, or after
        the initialization walk if one is running, and the initialization
@@ -372,7 +377,11 @@ fan-out stays off the compare path. Because a bank takes a lookup only every
 second cycle, only the lookup directly ahead can hold an unwritten update, so
 one forward register suffices. The forward replaces all WAYS entries of the set
 and is a single-cycle path, from the update register to the L2 registers, with
-no stall and no timing exception.
+no stall and no timing exception. When the lookup ahead writes the set with an
+injected double-bit error, the lookup behind takes no forward and reads every
+way as invalid and uncorrectable, as the macro would return it. With a
+single-bit injection it takes the forward and reports a corrected error in
+every way.
 
 Victim hold window
 ------------------
@@ -453,8 +462,10 @@ rebuild sequencer runs in five steps:
    banks are idle, the back-invalidation queue is empty and no entry waits for
    a BI_ACK from a changing pair's core. Entries that wait for other cores'
    BI_ACK may stay.
-#. The walkers of all four banks visit sets 0 to 255, one walk step per bank
-   slot. A step reserves one race-table entry and one queue slot, then reads
+#. The walkers of all four banks visit sets 0 to 255. The walk steps of each
+   bank are one of its arbiter's ten requesters, served in turn with the
+   evictions and held reads of that bank, so every channel keeps flowing during
+   the walk. A step reserves one race-table entry and one queue slot, then reads
    and rewrites the set. A write that changes several pairs walks the banks
    once per changed pair, in ascending pair order, each walk under the groups
    that the earlier ones left.
@@ -477,7 +488,8 @@ A step drops at most one line, because it owns one race-table entry and one
 queue slot. When more drops remain in the set, the result is ``again`` and the
 step repeats the set. Without drops, a bank's walk takes 256 steps of two
 cycles plus 7 cycles of pipeline, 519 cycles, within the required 600. With
-drops, each drop adds a step, and the walk waits for race-table entries while
+traffic, each step waits for at most nine lookups of others. With drops, each
+drop adds a step, and the walk waits for race-table entries while
 fewer than four are free, so its length is then bounded by the cores'
 acknowledgements.
 
@@ -529,8 +541,8 @@ low, so that no transfer happens in the cycle a reset starts.
        enables of the bank's root clock gate and of its register-group
        gates, so the first rising edge after that applies it throughout the
        bank. The top's root clock gate is open while the reset is asserted.
-       The ring and TAP toggle synchronizers in the core domain settle
-       within 2 cycles. The longest chain is therefore 2 cycles, and 16
+       The ring request and MBIST start synchronizers in the core domain
+       settle within 2 cycles. The longest chain is therefore 2 cycles, and 16
        cycles leave 14 to spare.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
@@ -565,8 +577,9 @@ Clocks and crossings
 The three clocks are asynchronous to each other. Setup uncertainty is 35 ps and
 hold uncertainty 8 ps on every clock, and hold is met at both SS and FF.
 Crossings are bounded by ``set_max_delay`` of 1.25 ns (one ``core_clk``
-period) on the data and the toggles, not by clock groups, so held data settles
-before the synchronized toggle is seen two destination cycles later.
+period) on the data and the handshake levels, not by clock groups, so held
+data settles before the synchronized level is seen two destination cycles
+later.
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +588,19 @@ before the synchronized toggle is seen two destination cycles later.
    * - Crossing
      - Method
    * - ring to core, core to ring
-     - Request and acknowledge toggles through ``sync_bits``. The frame's
+     - Request and acknowledge levels through ``sync_bits``. The frame's
        address and data are held in ring-domain registers, and the response
        in core-domain registers, until the other side has acknowledged.
+   * - core reset to ring
+     - ``core_rst_n`` through a ``reset_sync`` on ``ring_clk`` in the ring
+       node, asserted at once. While it is asserted the node sends no
+       response's first byte, and it repeats the access as a read once the
+       core is out of reset.
    * - TAP to core
-     - MBIST start as a toggle through ``sync_bits``.
+     - MBIST start as a one-TCK pulse through ``sync_bits``. The core starts
+       on its rising edge alone, and a core reset leaves the detector as if
+       the pulse were high, so a pulse still high at the release starts
+       nothing.
    * - core to TAP
      - MBIST status, stable once its done bit is set. Capture-DR uses the
        synchronized done bits to qualify each macro's fields.
@@ -594,7 +615,8 @@ top segment. The top segments are of equal length, so the chains balance within
 and ``scan_out[4b+3:4b]``) are placed on the south edge beside that bank, with
 their top segments next to them. Chains are ordered by placement. A lockup
 latch (``DLLx1_ASAP7_75t_R``) sits wherever a chain crosses a partition
-boundary or a clock domain. The TAP controller and its TCK-domain registers
+boundary or a clock domain, including one on ``core_clk`` at the top ahead of
+each bank's scan input. The TAP controller and its TCK-domain registers
 stay off the chains, so that the TAP keeps control of test. Every clock gate
 takes ``scan_en`` as its test enable.
 

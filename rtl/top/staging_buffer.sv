@@ -53,11 +53,10 @@ module staging_buffer
     logic [BANKS-1:0]   head_loading;
     logic [BANKS-1:0]   bank_wants;
     logic [1:0]         load_bank;
-    logic [BANKS-1:0][2:0] last_channel;
-    logic [CORES-1:0]   channel_ready;
-    logic [CORES-1:0]   channel_after;
-    logic [CORES-1:0]   channel_masked;
-    logic [CORES-1:0]   channel_select;
+    logic [BANKS-1:0][5:0] last_entry;
+    logic [ENTRIES-1:0] entry_after;
+    logic [ENTRIES-1:0] after_select;
+    logic [ENTRIES-1:0] first_select;
     logic [5:0]         load_index;
     logic               load_valid;
     logic               load_pending;
@@ -126,25 +125,30 @@ module staging_buffer
                                       bank_wants[load_bank];
     end
 
-    // Take the channels in turn per bank, after the channel that bank loaded last
-    for (genvar channel = 0; channel < CORES; channel++) begin : g_channel
-        assign channel_ready[channel] = ready[8 * channel +: 8] != '0;
-        assign channel_after[channel] = 3'(channel) > last_channel[load_bank];
+    // Take the entries in turn per bank, from the one after the entry that bank loaded last
+    // Entries are numbered 8 x channel + slot, so the turn passes every slot of every channel.
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_after
+        assign entry_after[entry] = 6'(entry) > last_entry[load_bank];
     end
 
-    assign channel_masked = channel_ready & channel_after;
-    assign channel_select = (channel_masked != '0) ? channel_masked & (~channel_masked + CORES'(1)) :
-                                                     channel_ready & (~channel_ready + CORES'(1));
+    priority_select #(
+        .WIDTH (ENTRIES),
+        .GROUP (8)
+    ) u_after_select (
+        .request (ready & entry_after),
+        .select  (after_select)
+    );
 
-    // Take the lowest ready slot of the chosen channel
-    for (genvar channel = 0; channel < CORES; channel++) begin : g_slot
-        logic [7:0] member;
+    priority_select #(
+        .WIDTH (ENTRIES),
+        .GROUP (8)
+    ) u_first_select (
+        .request (ready),
+        .select  (first_select)
+    );
 
-        assign member                        = ready[8 * channel +: 8];
-        assign load_select[8 * channel +: 8] = {8{channel_select[channel]}} & member & (~member + 8'd1);
-    end
-
-    assign load_valid = channel_ready != '0;
+    assign load_select = (after_select != '0) ? after_select : first_select;
+    assign load_valid  = ready != '0;
 
     always_comb begin
         load_index = '0;
@@ -153,12 +157,12 @@ module staging_buffer
         end
     end
 
-    // Remember the channel that each bank loaded last
+    // Remember the entry that each bank loaded last
     always_ff @(posedge clk) begin
         if (reset) begin
-            last_channel <= '0;
+            last_entry <= '0;
         end else if (load_valid) begin
-            last_channel[load_bank] <= load_index[5:3];
+            last_entry[load_bank] <= load_index;
         end
     end
 

@@ -183,11 +183,11 @@ gave 47,894 logic cells (top-route-12). It contains these units:
   odd cycles of a free-running phase counter that is never gated. The arbiter
   serves its ten requesters in turn, so a requester that keeps offering to a
   bank waits for at most nine lookups of others between two of its own. The
-  parked reads of a bank are taken in turn over the channels: in every fourth
-  cycle the bank's staging head is loaded from the next channel after the one
-  it loaded last that has a ready parked read for the bank, lowest slot of that
-  channel first. No channel's parked reads wait behind the continuing traffic
-  of others.
+  parked reads of a bank are taken in turn over the 64 staging entries
+  (numbered 8 x channel + slot): in every fourth cycle the bank's staging head
+  is loaded from the first ready entry after the one it loaded last, so every
+  parked read of the bank is loaded within 63 of the bank's loads, and no
+  channel's parked reads wait behind the continuing traffic of others.
   BI_ACKs that all eight channels offer together are taken in turn in the
   same way, with at most seven of other channels between two of one channel.
 * The read turn. Banks 0 and 2 (and banks 1 and 3) share an issue cycle, and

@@ -1942,6 +1942,7 @@ module snoop_filter_tb;
         quiesce("ring resets");
         change_pairing(4'b0000, 0, change_cycles);
         quiesce("unlocked");
+        ring_reset_in_response();
     endtask
 
     // Shift IDCODE from Test-Logic-Reset
@@ -2238,6 +2239,56 @@ module snoop_filter_tb;
         check_idcode("minimum resets together");
         wait_cycles(500);
         quiesce("minimum resets");
+    endtask
+
+    // Resets and TCK against the ring and MBIST crossings
+
+    // Ring reset while the node sends a response, with each of its six bytes on the output
+    // ring_out_valid must fall with ring_rst_n and stay low at every edge of the reset, so the next node takes no
+    // byte of the dropped frame, and nothing of the frame may follow the release.
+    task automatic ring_reset_in_response();
+        string where = "ring reset in a response";
+        for (int k = 0; k < 6; k++) begin
+            int frames_before = u_ring.frames_seen;
+            fork
+                u_ring.send_frame(8'h40, REG_ID, '0);
+                begin
+                    int edges = 0;
+                    while (!ring_out_valid) begin
+                        @(posedge ring_clk);
+                        #0.01;
+                        edges++;
+                        if (edges > 100) fail($sformatf("%s: no response to a read of ID", where));
+                    end
+                end
+            join
+            repeat (k) @(posedge ring_clk);
+            #2.9;
+            if (!ring_out_valid) fail($sformatf("%s: response ended before byte %0d", where, k));
+            ring_rst_n = 1'b0;
+            #0.02;
+            if (ring_out_valid !== 1'b0) begin
+                fail($sformatf("%s: ring_out_valid still %b after ring_rst_n fell with byte %0d on the output", where, ring_out_valid, k));
+            end
+            for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+                @(posedge ring_clk);
+                if (ring_out_valid !== 1'b0) begin
+                    fail($sformatf("%s: ring_out_valid %b at edge %0d of a ring reset that fell with byte %0d on the output",
+                                   where, ring_out_valid, edge_count, k));
+                end
+            end
+            #3.3;
+            ring_rst_n = 1'b1;
+
+            // Nothing of the dropped frame may follow the release
+            repeat (16) begin
+                @(posedge ring_clk);
+                if (ring_out_valid) fail($sformatf("%s: byte sent after the release of a reset with byte %0d on the output", where, k));
+            end
+            if (u_ring.frames_seen != frames_before) fail($sformatf("%s: response completed across a reset with byte %0d on the output", where, k));
+            expect_reg(REG_ID, 32'hFFFF_FF00, 32'h5346_0100);
+            $display("%s: reset with byte %0d on the output, ring_out_valid low from the fall and the frame dropped", where, k);
+        end
     endtask
 
     // Random reads with set overflow and back-invalidations

@@ -137,9 +137,22 @@ module snoop_filter_tb;
         forever #5.0 ring_clk = ~ring_clk;
     end
 
+    // Test clock whose period a case may change, and which may stop in its low phase
+    // TCK advances in steps of 20 ns, so a slow half period ends at the next step once tck_steps is lowered.
+    int tck_steps = 1;
+    bit tck_stopped = 0;
+
     initial begin
+        int steps;
         #3.13;
-        forever #20.0 tap_tck = ~tap_tck;
+        forever begin
+            steps = 0;
+            while (steps < tck_steps) begin
+                #20.0;
+                steps++;
+            end
+            if (tap_tck || !tck_stopped) tap_tck = ~tap_tck;
+        end
     end
 
     always @(negedge core_clk) begin
@@ -2139,6 +2152,8 @@ module snoop_filter_tb;
         wait_cycles(800);
         quiesce("traffic after MBIST");
         mbist_during_pairing();
+        mbist_tck_stopped();
+        mbist_slow_tck();
     endtask
 
     // MBIST started while a pairing change walks the empty directory
@@ -2242,6 +2257,182 @@ module snoop_filter_tb;
     endtask
 
     // Resets and TCK against the ring and MBIST crossings
+
+    // Request channels closing and opening outside core reset
+    longint ready_closings [$];
+    longint ready_opened = 0;
+    bit     ready_open = 0;
+    bit     ready_hold = 0;
+    string  ready_hold_where;
+
+    always @(posedge core_clk) begin
+        bit open_now;
+        open_now = core_rst_n && req_ready == 8'hFF;
+        if (core_rst_n && ready_open && req_ready == 8'h00) begin
+            ready_closings.push_back(cycle);
+        end
+        if (open_now && !ready_open) begin
+            ready_opened = cycle;
+        end
+        if (ready_hold && core_rst_n && req_ready != 8'hFF) begin
+            fail($sformatf("%s: request channels closed (req_ready %b), so MBIST started again", ready_hold_where, req_ready));
+        end
+        ready_open = open_now;
+    end
+
+    // Channels closed for one MBIST run and the initialization walk after it, at least 12 x 256 + 519 cycles
+    localparam int MBIST_CLOSED_MIN = 3591;
+    localparam int MBIST_CLOSED_MAX = 3700;
+
+    function automatic int tck_cycles();
+        return int'(40.0 * tck_steps / period_ns);
+    endfunction
+
+    // Latest closing after the rising edge into Update-DR: the state's TCK period, two synchronizer cycles and
+    // half a TCK period of margin
+    function automatic int mbist_start_limit();
+        return tck_cycles() * 3 / 2 + 2;
+    endfunction
+
+    // Shift a 1 into MBIST_START from Run-Test/Idle up to Exit1-DR, with the instruction already loaded
+    task automatic mbist_scan_to_exit();
+        logic tdo;
+        u_tap.step(1'b1, 1'b0, tdo);
+        u_tap.step(1'b0, 1'b0, tdo);
+        u_tap.step(1'b0, 1'b0, tdo);
+        u_tap.step(1'b1, 1'b1, tdo);
+    endtask
+
+    // Pass Update-DR into Run-Test/Idle and give the cycle of the rising edge that enters Update-DR
+    task automatic mbist_update(output longint updated);
+        logic tdo;
+        u_tap.step(1'b1, 1'b0, tdo);
+        updated = cycle;
+        u_tap.step(1'b0, 1'b0, tdo);
+    endtask
+
+    // Wait for the channels to close after an MBIST start and to open again
+    task automatic wait_mbist_open(string where, int mark, longint updated, int limit);
+        while (ready_closings.size() == mark) begin
+            @(posedge core_clk);
+            if (cycle - updated > limit) begin
+                fail($sformatf("%s: request channels still open %0d cycles after Update-DR of MBIST_START", where, cycle - updated));
+            end
+        end
+        while (!ready_open) begin
+            @(posedge core_clk);
+            if (cycle - ready_closings[mark] > MBIST_CLOSED_MAX) begin
+                fail($sformatf("%s: request channels still closed %0d cycles after MBIST started, limit %0d",
+                               where, cycle - ready_closings[mark], MBIST_CLOSED_MAX));
+            end
+        end
+    endtask
+
+    // Judge the closings since mark as exactly one run started by the Update-DR edge, and give its start delay
+    function automatic int judge_one_run(string where, int mark, longint updated, int limit);
+        int     closings = ready_closings.size() - mark;
+        longint delay = closings > 0 ? ready_closings[mark] - updated : 0;
+        longint closed = closings > 0 ? ready_opened - ready_closings[mark] : 0;
+        if (closings != 1) begin
+            fail($sformatf("%s: request channels closed %0d times for one Update-DR of MBIST_START (first %0d cycles after it), so MBIST ran %0d times",
+                           where, closings, delay, closings));
+        end else if (!ready_open) begin
+            fail($sformatf("%s: request channels still closed %0d cycles after MBIST started", where, cycle - ready_closings[mark]));
+        end else if (delay < 0 || delay > limit) begin
+            fail($sformatf("%s: request channels closed %0d cycles after Update-DR of MBIST_START, limit %0d", where, delay, limit));
+        end else if (closed < MBIST_CLOSED_MIN || closed > MBIST_CLOSED_MAX) begin
+            fail($sformatf("%s: request channels closed for %0d cycles for one MBIST run, expected %0d to %0d",
+                           where, closed, MBIST_CLOSED_MIN, MBIST_CLOSED_MAX));
+        end else begin
+            $display("%s: one MBIST run, channels closed %0d cycles after Update-DR and open again %0d cycles later", where, delay, closed);
+        end
+        return int'(delay);
+    endfunction
+
+    // MBIST_START with TCK stopped low after one rising edge into Run-Test/Idle, then resumed
+    // IEEE 1149.1 lets TCK stop in its low phase. The run, its walk and a read by core 0 finish while TCK is
+    // stopped. Resuming TCK must start nothing: the channels stay open, every MBIST_STATUS field stays done, and
+    // the directory still holds core 0's line, so core 1's READ_UNIQUE of it snoops core 0.
+    task automatic mbist_tck_stopped();
+        string        where = "case TCK stopped after MBIST_START";
+        line_t        line = make_line(31'(25000), 8'd17, 2'd1);
+        logic [179:0] status;
+        logic [17:0]  done_mask;
+        longint       updated;
+        int           mark;
+        int           delay;
+        int           granted;
+        flush_all();
+        u_tap.load_ir(4'b1000);
+        mark = ready_closings.size();
+        mbist_scan_to_exit();
+        mbist_update(updated);
+        tck_stopped = 1;
+        wait_mbist_open(where, mark, updated, mbist_start_limit());
+        delay = judge_one_run(where, mark, updated, mbist_start_limit());
+
+        // Read a line as core 0 with TCK stopped
+        granted = grants[0];
+        send(0, OP_READ_UNIQUE, line);
+        wait_idle_core(0);
+        if (grants[0] != granted + 1) fail($sformatf("%s: %0d GRANTs on channel 0 for one read", where, grants[0] - granted));
+        expect_completion(where, 0, line, 8'h00, 0, 0, 8'h01, 0, 0);
+
+        // Resume TCK in Run-Test/Idle and hold the channels open from here on
+        ready_hold_where = {where, ", TCK resumed"};
+        ready_hold = 1;
+        tck_stopped = 0;
+        $display("%s: TCK resumed in Run-Test/Idle at cycle %0d", where, cycle);
+        u_tap.clock(4, 1'b0);
+        wait_cycles(64);
+
+        // Read the status of the one run
+        mbist_seen = '0;
+        mbist_seen_done = '0;
+        read_mbist(status);
+        done_mask = check_mbist_fields(where, status);
+        if (done_mask != '1) begin
+            fail($sformatf("%s: MBIST_STATUS done mask %05h after TCK resumed, expected all 18 fields done", where, done_mask));
+        end
+        for (int k = 0; k < 18; k++) begin
+            if (status[10 * k + 1]) fail($sformatf("%s: MBIST macro %0d fails at address %0d", where, k, status[10 * k + 2 +: 8]));
+        end
+
+        // Take the line as core 1, which must snoop core 0
+        send(1, OP_READ_UNIQUE, line);
+        wait_idle_core(1);
+        expect_completion(where, 1, line, 8'h01, 1, 0, 8'h02, 1, 0);
+        ready_hold = 0;
+
+        // Leave the L2s without lines for the next start
+        send(1, OP_EVICT, line);
+        quiesce(where);
+    endtask
+
+    // MBIST_START at a TCK of 200 kHz, whose 5 us period is longer than one run and its walk
+    // TCK turns slow at the falling edge in Exit1-DR and stays slow for Update-DR and two cycles in Run-Test/Idle,
+    // so the start is followed by at least one whole slow period before TCK returns to 25 MHz.
+    task automatic mbist_slow_tck();
+        string  where = "case MBIST_START at a 200 kHz TCK";
+        longint updated;
+        int     mark;
+        int     delay;
+        u_tap.load_ir(4'b1000);
+        mark = ready_closings.size();
+        mbist_scan_to_exit();
+        fork
+            mbist_update(updated);
+            begin
+                @(negedge tap_tck);
+                tck_steps = 125;
+            end
+        join
+        u_tap.clock(1, 1'b0);
+        tck_steps = 1;
+        wait_cycles(64);
+        delay = judge_one_run(where, mark, updated, 125 * tck_cycles() * 3 / 2 + 2);
+        expect_reg(REG_STATUS, 32'h31, 32'h11);
+    endtask
 
     // Ring reset while the node sends a response, with each of its six bytes on the output
     // ring_out_valid must fall with ring_rst_n and stay low at every edge of the reset, so the next node takes no

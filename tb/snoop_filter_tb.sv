@@ -132,15 +132,16 @@ module snoop_filter_tb;
         forever #(period_ns / 2.0) core_clk = ~core_clk;
     end
 
+    // Ring and test clocks whose period a case may change, and TCK that may stop in its low phase
+    // TCK advances in steps of 20 ns, so a slow half period ends at the next step once tck_steps is lowered.
+    real ring_half_ns = 5.0;
+    int  tck_steps = 1;
+    bit  tck_stopped = 0;
+
     initial begin
         #1.77;
-        forever #5.0 ring_clk = ~ring_clk;
+        forever #(ring_half_ns) ring_clk = ~ring_clk;
     end
-
-    // Test clock whose period a case may change, and which may stop in its low phase
-    // TCK advances in steps of 20 ns, so a slow half period ends at the next step once tck_steps is lowered.
-    int tck_steps = 1;
-    bit tck_stopped = 0;
 
     initial begin
         int steps;
@@ -1878,6 +1879,7 @@ module snoop_filter_tb;
         core_reset(16);
         wait_init("core reset after test mode");
         check_config_reset();
+        ring_reset_sweep();
     endtask
 
     // Ring reset alone, mid-traffic and in each byte of a frame
@@ -2432,6 +2434,129 @@ module snoop_filter_tb;
         wait_cycles(64);
         delay = judge_one_run(where, mark, updated, 125 * tck_cycles() * 3 / 2 + 2);
         expect_reg(REG_STATUS, 32'h31, 32'h11);
+    endtask
+
+    // Ring access with a core reset some core cycles after the node takes the frame's last byte
+    // The reset is applied only while no byte of the response has left the node, and in_window tells whether it was.
+    // A read leaves the register at its reset value, so only a write is read back.
+    int ring_frames_base;
+    int ring_frames_expected;
+
+    function automatic void check_ring_frames(string where);
+        if (u_ring.frames_seen - ring_frames_base != ring_frames_expected) begin
+            fail($sformatf("%s: %0d ring frames received for %0d accesses", where, u_ring.frames_seen - ring_frames_base, ring_frames_expected));
+        end
+    endfunction
+
+    task automatic ring_access_under_reset(string where, bit write, int offset, output bit in_window, output logic [31:0] value);
+        string       kind = write ? "write" : "read";
+        bit          seen;
+        logic [5:0]  status;
+        logic [31:0] after;
+        int          frames_before;
+        check_ring_frames(where);
+        frames_before = u_ring.frames_seen;
+        in_window = 0;
+        fork
+            u_ring.access(write, REG_ECC_INJECT, 32'h8, seen, status, value);
+            begin
+                int taken = 0;
+                while (taken < 6) begin
+                    @(posedge ring_clk);
+                    if (ring_in_valid) taken++;
+                end
+                repeat (offset + 1) @(posedge core_clk);
+                #(period_ns * 0.3);
+                if (!ring_out_valid && u_ring.frame_count == 0 && u_ring.frames_seen == frames_before) begin
+                    in_window = 1;
+                    core_rst_n = 1'b0;
+                    repeat (16) @(posedge core_clk);
+                    #(period_ns * 0.3);
+                    core_rst_n = 1'b1;
+                end
+            end
+        join
+        ring_frames_expected++;
+        if (in_window) begin
+            $display("%s: %s with a core reset %0d cycles after the frame's last byte answered status %0d data %h",
+                     where, kind, offset, status, value);
+        end
+        if (!seen) fail($sformatf("%s: no response to a %s of ECC_INJECT with a core reset %0d cycles after the frame's last byte", where, kind, offset));
+        if (status != 0) begin
+            fail($sformatf("%s: %s of ECC_INJECT with a core reset %0d cycles after the frame's last byte returned status %0d",
+                           where, kind, offset, status));
+        end
+        if (!in_window && value != 32'h8) begin
+            fail($sformatf("%s: %s of ECC_INJECT without reset returned %h, expected 8", where, kind, value));
+        end
+        if (in_window && !write && value != 32'h0) begin
+            fail($sformatf("%s: read of ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h, expected the reset value 0",
+                           where, offset, value));
+        end
+        if (in_window && write && value != 32'h0 && value != 32'h8) begin
+            fail($sformatf("%s: write of 8 to ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h", where, offset, value));
+        end
+
+        // Read the register back after a write, which must hold what the response showed
+        if (!write) return;
+        read_reg(REG_ECC_INJECT, after);
+        ring_frames_expected++;
+        if (after != value) begin
+            fail($sformatf("%s: %s of ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h, but the register then reads %h",
+                           where, kind, offset, value, after));
+        end
+    endtask
+
+    // Ring write and read of ECC_INJECT with a 16-cycle core reset in every core cycle from the frame's last byte
+    // to the response's first byte
+    // The ring clock of 10.037 ns drifts by 0.037 ns a ring cycle against core_clk, so the offsets meet the
+    // crossing at changing phases. ECC_INJECT resets to 0, so a response of 8 after the reset shows the value from
+    // before it. A write across the reset may be lost or kept, and its response must show what the register holds.
+    // The sweep of each kind ends at the first offset at which the response has started before the reset.
+    task automatic ring_reset_sweep();
+        string       where = "ring access under core reset";
+        bit          write_open = 1;
+        bit          read_open = 1;
+        int          windows [2] = '{0, 0};
+        logic [31:0] held;
+        ring_half_ns = 5.0185;
+        ring_frames_base = u_ring.frames_seen;
+        ring_frames_expected = 0;
+        write_reg(REG_ECC_INJECT, 32'h8, 0);
+        ring_frames_expected++;
+        held = 32'h8;
+        for (int offset = 0; write_open || read_open; offset++) begin
+            bit          in_window;
+            logic [31:0] value;
+            if (offset > 200) fail($sformatf("%s: responses still later than a core reset 200 cycles after the frame's last byte", where));
+            if (write_open) begin
+                ring_access_under_reset(where, 1, offset, in_window, value);
+                write_open = in_window;
+                windows[1] += in_window;
+                held = value;
+            end
+            if (read_open) begin
+                if (held != 32'h8) begin
+                    write_reg(REG_ECC_INJECT, 32'h8, 0);
+                    ring_frames_expected++;
+                end
+                ring_access_under_reset(where, 0, offset, in_window, value);
+                read_open = in_window;
+                windows[0] += in_window;
+                held = value;
+            end
+        end
+
+        // Leave time for a second response, then count the frames
+        repeat (40) @(posedge ring_clk);
+        check_ring_frames(where);
+        if (windows[0] < 16 || windows[1] < 16) begin
+            fail($sformatf("%s: only %0d write and %0d read offsets fell before the response", where, windows[1], windows[0]));
+        end
+        $display("%s: %0d write and %0d read offsets, one response each with the value after the reset", where, windows[1], windows[0]);
+        ring_half_ns = 5.0;
+        wait_init(where);
+        check_config_reset();
     endtask
 
     // Ring reset while the node sends a response, with each of its six bytes on the output

@@ -2256,6 +2256,7 @@ module snoop_filter_tb;
         check_idcode("minimum resets together");
         wait_cycles(500);
         quiesce("minimum resets");
+        mbist_reset_sweep();
     endtask
 
     // Resets and TCK against the ring and MBIST crossings
@@ -2351,6 +2352,18 @@ module snoop_filter_tb;
         return int'(delay);
     endfunction
 
+    // Start MBIST from Run-Test/Idle with the instruction loaded, and require exactly one run
+    task automatic mbist_once(string where, output int delay);
+        int     mark = ready_closings.size();
+        longint updated;
+        mbist_scan_to_exit();
+        mbist_update(updated);
+        wait_mbist_open(where, mark, updated, mbist_start_limit());
+        wait_cycles(2 * tck_cycles());
+        delay = judge_one_run(where, mark, updated, mbist_start_limit());
+        expect_reg(REG_STATUS, 32'h31, 32'h11);
+    endtask
+
     // MBIST_START with TCK stopped low after one rising edge into Run-Test/Idle, then resumed
     // IEEE 1149.1 lets TCK stop in its low phase. The run, its walk and a read by core 0 finish while TCK is
     // stopped. Resuming TCK must start nothing: the channels stay open, every MBIST_STATUS field stays done, and
@@ -2434,6 +2447,94 @@ module snoop_filter_tb;
         wait_cycles(64);
         delay = judge_one_run(where, mark, updated, 125 * tck_cycles() * 3 / 2 + 2);
         expect_reg(REG_STATUS, 32'h31, 32'h11);
+    endtask
+
+    // Core reset after a start, judged once the walk after the release has opened the channels
+    task automatic expect_no_run(string where, int offset, longint released, int mark);
+        while (cycle < released + READY_AFTER_RESET + 16) @(posedge core_clk);
+        if (ready_closings.size() != mark) begin
+            fail($sformatf("%s: core reset %0d cycles after Update-DR, channels closed again %0d cycles after the release, so MBIST ran after the reset",
+                           where, offset, ready_closings[mark] - released));
+        end else if (!ready_open || ready_opened < released) begin
+            fail($sformatf("%s: core reset %0d cycles after Update-DR, channels still closed %0d cycles after the release, so MBIST ran after the reset",
+                           where, offset, cycle - released));
+        end else if (ready_opened - released != READY_AFTER_RESET) begin
+            fail($sformatf("%s: core reset %0d cycles after Update-DR, channels opened %0d cycles after the release, expected %0d",
+                           where, offset, ready_opened - released, READY_AFTER_RESET));
+        end else begin
+            $display("%s: core reset %0d cycles after Update-DR, no MBIST after the release", where, offset);
+        end
+    endtask
+
+    // MBIST_START with a 16-cycle core reset in every core cycle around the start's crossing to the core
+    // Offsets count core cycles from the rising edge into Update-DR. A start without reset gives the cycle in which
+    // the channels close, which bounds the start's arrival at the core, and the Update-DR edge is the last TCK edge
+    // at least two synchronizer cycles before it. Resets that span that edge and end after the arrival are taken
+    // every fourth cycle, and from the edge on every cycle up to one TCK period after the arrival. The start then
+    // either arrives in the reset or runs before it, so no offset may leave a run after the release. The next scan
+    // starts during the walk, timed so that its start reaches the core after the walk and the check.
+    task automatic mbist_reset_sweep();
+        string  where = "MBIST_START under core reset";
+        int     arrival;
+        int     update;
+        int     offsets [$];
+        int     judged = 0;
+        int     mark = 0;
+        longint released = -1;
+        longint updated;
+        flush_all();
+        u_tap.load_ir(4'b1000);
+        mbist_once({where, ", start without reset"}, arrival);
+        update = (arrival - 2) / (tck_cycles() / 2) * (tck_cycles() / 2);
+        for (int offset = arrival - 15; offset < update; offset += 4) offsets.push_back(offset);
+        for (int offset = update; offset <= arrival + tck_cycles() + 1; offset++) offsets.push_back(offset);
+        $display("%s: Update-DR edge %0d cycles and channels closed %0d cycles after the rising edge into Update-DR, %0d offsets from %0d to %0d",
+                 where, update, arrival, offsets.size(), offsets[0], offsets[$]);
+        foreach (offsets[i]) begin
+            int      offset = offsets[i];
+            realtime exit_time;
+            realtime wait_time;
+            bit      exited;
+            longint  ended;
+            exited = 0;
+            fork
+                begin
+                    if (released >= 0) begin
+                        while (cycle < released + READY_AFTER_RESET + 17 - 9 * tck_cycles() / 2 - offsets[0]) @(posedge core_clk);
+                    end
+                    mbist_scan_to_exit();
+                    exit_time = $realtime;
+                    exited = 1;
+                    mbist_update(updated);
+                end
+                begin
+                    if (released >= 0) expect_no_run(where, judged, released, mark);
+                    wait (exited);
+                    wait_time = exit_time + 40.0 * tck_steps + (offset + 0.5) * period_ns - $realtime;
+                    if (wait_time < 0) fail($sformatf("%s: core reset %0d cycles after Update-DR placed too late", where, offset));
+                    #(wait_time);
+                    core_rst_n = 1'b0;
+                    repeat (16) @(posedge core_clk);
+                    #(period_ns * 0.3);
+                    core_rst_n = 1'b1;
+                    ended = cycle;
+                end
+            join
+            released = ended;
+            mark = ready_closings.size();
+            judged = offset;
+
+            // Start once more without reset after a reset that covered the arrival and after one that cleared a run
+            if (offset == offsets[0] || offset == arrival + 2) begin
+                int delay;
+                expect_no_run(where, judged, released, mark);
+                mbist_once($sformatf("%s, start after the reset at %0d", where, offset), delay);
+                released = -1;
+            end
+        end
+        expect_no_run(where, judged, released, mark);
+        $display("%s: core resets at %0d offsets from %0d to %0d cycles after the rising edge into Update-DR left no run",
+                 where, offsets.size(), offsets[0], offsets[$]);
     endtask
 
     // Ring access with a core reset some core cycles after the node takes the frame's last byte

@@ -664,6 +664,7 @@ module snoop_filter_tb;
         pairing_cases();
         walk_cases("walk cases", 8'h0F, 8'hF0);
         walk_cases("walk cases with interleaved masks", 8'h55, 8'hAA);
+        pairing_switch_reads();
     endtask
 
     // Check that a pairing change still waits, with the old pairing active
@@ -1628,6 +1629,152 @@ module snoop_filter_tb;
         $display("races: %0d victims and %0d walk drops matched", u_board.victims_matched, u_board.drops_seen);
     endtask
 
+    // Injected error seen by a lookup in the next slot of its bank
+    // Two channels read one line at one edge, so the two lookups take consecutive slots of the bank. The first
+    // takes the armed injection with its write, and the second reads the set two cycles later. It must see the
+    // flipped codewords: code 2 as an uncorrectable error with the entry treated as invalid, so the read misses,
+    // and code 1 as a corrected error with the hit kept.
+    task automatic ecc_next_slot(logic [1:0] bank, logic [1:0] code, int tag);
+        string       where = $sformatf("case ECC code %0d in the next slot of bank %0d", code, bank);
+        line_t       line = make_line(31'(tag), 8'd90, bank);
+        completion_t first;
+        completion_t second;
+        int          first_core = 3;
+        int          second_core = 4;
+        logic [31:0] corrected;
+        logic [31:0] uncorrectable;
+        logic [31:0] status;
+        u_board.ecc_allowed = 1;
+        write_reg(REG_CLEAR, 32'h2, 0);
+        send(2, OP_READ_SHARED, line);
+        wait_idle_core(2);
+        write_reg(REG_ECC_INJECT, {28'd0, bank, code}, 0);
+
+        // Read the line from two channels at one edge
+        send(3, OP_READ_SHARED, line);
+        send(4, OP_READ_SHARED, line);
+        wait_idle_core(3);
+        wait_idle_core(4);
+        wait_cycles(10);
+        first = completion_of(3, line);
+        second = completion_of(4, line);
+        if (first.cycle > second.cycle) begin
+            completion_t swap = first;
+            first = second;
+            second = swap;
+            first_core = 4;
+            second_core = 3;
+        end
+        if (second.cycle - first.cycle != 2) begin
+            fail($sformatf("%s: completions %0d cycles apart, so the lookups did not issue in consecutive slots",
+                           where, second.cycle - first.cycle));
+        end
+        if (first.payload[68:67] != 0) begin
+            fail($sformatf("%s: lookup that took the injection flags corrected %0d uncorrectable %0d", where,
+                           first.payload[67], first.payload[68]));
+        end
+        expect_completion(where, first_core, line, 8'h00, 0, 0, 8'h04 | 8'(1) << first_core, 1, 0);
+
+        // Hold the lookup behind to the error in every way, then the counters and STATUS[3] to one lookup
+        if (second.payload[68:67] != (code == 2'd2 ? 2'b10 : 2'b01)) begin
+            fail($sformatf("%s: lookup in the next slot flags corrected %0d uncorrectable %0d, expected %s", where,
+                           second.payload[67], second.payload[68], code == 2'd2 ? "uncorrectable" : "corrected"));
+        end
+        if (code == 2'd2) begin
+            expect_completion(where, second_core, line, 8'h00, 0, 0, 8'(1) << second_core, 0, 0);
+        end else begin
+            expect_completion(where, second_core, line, 8'h00, 0, 0, 8'h1C, 1, 0);
+        end
+        read_reg(REG_ECC_CORRECTED, corrected);
+        read_reg(REG_ECC_UNCORRECTABLE, uncorrectable);
+        read_reg(REG_STATUS, status);
+        if (corrected[15:0] != (code == 2'd1 ? 1 : 0) || uncorrectable[15:0] != (code == 2'd2 ? 1 : 0)
+            || status[3] != (code == 2'd2)) begin
+            fail($sformatf("%s: ECC_CORRECTED %0d, ECC_UNCORRECTABLE %0d, STATUS[3] %0d after the two lookups, expected %0d, %0d, %0d",
+                           where, corrected[15:0], uncorrectable[15:0], status[3], code == 2'd1, code == 2'd2, code == 2'd2));
+        end
+        $display("%s: lookup %0d cycles behind the injecting one flags the error, counters %0d and %0d",
+                 where, second.cycle - first.cycle, corrected[15:0], uncorrectable[15:0]);
+
+        // Drop the copies that the lost entry tracked, as the system does after an uncorrectable error
+        if (code == 2'd2) begin
+            l2_line[2].delete(line);
+            l2_line[first_core].delete(line);
+        end
+        flush_all();
+        write_reg(REG_CLEAR, 32'h2, 0);
+        u_board.ecc_allowed = 0;
+    endtask
+
+    // Both codes on banks of both issue phases
+    task automatic ecc_next_slot_cases();
+        ecc_next_slot(2'd0, 2'd2, 27000);
+        ecc_next_slot(2'd1, 2'd2, 27001);
+        ecc_next_slot(2'd2, 2'd1, 27002);
+        ecc_next_slot(2'd3, 2'd1, 27003);
+    endtask
+
+    // Completion of a read recorded for a locked pair, a miss of a new line
+    function automatic void expect_locked_read(string where, int even, line_t line);
+        completion_t found = completion_of(even, line);
+        if (!found.payload[45] || found.payload[44]) begin
+            fail($sformatf("%s: completion of line %h for core %0d gives locked %0d unique %0d, expected 1 and 0",
+                           where, line, even, found.payload[45], found.payload[44]));
+        end
+        expect_completion(where, even, line, 8'h00, 0, 0, 8'(1) << even, 0, 0);
+    endfunction
+
+    // Reads held over the switch of a locking change
+    // After the PAIR_LOCK write core 2p reads from one of banks 0 and 1 and core 2p+1 from the other, and both
+    // reads wait for the switch. The changes run twice, after core resets whose releases differ by one cycle
+    // against the ring clock, and the reads leave one cycle later in the second pass, so that the switch meets
+    // both issue phases. Every read must complete for channel 2p with the lock bit set, and no design assertion
+    // may fire.
+    task automatic pairing_switch_reads();
+        longint change_cycles;
+        for (int phase = 0; phase < 2; phase++) begin
+            @(posedge ring_clk);
+            core_reset(16 + phase);
+            wait_init($sformatf("case reads across a lock, phase %0d", phase));
+            check_config_reset();
+            for (int pair = 0; pair < 4; pair++) begin
+                string       where = $sformatf("case reads across the lock of pair %0d, phase %0d", pair, phase);
+                logic [3:0]  next_lock = active_lock | 4'(1 << pair);
+                int          even = 2 * pair;
+                line_t       even_line = make_line(31'(26000 + phase * 16 + pair * 2), 8'(180 + pair), 2'(phase));
+                line_t       odd_line = make_line(31'(26001 + phase * 16 + pair * 2), 8'(180 + pair), 2'(1 - phase));
+                logic [31:0] value;
+                longint      start;
+                start_pairing(next_lock, 0);
+                wait_cycles(phase);
+                send(even, OP_READ_SHARED, even_line);
+                send(even + 1, OP_READ_SHARED, odd_line);
+                start = cycle;
+                while (!u_board.accept_cycle[even].exists(even_line) || !u_board.accept_cycle[even].exists(odd_line)) begin
+                    @(posedge core_clk);
+                    if (cycle - start > 100) fail($sformatf("%s: reads not accepted during the change", where));
+                end
+
+                // Hand the odd core's read to the even core's L2, which takes the pair's GRANT and fill
+                l2_line[even][odd_line] = l2_line[even + 1][odd_line];
+                l2_line[even + 1].delete(odd_line);
+                read_reg(REG_PAIR_LOCK, value);
+                if (!value[8] || reads_pending(even) != 2) begin
+                    fail($sformatf("%s: %0d reads still wait with PAIR_LOCK at %h, expected 2 before the switch",
+                                   where, reads_pending(even), value[8:0]));
+                end
+                finish_pairing(next_lock, 0, change_cycles);
+                wait_idle_core(even);
+                wait_cycles(10);
+
+                // Check that both reads are recorded for the pair
+                expect_locked_read(where, even, even_line);
+                expect_locked_read(where, even, odd_line);
+            end
+            quiesce($sformatf("case reads across a lock, phase %0d", phase));
+        end
+    endtask
+
     // Evict every line the L2s hold
     task automatic flush_all();
         for (int c = 0; c < CORES; c++) begin
@@ -1731,6 +1878,7 @@ module snoop_filter_tb;
         ecc_full_sets();
         group_without_ways();
         masks_after_pairing();
+        ecc_next_slot_cases();
     endtask
 
     // Masks written after a pairing change, still before any request, must reach the banks

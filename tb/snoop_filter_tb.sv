@@ -664,6 +664,8 @@ module snoop_filter_tb;
         pairing_cases();
         walk_cases("walk cases", 8'h0F, 8'hF0);
         walk_cases("walk cases with interleaved masks", 8'h55, 8'hAA);
+        walk_slot_traffic();
+        walk_freed_way();
         pairing_switch_reads();
     endtask
 
@@ -1677,8 +1679,8 @@ module snoop_filter_tb;
 
         // Hold the lookup behind to the error in every way, then the counters and STATUS[3] to one lookup
         if (second.payload[68:67] != (code == 2'd2 ? 2'b10 : 2'b01)) begin
-            fail($sformatf("%s: lookup in the next slot flags corrected %0d uncorrectable %0d, expected %s", where,
-                           second.payload[67], second.payload[68], code == 2'd2 ? "uncorrectable" : "corrected"));
+            fail($sformatf("%s: lookup in the next slot flags corrected %0d uncorrectable %0d, expected %0d and %0d", where,
+                           second.payload[67], second.payload[68], code == 2'd1, code == 2'd2));
         end
         if (code == 2'd2) begin
             expect_completion(where, second_core, line, 8'h00, 0, 0, 8'(1) << second_core, 0, 0);
@@ -1723,6 +1725,108 @@ module snoop_filter_tb;
         end
         expect_completion(where, even, line, 8'h00, 0, 0, 8'(1) << even, 0, 0);
     endfunction
+
+    // Channels outside a changing pair during its walk
+    // A bank queue and the ingress register hold three requests, so the fourth read to a bank is taken only
+    // once a queued read has moved to staging. The arbiter serves its ten requesters in turn at one lookup per
+    // two cycles, so three rounds take 60 cycles, which covers the moves to staging and the evictions behind
+    // them. A channel whose req_ready stays low for longer waits for the walk, which takes at least 519 cycles.
+    localparam int WALK_READY_LIMIT = 60;
+
+    logic [7:0] walk_watch = '0;
+    int         walk_low [CORES];
+    int         walk_low_worst = 0;
+    int         walk_evictions = 0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && walk_watch != 0) begin
+            for (int c = 0; c < CORES; c++) begin
+                if (!walk_watch[c]) continue;
+                walk_low[c] = req_ready[c] ? 0 : walk_low[c] + 1;
+                if (walk_low[c] > walk_low_worst) walk_low_worst = walk_low[c];
+                if (walk_low[c] > WALK_READY_LIMIT) begin
+                    fail($sformatf("case traffic beside a walk: req_ready of channel %0d low for %0d cycles in a row during the walk, limit %0d",
+                                   c, walk_low[c], WALK_READY_LIMIT));
+                end
+                if (req_valid[c] && req_ready[c] && req_payload[48 * c + 44 +: 4] == OP_EVICT) walk_evictions++;
+            end
+        end
+    end
+
+    // Case traffic beside a walk
+    // Right after the write that locks pair 0, channels 2 to 7 each send four reads of new lines to bank 0 and
+    // then evictions of four lines they hold in banks 1 to 3. Every channel must stay ready, and every eviction
+    // must be taken while the change is still in progress.
+    task automatic walk_slot_traffic();
+        string       where = "case traffic beside a walk";
+        longint      change_cycles;
+        longint      start;
+        logic [31:0] value;
+        for (int c = 2; c < CORES; c++) begin
+            for (int k = 0; k < 4; k++) send(c, OP_READ_SHARED, make_line(31'(28000 + c * 16 + k), 8'(200 + c), 2'(1 + k % 3)));
+        end
+        for (int c = 2; c < CORES; c++) wait_idle_core(c);
+
+        // Send the reads and evictions with the write's response
+        start_pairing(4'b0001, 0);
+        for (int c = 0; c < CORES; c++) walk_low[c] = 0;
+        walk_low_worst = 0;
+        walk_evictions = 0;
+        walk_watch = 8'hFC;
+        for (int c = 2; c < CORES; c++) begin
+            for (int k = 0; k < 4; k++) send(c, OP_READ_SHARED, make_line(31'(28008 + c * 16 + k), 8'(100 + c * 4 + k), 2'd0));
+            for (int k = 0; k < 4; k++) send(c, OP_EVICT, make_line(31'(28000 + c * 16 + k), 8'(200 + c), 2'(1 + k % 3)));
+        end
+        start = cycle;
+        while (walk_evictions < 24) begin
+            @(posedge core_clk);
+            if (cycle - start > 3000) fail($sformatf("%s: %0d of 24 evictions taken after %0d cycles", where, walk_evictions, cycle - start));
+        end
+        $display("%s: 24 evictions taken within %0d cycles of the write's response", where, cycle - start);
+        read_reg(REG_PAIR_LOCK, value);
+        if (!value[8]) fail($sformatf("%s: PAIR_LOCK reads %h after the last eviction, so the walk ended first", where, value[8:0]));
+        finish_pairing(4'b0001, 0, change_cycles);
+        walk_watch = '0;
+        $display("%s: channels 2 to 7 ready again within %0d cycles throughout the walk", where, walk_low_worst);
+        quiesce(where);
+    endtask
+
+    // Case unlock into a way freed during the walk
+    // Pair 0 holds line X shared in set 250 of bank 2, whose split ways hold lines of cores 2 to 5. With the
+    // unlocking write's response core 3 evicts its line, about 400 cycles before the walk reaches the set, so
+    // X must move into the freed way and keep both copies.
+    task automatic walk_freed_way();
+        string  where = "case unlock into a way freed during the walk";
+        line_t  shared_line = make_line(31'(28500), 8'd250, 2'd2);
+        line_t  split_held [4];
+        int     received;
+        longint change_cycles;
+        longint evicted;
+        send(0, OP_READ_SHARED, shared_line);
+        wait_idle_core(0);
+        for (int k = 0; k < 4; k++) begin
+            split_held[k] = make_line(31'(28501 + k), 8'd250, 2'd2);
+            send(2 + k, OP_READ_SHARED, split_held[k]);
+        end
+        for (int k = 0; k < 4; k++) wait_idle_core(2 + k);
+        received = bi_received[0] + bi_received[1];
+
+        // Evict with the response, and let the walk treat the eviction as traffic that may spare a drop
+        start_pairing(4'b0000, 0);
+        send(3, OP_EVICT, split_held[1]);
+        evicted = cycle - pairing_start;
+        finish_pairing(4'b0000, 1, change_cycles);
+        if (bi_received[0] + bi_received[1] != received) begin
+            fail($sformatf("%s: line %h dropped with BACK_INVAL although core 3 evicted a line of its set %0d cycles after the write began",
+                           where, shared_line, evicted));
+        end
+        send(6, OP_READ_SHARED, shared_line);
+        wait_idle_core(6);
+        wait_cycles(10);
+        expect_completion(where, 6, shared_line, 8'h00, 0, 0, 8'h43, 1, 0);
+        $display("%s: eviction %0d cycles after the write began, switch after %0d, line kept by both cores", where, evicted, change_cycles);
+        flush_all();
+    endtask
 
     // Reads held over the switch of a locking change
     // After the PAIR_LOCK write core 2p reads from one of banks 0 and 1 and core 2p+1 from the other, and both

@@ -1629,6 +1629,164 @@ module snoop_filter_tb;
         end
         quiesce("unlocked");
         $display("races: %0d victims and %0d walk drops matched", u_board.victims_matched, u_board.drops_seen);
+        victim_snoop_order_cases();
+        queued_reads_beside_traffic(6);
+    endtask
+
+    // Case victim order on its channel
+    // Core 5 holds the four lines of a full split set. At one edge core 2 reads a new line of the set, which
+    // victimizes a line of core 5, and core 5 reads a line of the partner bank of the other phase. The victim's
+    // BACK_INVAL is produced with core 2's result and core 5's GRANT with its own, and completions leave in the
+    // order of the results, so on channel 5 the two must leave in the order of the two completions.
+    int         order_core = -1;
+    logic [1:0] order_bank;
+    logic [7:0] order_set;
+    line_t      order_read;
+    int         order_back_invals;
+    longint     order_back_inval;
+    longint     order_grant;
+    int         order_victim_first = 0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && order_core >= 0 && snp_valid[order_core]) begin
+            logic [2:0] opcode;
+            line_t      line;
+            opcode = snp_payload[44 * order_core + 41 +: 3];
+            line = snp_payload[44 * order_core +: 41];
+            if (opcode == SNOOP_BACK_INVAL && line_bank(line) == order_bank && line_set(line) == order_set) begin
+                order_back_invals++;
+                order_back_inval = cycle;
+            end
+            if (opcode == SNOOP_GRANT && line == order_read) order_grant = cycle;
+        end
+    end
+
+    task automatic victim_snoop_order(logic [1:0] bank, int parity, int tag);
+        string       where = $sformatf("case victim order on its channel, bank %0d phase %0d", bank, parity);
+        logic [7:0]  set = 8'(210 + bank * 2 + parity);
+        line_t       reader = make_line(31'(tag + 4), set, bank);
+        completion_t victimizing;
+        completion_t later;
+        fill_set(5, bank, set, tag, 4, OP_READ_SHARED);
+        wait_cycles(10);
+        order_core = 5;
+        order_bank = bank;
+        order_set = set;
+        order_read = make_line(31'(tag + 5), set, bank ^ 2'd1);
+        order_back_invals = 0;
+        order_back_inval = 0;
+        order_grant = 0;
+
+        // Offer both reads at one edge of the given parity
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        if (cycle % 2 != longint'(parity)) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+        end
+        send(2, OP_READ_SHARED, reader);
+        send(5, OP_READ_SHARED, order_read);
+        wait_idle_core(2);
+        wait_idle_core(5);
+        wait_cycles(20);
+        order_core = -1;
+        if (u_board.accept_cycle[2][reader] != u_board.accept_cycle[5][order_read]) begin
+            fail($sformatf("%s: reads accepted in cycles %0d and %0d, not in one", where,
+                           u_board.accept_cycle[2][reader], u_board.accept_cycle[5][order_read]));
+        end
+        if (order_back_invals != 1 || order_grant == 0) begin
+            fail($sformatf("%s: channel 5 took %0d BACK_INVAL of set %0d and %0d GRANT of its read, expected one each",
+                           where, order_back_invals, set, order_grant != 0));
+        end
+
+        // Hold the order on channel 5 to the order of the completions
+        victimizing = completion_of(2, reader);
+        later = completion_of(5, order_read);
+        if ((victimizing.cycle < later.cycle) != (order_back_inval < order_grant)) begin
+            fail($sformatf("%s: completions of cores 2 and 5 left at cycles %0d and %0d, but on channel 5 the BACK_INVAL left at cycle %0d and the GRANT at %0d",
+                           where, victimizing.cycle, later.cycle, order_back_inval, order_grant));
+        end
+        if (victimizing.cycle < later.cycle) order_victim_first++;
+        $display("%s: completions at cycles %0d and %0d, BACK_INVAL at %0d and GRANT at %0d on channel 5",
+                 where, victimizing.cycle, later.cycle, order_back_inval, order_grant);
+        quiesce(where);
+        flush_all();
+    endtask
+
+    // Both banks of a phase pair, each read pair sent at both parities
+    task automatic victim_snoop_order_cases();
+        order_victim_first = 0;
+        for (int bank = 0; bank < 2; bank++) begin
+            for (int parity = 0; parity < 2; parity++) victim_snoop_order(2'(bank), parity, 29000 + bank * 16 + parity * 8);
+        end
+        if (order_victim_first == 0) fail("case victim order on its channel: no victimizing read completed first, so no case showed the order");
+    endtask
+
+    // Case two queued reads beside seven busy channels
+    // Channels 1 to 7 keep eight reads of new lines of bank 0 outstanding, and channel 0 sends two reads of bank 0
+    // at consecutive edges and nothing else, so both wait in its bank 0 queue with its ingress register empty. The
+    // arbiter serves its ten requesters in turn, so at most the four lookups already in the bank and nine of others
+    // complete ahead of the first read, and at most nine between the two.
+    localparam int QUEUED_AHEAD_LIMIT = 13;
+    localparam int QUEUED_BETWEEN_LIMIT = 9;
+
+    task automatic queued_reads_beside_traffic(int rounds);
+        string where = "case two queued reads beside seven busy channels";
+        for (int c = 0; c < CORES; c++) begin
+            pool[c].delete();
+            for (int i = 0; c > 0 && i < 96; i++) pool[c].push_back(make_line(31'(30000 + c * 128 + i), 8'((c * 96 + i) % 256), 2'd0));
+            read_pct[c] = 100;
+            unique_pct[c] = 0;
+            offer_pct[c] = 100;
+            traffic_on[c] = c > 0;
+        end
+        wait_cycles(60);
+        for (int round = 0; round < rounds; round++) begin
+            line_t  first_line = make_line(31'(30000 + round * 2), 8'(160 + round * 2), 2'd0);
+            line_t  second_line = make_line(31'(30001 + round * 2), 8'(161 + round * 2), 2'd0);
+            int     seen = completions.size();
+            int     ahead = 0;
+            int     between = 0;
+            bit     first_done = 0;
+            bit     second_done = 0;
+            longint start = cycle;
+            longint taken;
+            send(0, OP_READ_SHARED, first_line);
+            send(0, OP_READ_SHARED, second_line);
+
+            // Count the bank 0 completions of other channels until both reads have completed
+            while (!second_done) begin
+                @(posedge core_clk);
+                #(period_ns / 4.0);
+                if (cycle - start > 5000) fail($sformatf("%s: round %0d not done after %0d cycles", where, round, cycle - start));
+                if (!u_board.accept_cycle[0].exists(first_line)) continue;
+                taken = u_board.accept_cycle[0][first_line];
+                for (; seen < completions.size(); seen++) begin
+                    logic [71:0] payload = completions[seen].payload;
+                    if (payload[43:41] == 0 && payload[40:0] == first_line) begin
+                        first_done = 1;
+                    end else if (payload[43:41] == 0 && payload[40:0] == second_line) begin
+                        second_done = 1;
+                    end else if (payload[70:69] == 0 && completions[seen].cycle > taken) begin
+                        if (!first_done) ahead++;
+                        else between++;
+                    end
+                end
+                if (ahead > QUEUED_AHEAD_LIMIT || between > QUEUED_BETWEEN_LIMIT) begin
+                    fail($sformatf("%s: round %0d, %0d reads of other channels completed ahead of channel 0's first and %0d between its two, limits %0d and %0d",
+                                   where, round, ahead, between, QUEUED_AHEAD_LIMIT, QUEUED_BETWEEN_LIMIT));
+                end
+            end
+            if (u_board.accept_cycle[0][second_line] != taken + 1) begin
+                fail($sformatf("%s: round %0d, channel 0's reads taken in cycles %0d and %0d, not consecutive", where, round,
+                               taken, u_board.accept_cycle[0][second_line]));
+            end
+            $display("%s: round %0d, %0d reads of other channels ahead of the first and %0d between the two", where, round, ahead, between);
+            wait_cycles(20 + round * 7);
+        end
+        quiesce(where);
+        for (int c = 0; c < CORES; c++) read_pct[c] = 50;
+        flush_all();
     endtask
 
     // Injected error seen by a lookup in the next slot of its bank

@@ -1633,6 +1633,71 @@ module snoop_filter_tb;
         queued_reads_beside_traffic(6);
     endtask
 
+    // Case parked reads of every channel
+    // Every core streams reads of its own new lines, eight outstanding, with the i-th lines of all cores in one
+    // set, so reads victimize each other's lines and the race table fills with back-invalidations acknowledged
+    // 28 cycles late. Reads that find no resource park in staging, whose parked reads are one requester of each
+    // bank's arbiter, so every channel's parked reads must get their turn. Each channel must take at least a third
+    // of the mean count of GRANTs in the window of 2,500 cycles, and no read may wait longer than the window.
+    localparam int PARKED_WINDOW = 2500;
+
+    task automatic parked_read_turns();
+        string  where = "case parked reads of every channel";
+        int     grants_before [CORES];
+        int     taken [CORES];
+        int     total = 0;
+        int     first;
+        longint longest = 0;
+        longint start;
+        for (int c = 0; c < CORES; c++) begin
+            ack_delay[c] = 28;
+            credit_delay[c] = 1;
+            for (int i = 0; i < 800; i++) send(c, OP_READ_SHARED, make_line(31'(40000 + i * 8 + c), 8'((i / 4) % 32), 2'(i % 4)));
+        end
+        home_ready_pct = 100;
+        first = completions.size();
+        foreach (grants_before[c]) grants_before[c] = grants[c];
+        start = cycle;
+        wait_cycles(PARKED_WINDOW);
+        for (int c = 0; c < CORES; c++) begin
+            taken[c] = grants[c] - grants_before[c];
+            total += taken[c];
+        end
+        $display("%s: GRANTs per channel in %0d cycles %0d %0d %0d %0d %0d %0d %0d %0d", where, PARKED_WINDOW,
+                 taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]);
+        for (int c = 0; c < CORES; c++) begin
+            if (3 * taken[c] * CORES < total) begin
+                fail($sformatf("%s: channel %0d took %0d GRANTs in %0d cycles, below a third of the mean of %0d", where, c, taken[c],
+                               PARKED_WINDOW, total / CORES));
+            end
+        end
+
+        // Keep the streams going, so that a read taken in the window cannot finish early for lack of other traffic
+        wait_cycles(1000);
+
+        // Find the longest wait of the reads taken in the window, those still outstanding counted until now
+        for (int i = first; i < completions.size(); i++) begin
+            int    core = completions[i].payload[43:41];
+            line_t line = completions[i].payload[40:0];
+            if (!u_board.accept_cycle[core].exists(line) || u_board.accept_cycle[core][line] > start + PARKED_WINDOW) continue;
+            if (completions[i].cycle - u_board.accept_cycle[core][line] > longest) begin
+                longest = completions[i].cycle - u_board.accept_cycle[core][line];
+            end
+        end
+        for (int c = 0; c < CORES; c++) begin
+            foreach (u_board.reads[c][i]) begin
+                if (u_board.reads[c][i].cycle <= start + PARKED_WINDOW && cycle - u_board.reads[c][i].cycle > longest) begin
+                    longest = cycle - u_board.reads[c][i].cycle;
+                end
+            end
+        end
+        $display("%s: longest wait of a read taken in the window %0d cycles", where, longest);
+        if (longest > PARKED_WINDOW) fail($sformatf("%s: a read waited %0d cycles, longer than the window of %0d", where, longest, PARKED_WINDOW));
+        for (int c = 0; c < CORES; c++) directed[c].delete();
+        quiesce(where);
+        for (int c = 0; c < CORES; c++) ack_delay[c] = 0;
+    endtask
+
     // Case victim order on its channel
     // Core 5 holds the four lines of a full split set. At one edge core 2 reads a new line of the set, which
     // victimizes a line of core 5, and core 5 reads a line of the partner bank of the other phase. The victim's
@@ -3139,6 +3204,7 @@ module snoop_filter_tb;
         victim_order("case split victims in pointer order", 5, 2'd1, 8'd201, 1300, 18);
         $display("stress: %0d victims matched", u_board.victims_matched);
         if (u_board.victims_matched == 0) fail("stress traffic caused no victims");
+        parked_read_turns();
     endtask
 
     // Wake of the idle slice

@@ -1778,7 +1778,7 @@ module snoop_filter_tb;
         flush_all();
     endtask
 
-    // Both banks of a phase pair, each read pair sent at both parities
+    // Banks 0 and 1, each read pair sent at both cycle parities
     task automatic victim_snoop_order_cases();
         order_victim_first = 0;
         for (int bank = 0; bank < 2; bank++) begin
@@ -1788,7 +1788,7 @@ module snoop_filter_tb;
     endtask
 
     // Case two queued reads beside seven busy channels
-    // Channels 1 to 7 keep eight reads of new lines of bank 0 outstanding, and channel 0 sends two reads of bank 0
+    // Channels 1 to 7 stream reads of new lines of bank 0, eight outstanding, and channel 0 sends two reads of bank 0
     // at consecutive edges and nothing else, so both wait in its bank 0 queue with its ingress register empty. The
     // arbiter serves its ten requesters in turn, so at most the four lookups already in the bank and nine of others
     // complete ahead of the first read, and at most nine between the two.
@@ -1797,13 +1797,8 @@ module snoop_filter_tb;
 
     task automatic queued_reads_beside_traffic(int rounds);
         string where = "case two queued reads beside seven busy channels";
-        for (int c = 0; c < CORES; c++) begin
-            pool[c].delete();
-            for (int i = 0; c > 0 && i < 96; i++) pool[c].push_back(make_line(31'(30000 + c * 128 + i), 8'((c * 96 + i) % 256), 2'd0));
-            read_pct[c] = 100;
-            unique_pct[c] = 0;
-            offer_pct[c] = 100;
-            traffic_on[c] = c > 0;
+        for (int c = 1; c < CORES; c++) begin
+            for (int i = 0; i < 96; i++) send(c, OP_READ_SHARED, make_line(31'(30000 + c * 128 + i), 8'((c * 96 + i) % 256), 2'd0));
         end
         wait_cycles(60);
         for (int round = 0; round < rounds; round++) begin
@@ -1816,6 +1811,9 @@ module snoop_filter_tb;
             bit     second_done = 0;
             longint start = cycle;
             longint taken;
+            for (int c = 1; c < CORES; c++) begin
+                if (directed[c].size() == 0) fail($sformatf("%s: round %0d, the reads of channel %0d ran out", where, round, c));
+            end
             send(0, OP_READ_SHARED, first_line);
             send(0, OP_READ_SHARED, second_line);
 
@@ -1849,8 +1847,8 @@ module snoop_filter_tb;
             $display("%s: round %0d, %0d reads of other channels ahead of the first and %0d between the two", where, round, ahead, between);
             wait_cycles(20 + round * 7);
         end
+        for (int c = 1; c < CORES; c++) directed[c].delete();
         quiesce(where);
-        for (int c = 0; c < CORES; c++) read_pct[c] = 50;
         flush_all();
     endtask
 
@@ -1927,7 +1925,6 @@ module snoop_filter_tb;
             l2_line[first_core].delete(line);
         end
         flush_all();
-        write_reg(REG_CLEAR, 32'h2, 0);
         u_board.ecc_allowed = 0;
     endtask
 

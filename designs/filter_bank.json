@@ -32,6 +32,8 @@
   "bench": {
     "top": "snoop_filter_tb",
     "files": [
+      "rtl/common/scan_lockup.sv",
+      "tb/lockup_latch_model.sv",
       "rtl/top/bank_issue.sv",
       "rtl/top/biq_ram.sv",
       "rtl/top/completion_queue.sv",

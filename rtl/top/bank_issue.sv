@@ -111,8 +111,7 @@ module bank_issue
     logic [CORES-1:0]   request_mask;
     logic [TAG_W-1:0]   check_tag;
     logic [SET_W-1:0]   check_set;
-    logic [SOURCES-1:0] priority_mask;
-    logic [SOURCES-1:0] priority_next;
+    logic [CANDIDATES-1:0][SOURCES-1:0] priority_mask;
     pre_fields_t        pre_current;
     pre_fields_t        pre_next;
 
@@ -189,7 +188,7 @@ module bank_issue
                           pre_locked, pre_core};
 
     // Arbitrate both candidate classes ahead of the late slot and read decisions
-    // Each class runs the full arbitration, head select and register load from the shared pointer, and bank_open
+    // Each class runs the full arbitration, head select and register load from its own pointer, and bank_open
     // and read_go only select between the finished next states. This keeps the bank's late busy output off the
     // arbitration.
     for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
@@ -211,7 +210,7 @@ module bank_issue
         assign request = candidate_request[candidate];
 
         // Pick the lowest request at or above the pointer, else the lowest overall
-        assign masked_request = request & priority_mask;
+        assign masked_request = request & priority_mask[candidate];
         assign winner         = (masked_request != '0) ? masked_request & (~masked_request + SOURCES'(1)) :
                                                         request & (~request + SOURCES'(1));
 
@@ -220,7 +219,7 @@ module bank_issue
         assign candidate_check[candidate] = candidate_any[candidate] && !winner[SOURCE_WALK];
 
         // Move the pointer past the winner
-        assign candidate_priority[candidate] = !candidate_any[candidate] ? priority_mask :
+        assign candidate_priority[candidate] = !candidate_any[candidate] ? priority_mask[candidate] :
                                                ~(winner | (winner - SOURCES'(1)));
 
         // Select the winning queue head
@@ -307,15 +306,17 @@ module bank_issue
     // Walk steps come only during a pairing change, in which read_resources_ok stays low
     assign read_reserve = read_go && read_resources_ok;
 
-    // Select the next pointer and pre-issue fields last
-    assign priority_next = open_slot ? candidate_priority[picked] : priority_mask;
-    assign pre_next      = open_slot ? candidate_pre[picked] : pre_current;
+    // Select the pre-issue fields last
+    assign pre_next = open_slot ? candidate_pre[picked] : pre_current;
 
+    // Move only the pointer of the class that took the slot
+    // Each class keeps its own turn, so an eviction taken while the partner bank holds the read turn never
+    // moves the read class past a waiting read.
     always_ff @(posedge clk) begin
         if (reset) begin
             priority_mask <= '1;
-        end else begin
-            priority_mask <= priority_next;
+        end else if (open_slot) begin
+            priority_mask[picked] <= candidate_priority[picked];
         end
     end
 

@@ -1631,6 +1631,7 @@ module snoop_filter_tb;
         $display("races: %0d victims and %0d walk drops matched", u_board.victims_matched, u_board.drops_seen);
         victim_snoop_order_cases();
         queued_reads_beside_traffic(6);
+        reads_beside_lost_turns_cases();
     endtask
 
     // Case parked reads of every channel
@@ -1850,6 +1851,107 @@ module snoop_filter_tb;
         for (int c = 1; c < CORES; c++) directed[c].delete();
         quiesce(where);
         flush_all();
+    endtask
+
+    // Case reads beside lost read turns
+    // Two channels keep reads of one bank outstanding and a third streams evictions to it, while the partner bank of
+    // the same issue cycle has reads and evictions of its own, so the read turn alternates and the bank takes an
+    // eviction in every slot it loses. A channel that keeps offering waits for at most nine lookups of others between
+    // two of its own, and a lookup of the bank is at worst four cycles after the last while the turn alternates, so
+    // the channel takes a lookup within every 40 cycles. A read accepted behind the two reads of its bank queue must
+    // therefore complete within three such spans and the 14 cycles of an uncontended read.
+    localparam int READ_TURN_SPAN = 40;
+    localparam int READ_TURN_WINDOW = 400;
+    localparam int READ_TURN_WAIT_LIMIT = 3 * READ_TURN_SPAN + 14;
+    localparam int READ_TURN_READS_MIN = READ_TURN_WINDOW / READ_TURN_SPAN - 1;
+
+    task automatic reads_beside_lost_turns(logic [1:0] bank, int offset, int parity, int tag);
+        logic [1:0] partner = bank ^ 2'd2;
+        int         readers [5];
+        logic [1:0] read_banks [5];
+        int         evictors [2];
+        int         done [5] = '{default: 0};
+        int         longest [5] = '{default: 0};
+        int         first;
+        longint     window_open;
+        string      where;
+
+        // Place the bank's readers on channels 3 and 6 and its evictions on 5, the partner's readers on 0, 1 and 4 and
+        // its evictions on 7, all rotated by the offset
+        readers = '{(3 + offset) % CORES, (6 + offset) % CORES, offset % CORES, (1 + offset) % CORES, (4 + offset) % CORES};
+        read_banks = '{bank, bank, partner, partner, partner};
+        evictors = '{(5 + offset) % CORES, (7 + offset) % CORES};
+        where = $sformatf("case reads beside lost read turns, bank %0d readers %0d and %0d evictor %0d phase %0d",
+                          bank, readers[0], readers[1], evictors[0], parity);
+
+        // Start every stream at one edge of the given parity
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        if (cycle % 2 != longint'(parity)) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+        end
+        for (int r = 0; r < 5; r++) begin
+            int lines = 128;
+            int base = r * 128;
+            for (int i = 0; i < lines; i++) begin
+                send(readers[r], OP_READ_SHARED, make_line(31'(tag + base + i), 8'(base + i), read_banks[r]));
+            end
+        end
+        eviction_stream(evictors[0], bank, tag + 1024, 256);
+        eviction_stream(evictors[1], partner, tag + 1024, 256);
+
+        // Count the completions and the longest wait of every reader in the window, traffic still flowing
+        wait_cycles(40);
+        first = completions.size();
+        window_open = cycle;
+        wait_cycles(READ_TURN_WINDOW);
+        for (int i = first; i < completions.size(); i++) begin
+            int    core = completions[i].payload[43:41];
+            line_t line = completions[i].payload[40:0];
+            for (int r = 0; r < 5; r++) begin
+                if (core != readers[r] || completions[i].payload[70:69] != read_banks[r]) continue;
+                done[r]++;
+                if (completions[i].cycle - u_board.accept_cycle[core][line] > longest[r]) begin
+                    longest[r] = int'(completions[i].cycle - u_board.accept_cycle[core][line]);
+                end
+            end
+        end
+        for (int r = 0; r < 5; r++) begin
+            foreach (u_board.reads[readers[r]][i]) begin
+                if (cycle - u_board.reads[readers[r]][i].cycle > longest[r]) longest[r] = int'(cycle - u_board.reads[readers[r]][i].cycle);
+            end
+        end
+        $display("%s: reads completed in %0d cycles %0d %0d of bank %0d and %0d %0d %0d of bank %0d, longest waits %0d %0d and %0d %0d %0d cycles",
+                 where, READ_TURN_WINDOW, done[0], done[1], bank, done[2], done[3], done[4], partner,
+                 longest[0], longest[1], longest[2], longest[3], longest[4]);
+        for (int r = 0; r < 5; r++) begin
+            if (done[r] < READ_TURN_READS_MIN) begin
+                fail($sformatf("%s: channel %0d completed %0d reads of bank %0d in %0d cycles, at least %0d expected",
+                               where, readers[r], done[r], read_banks[r], READ_TURN_WINDOW, READ_TURN_READS_MIN));
+            end
+            if (longest[r] > READ_TURN_WAIT_LIMIT) begin
+                fail($sformatf("%s: a read of channel %0d to bank %0d waited %0d cycles, limit %0d",
+                               where, readers[r], read_banks[r], longest[r], READ_TURN_WAIT_LIMIT));
+            end
+        end
+        for (int r = 0; r < 5; r++) begin
+            if (directed[readers[r]].size() == 0) fail($sformatf("%s: the reads of channel %0d ran out", where, readers[r]));
+        end
+        foreach (evictors[e]) begin
+            if (directed[evictors[e]].size() == 0) fail($sformatf("%s: the evictions of channel %0d ran out", where, evictors[e]));
+        end
+        for (int c = 0; c < CORES; c++) directed[c].delete();
+        quiesce(where);
+        flush_all();
+    endtask
+
+    // Rotate the evictor over every channel, on both bank pairs and both phases
+    task automatic reads_beside_lost_turns_cases();
+        int rounds = CORES;
+        for (int offset = 0; offset < rounds; offset++) begin
+            reads_beside_lost_turns(2'(offset % 4), offset, (offset + offset / 4) % 2, 50000 + offset * 2048);
+        end
     endtask
 
     // Injected error seen by a lookup in the next slot of its bank

@@ -1873,7 +1873,6 @@ module snoop_filter_tb;
         int         done [5] = '{default: 0};
         int         longest [5] = '{default: 0};
         int         first;
-        longint     window_open;
         string      where;
 
         // Place the bank's readers on channels 3 and 6 and its evictions on 5, the partner's readers on 0, 1 and 4 and
@@ -1904,7 +1903,6 @@ module snoop_filter_tb;
         // Count the completions and the longest wait of every reader in the window, traffic still flowing
         wait_cycles(40);
         first = completions.size();
-        window_open = cycle;
         wait_cycles(READ_TURN_WINDOW);
         for (int i = first; i < completions.size(); i++) begin
             int    core = completions[i].payload[43:41];

@@ -182,7 +182,10 @@ gave 47,894 logic cells (top-route-12). It contains these units:
   rebuild sequencer. Banks 0 and 2 issue in even cycles and banks 1 and 3 in
   odd cycles of a free-running phase counter that is never gated. The arbiter
   serves its ten requesters in turn, so a requester that keeps offering to a
-  bank waits for at most nine lookups of others between two of its own. The
+  bank waits for at most nine lookups of others between two of its own. Reads
+  and evictions take their turns in two round-robin orders, each with its own
+  pointer, so an eviction that a bank takes while its partner holds the read
+  turn never moves a waiting read's turn. The
   parked reads of a bank are taken in turn over the 64 staging entries
   (numbered 8 x channel + slot): in every fourth cycle the bank's staging head
   is loaded from the first ready entry after the one it loaded last, so every

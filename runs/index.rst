@@ -350,6 +350,16 @@ judged markers.
      -
      - 52,101 and 59,194 logic
      -
+   * - bank-route-4
+     - bank
+     - GDS from the repaired bank RTL, SIGNOFF PASS in every mode
+     - +92.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 15,468
+     - 14,308 (core)
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

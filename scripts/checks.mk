@@ -60,7 +60,7 @@ SURVIVORS_BUILDS ?= 3
 
 .PHONY: survivors survivors-bad
 survivors:
-	$(PYTHON) $(SURVIVORS_SCRIPT) m92 m94 m96 m98 m104 m107 m109 --work build/survivors --jobs $(SURVIVORS_JOBS) --builds $(SURVIVORS_BUILDS)
+	$(PYTHON) $(SURVIVORS_SCRIPT) m92 m94 m96 m98 m103 m106 m108 --work build/survivors --jobs $(SURVIVORS_JOBS) --builds $(SURVIVORS_BUILDS)
 
 survivors-bad:
 	@echo "survivors-bad: copies of two caught mutants, each held to the same expectation, must fail the comparison (exit 1)"

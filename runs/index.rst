@@ -360,6 +360,26 @@ judged markers.
      - 0
      - 15,468
      - 14,308 (core)
+   * - bench-4
+     - top and bank RTL
+     - testbench cases for the RTL repairs after the freeze; workload 488, pairing change 554 cycles, coverage 99.3% / 97.8%, mutants 27 of 30 and 13 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-place-4
+     - top
+     - global and detailed placement of the repaired RTL at 6 threads (trial), floorplan check passed
+     - +6.8
+     - 0
+     -
+     -
+     -
+     - 47,915 logic, 56,971 placed
+     - 68,541 (design)
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -11,18 +11,37 @@ partition `filter_bank`. The design is not signed off.
 
 ![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_13.png)
 
-The picture shows the routed top (run top-route-13): the four banks in blue,
-the two register files low in the spine near its ends, scan flops in orange.
+The picture shows the routed top of top-route-13, built before the repairs
+described below: the four banks in blue, the two register files low in the
+spine near its ends, scan flops in orange.
 
 ## Targets and results
 
-The bank (bank-route-3) is routed to GDS and ends SIGNOFF PASS in every mode.
-The top (top-route-13) is routed to GDS with its views and meets setup, hold,
-slew, clock skew and IR drop in every mode and corner. Its sign-off ends
-SIGNOFF OPEN with 27 checks passed, and two items stay open on the pending
-list: the control mutants and the throughput goal. Flat timing across the
-hierarchy passes in every mode, hold at FF by 3.4 ps (shift, at the TAP input
-`tap_tms`) and setup at SS by 4.6 ps.
+The RTL was changed after the freeze to mend faults found at the ports and
+against the requirements: one MBIST_START started MBIST twice, a ring access
+answered across a core reset returned the value from before it,
+`ring_out_valid` stayed high into a ring reset, parked reads and waiting
+ingress registers were served out of turn, reads and evictions shared one
+round-robin pointer, a pairing walk took every bank slot, a victim's
+BACK_INVAL left after later snoops of its channel, an ECC injection was lost
+to the bank's next lookup of its set, the bank's lookup assertion failed on a
+legal read, and the scan chains entered the banks without a lockup latch. Each
+behavioural repair has a testbench case that fails on the RTL before it
+(bench-4), and the scan trace now requires the entry latch (top-place-4).
+
+The bank was laid out again from its repaired RTL (bank-route-4) and ends
+SIGNOFF PASS in every mode. The top has not yet been laid out from the
+repaired RTL. Its layout of top-route-13 and the layout figures marked
+"before the repairs" below were built from the RTL of commit 8cb18cd and do
+not hold for the current RTL, so the top's sign-off on the current RTL is
+still to run. The repaired top synthesizes to 47,915 logic cells
+(top-place-4).
+
+Two of the repairs cost throughput. With all ten requesters served in turn,
+as the specification requires, the workload figure is 488 lookups per
+bank per 1,000 cycles against 498 before the repairs, which served waiting
+ingress registers first at the cost of starving the others. The pending goals
+row gives the figures.
 
 The mutants row is a `tool:` row. Three of the seven control survivors only
 change a clock gate's enable, which the mutant check replaces when its proof
@@ -33,49 +52,44 @@ output port the same as the unmodified RTL in every sample of the twelve runs
 (`tests/mutant_survivors.rst`). This covers those runs only and proves nothing
 about other inputs.
 
-The top of top-route-13 was built from the RTL of commit 8cb18cd by `make
-top-final` at 12 threads. Synthesis to detailed routing are those of
-top-route-12 (flow of commit 7aa25b8, whose inputs to those stages the later
-flow keeps), and the route ECO's two passes, stream-out and views ran again
-from its filled route with the flow of commit 56aa5e4. The run records give
-the ECO's steps and their effect. A `make top-final` from a clean checkout
-rebuilds this layout, although its detailed routes may differ at another
-thread count.
+The top of top-route-13 was built by `make top-final` at 12 threads, from the
+flow of commits 7aa25b8 (synthesis to detailed routing) and 56aa5e4 (route
+ECO, stream-out and views). Its route ECO scripts (`make top-eco`) stay in the
+flow and will serve the top's next layout.
 
 The RTL was frozen at commit 12709af. An RTL change after it needs a reason
 from a report, a review finding or a failing test, named in its commit and
-run record. One change since, commit 8cb18cd, forms the completion queue's
-next count and pointers ahead of `home_ready` for the placed timing (-73.0 ps
-in top-route-10 against -62 ps, +5.5 ps in top-route-12). `make equiv-queue` proves the queue equal to
-its form at the freeze.
+run record. Commit 8cb18cd forms the completion queue's next count and
+pointers ahead of `home_ready` for the placed timing, and `make equiv-queue`
+proves the queue equal to its form at the freeze. The repairs above follow
+from the failing cases of bench-4 and are listed there with their commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per bank | about 24,000 | 15,550 synthesized, 17,809 placed at WAYS 8 (26,086 synthesized at 12) | bank-synthesis-ways, bank-route-1 |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,894 logic cells synthesized (52,098 with buffers), 76,256 after the route ECO | top-route-12, top-route-13 |
-| Lookups per bank per 1,000 cycles | at least 500 | 498 | top-route-13 |
-| Request to snoop port | at most 14 cycles | 13 | bench-1 |
-| Pairing change per bank | at most 600 cycles | 535 | top-route-13 |
-| Bank setup / hold slack, every mode | 0 or better | +39.7 ps / +12.5 ps | bank-route-3 |
-| Top setup / hold slack, every mode | 0 or better | +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
-| Top placed setup WNS | -62 ps or better | +5.5 ps | top-route-12 |
-| SLVT share of cells | at most 28% | 12.1% bank, 7.4% top, 9.6% slice | top-route-13 (bank of bank-route-3) |
-| Bank outline | 1.6:1 at 54% | 1.6:1 at 53.9% (55.5% routed) | top-route-13 (bank of bank-route-3) |
-| Channels between banks | at most 12 um | 8.1 um | top-route-13 |
-| Scan chains | 16, balanced within 2% | 16 of 947 to 949 flops (bank chain and top segment) | top-route-13 |
-| core_clk skew at the ports | at most 62.5 ps | 40.2 ps at SS (33.2 ps at TT) | top-route-13 |
-| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; 1.54% top, on VDD at the staging register file; 2.20% slice | bank-route-3, top-route-13 |
-| Idle power | at most 15% of full load | standard cells: 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |
-| Scan wire | at most 3% of routed wire | 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
-| Line / branch coverage | at least 90% | 99.3% / 97.5% | top-route-13 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | top-route-13, survivors-1, bank-route-3 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: SIGNOFF OPEN (mutants, goals pending) | bank-route-3, top-route-13 |
+| Cells per bank | about 24,000 | 15,468 synthesized at WAYS 8 (26,086 synthesized at 12) | bank-route-4, bank-synthesis-ways |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,915 logic cells synthesized; before the repairs 47,894, and 76,256 after the route ECO | top-place-4, top-route-13 |
+| Lookups per bank per 1,000 cycles | at least 500 | 488 (498 before the repairs) | bench-4 |
+| Request to snoop port | at most 14 cycles | 13 | bench-4 |
+| Pairing change per bank | at most 600 cycles | 554 | bench-4 |
+| Bank setup / hold slack, every mode | 0 or better | +92.7 ps / +11.6 ps | bank-route-4 |
+| Top setup / hold slack, every mode | 0 or better | before the repairs: +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
+| Top placed setup WNS | -62 ps or better | +6.8 ps (ideal clocks; +5.5 ps before the repairs) | top-place-4 |
+| SLVT share of cells | at most 28% | before the repairs: 12.1% bank, 7.4% top, 9.6% slice | top-route-13 (bank of bank-route-3) |
+| Bank outline | 1.6:1 at 54% | 1.607:1 at 53.9% | bank-route-4 |
+| Channels between banks | at most 12 um | before the repairs: 8.1 um | top-route-13 |
+| Scan chains | 16, balanced within 2% | before the repairs: 16 of 947 to 949 flops (bank chain and top segment) | top-route-13 |
+| core_clk skew at the ports | at most 62.5 ps | bank: 51.5 ps at SS; top before the repairs: 40.2 ps at SS | bank-route-4, top-route-13 |
+| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; before the repairs 1.54% top and 2.20% slice | bank-route-4, top-route-13 |
+| Idle power | at most 15% of full load | before the repairs: standard cells 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |
+| Scan wire | at most 3% of routed wire | before the repairs: 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
+| Line / branch coverage | at least 90% | 99.3% / 97.8% | bench-4 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 27 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | bench-4, bank-route-4 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: not run on the repaired RTL (before the repairs SIGNOFF OPEN, mutants and goals pending) | bank-route-4, top-route-13 |
 
-`signoff/pending` lists every open item with its figure. The project's own
-measured figures and flat timing have none open. The largest are the control
-mutants, the workload throughput, and WAYS (12 comes nearest the
+`signoff/pending` lists every open item with its figure. The largest are the
+control mutants, the workload throughput, and WAYS (12 comes nearest the
 planned bank size but needs a second bank floorplan and 26 macros against the
-18 of the requirements).
+18 of the requirements). Weaknesses found and not mended are listed in bench-4.
 
 ## What you need
 

@@ -44,10 +44,19 @@ floorplan check ended::
 
 The 16 new latches are the RTL's ``scan_lockup_entry`` instances, so the
 stitch added the same 17 as before. The placed hold figure is before the clock
-tree and means nothing yet. Not run: the clock tree, routing, the route ECO,
-sign-off, and the gate-level scan flush through the new latches, whose
-negative case in ``scan-flush-bad`` therefore has not been seen to fail on a
-real netlist yet.
+tree and means nothing yet.
+
+``make gatesim-placed`` wrote the placed top's netlist, and ``make
+scan-flush-bad`` with it and the bank's final netlist traced all 16 chains
+(``scan trace: PASS, 16 chains, 15303 flops``, ``0 lockup latch faults``,
+chain 9 with 956 flops and 3 latches). On the copy whose chain 9 bypasses its
+entry latch the trace failed as it must::
+
+  make bad: chain 9 enters its bank from net579, past scan_lockup_entry[9].u_lockup.u_latch
+  scan trace: ERROR chain 9: no latch ahead of u_bank_2/l1_tag[13]$_DFFE_PP_, where the chain enters u_bank_2
+
+Not run: the clock tree, routing, the route ECO, sign-off, and the shift
+simulation of ``make scan-flush`` through the new latches.
 
 .. image:: images/snoop_filter_placed_4.png
    :width: 600

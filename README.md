@@ -27,7 +27,7 @@ BACK_INVAL left after later snoops of its channel, an ECC injection was lost
 to the bank's next lookup of its set, the bank's lookup assertion failed on a
 legal read, and the scan chains entered the banks without a lockup latch. Each
 behavioural repair has a testbench case that fails on the RTL before it
-(bench-4), and the scan trace now requires the entry latch (top-place-4).
+(bench-4), and the scan trace now requires the entry latch and was seen to fail without it (top-place-4).
 
 The bank was laid out again from its repaired RTL (bank-route-4) and ends
 SIGNOFF PASS in every mode. The top has not yet been laid out from the

@@ -3111,7 +3111,6 @@ module snoop_filter_tb;
 
     // Ring access with a core reset some core cycles after the node takes the frame's last byte
     // The reset is applied only while no byte of the response has left the node, and in_window tells whether it was.
-    // A read leaves the register at its reset value, so only a write is read back.
     int ring_frames_base;
     int ring_frames_expected;
 
@@ -3170,8 +3169,7 @@ module snoop_filter_tb;
             fail($sformatf("%s: write of 8 to ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h", where, offset, value));
         end
 
-        // Read the register back after a write, which must hold what the response showed
-        if (!write) return;
+        // Read the register back, which must hold what the response showed
         read_reg(REG_ECC_INJECT, after);
         ring_frames_expected++;
         if (after != value) begin
@@ -3226,7 +3224,7 @@ module snoop_filter_tb;
         if (windows[0] < 16 || windows[1] < 16) begin
             fail($sformatf("%s: only %0d write and %0d read offsets fell before the response", where, windows[1], windows[0]));
         end
-        $display("%s: %0d write and %0d read offsets, one response each with the value after the reset", where, windows[1], windows[0]);
+        $display("%s: %0d write and %0d read offsets, one response each with the value after the reset and read back", where, windows[1], windows[0]);
         ring_half_ns = 5.0;
         wait_init(where);
         check_config_reset();

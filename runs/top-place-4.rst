@@ -55,8 +55,17 @@ entry latch the trace failed as it must::
   make bad: chain 9 enters its bank from net579, past scan_lockup_entry[9].u_lockup.u_latch
   scan trace: ERROR chain 9: no latch ahead of u_bank_2/l1_tag[13]$_DFFE_PP_, where the chain enters u_bank_2
 
-Not run: the clock tree, routing, the route ECO, sign-off, and the shift
-simulation of ``make scan-flush`` through the new latches.
+The same target's flush of the cut copy (zero-delay gate-level shift of
+400 bits through every chain) failed on chain 5 alone, as it must, and the
+other 15 chains shifted through their entry latches with the lengths and
+parities of the trace::
+
+  scan flush: chain  5 FAILS, 196 of 400 bits wrong; it shifts in 956 cycles with parity 0, the trace says 957 with parity 1
+  scan flush: chain  9 passes, 400 bits through 956 flops in 956 cycles, parity 0
+
+Not run: the clock tree, routing, the route ECO, sign-off, and ``make
+scan-flush`` on the unbroken placed netlist (its chain 5 alone was left out of
+the flush above).
 
 .. image:: images/snoop_filter_placed_4.png
    :width: 600

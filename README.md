@@ -27,7 +27,8 @@ BACK_INVAL left after later snoops of its channel, an ECC injection was lost
 to the bank's next lookup of its set, the bank's lookup assertion failed on a
 legal read, and the scan chains entered the banks without a lockup latch. Each
 behavioural repair has a testbench case that fails on the RTL before it
-(bench-4), and the scan trace now requires the entry latch and was seen to fail without it (top-place-4).
+(bench-4), and the scan trace now requires the entry latch and was seen to
+fail without it (top-place-4).
 
 The bank was laid out again from its repaired RTL (bank-route-4) and ends
 SIGNOFF PASS in every mode. The top has not yet been laid out from the
@@ -37,8 +38,8 @@ not hold for the current RTL, so the top's sign-off on the current RTL is
 still to run. The repaired top synthesizes to 47,915 logic cells
 (top-place-4).
 
-Two of the repairs cost throughput. With all ten requesters served in turn,
-as the specification requires, the workload figure is 488 lookups per
+The arbiter's repair costs throughput. With all ten requesters served in
+turn, as the specification requires, the workload figure is 488 lookups per
 bank per 1,000 cycles against 498 before the repairs, which served waiting
 ingress registers first at the cost of starving the others. The pending goals
 row gives the figures.

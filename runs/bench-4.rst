@@ -36,7 +36,7 @@ of this landing.
        value from before the reset
      - ``ring_reset_sweep`` (reset_core): a write and a read of ECC_INJECT
        with core_rst_n at every core cycle from the frame's last byte to the
-       response, ring_clk 10.037 ns
+       response, ring_clk 10.037 ns, each access read back after it
      - ``write of ECC_INJECT with a core reset 15 cycles after the frame's
        last byte returned 00000008, but the register then reads 00000000``
      - c7abc96: the ring node sees the core reset through its own
@@ -157,6 +157,6 @@ Weaknesses found and not mended:
   writes back the held entries, where a read of the macro data would have
   moved them in that step. The final state is the same.
 - The testbench's MBIST start sweep checks the next start at two of its 42
-  offsets, and its ring sweep does not read the register back after a read.
+  offsets.
 - The top's placement trial (top-place-4) ran at 6 threads and is not a
   recorded layout.

@@ -93,7 +93,8 @@ of this landing.
      - c8aaa03: a lockup latch on core_clk ahead of each bank's scan input
 
 ``make bench`` on the repaired RTL (``signoff run signoff/snoop_filter.toml
---only lock,design,bench,coverage,mutants``) ended::
+--only lock,design,bench,coverage,mutants``, at commit 1af7a99, before the
+ring sweep's read-back after reads was added) ended::
 
   PASS  bench        17 of 17 items passed, 353 s
   PASS  coverage     3 of 3 items passed, 618 s

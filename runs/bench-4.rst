@@ -93,7 +93,7 @@ of this landing.
      - c8aaa03: a lockup latch on core_clk ahead of each bank's scan input
 
 ``make bench`` on the repaired RTL (``signoff run signoff/snoop_filter.toml
---only lock,design,bench,coverage,mutants``, at commit 1af7a99, before the
+--only lock,design,bench,coverage,mutants``, at commit 6c36fd3, before the
 ring sweep's read-back after reads was added) ended::
 
   PASS  bench        17 of 17 items passed, 353 s

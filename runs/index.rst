@@ -380,6 +380,16 @@ judged markers.
      -
      - 47,915 logic, 56,971 placed
      - 68,541 (design)
+   * - top-arbiter-trial
+     - top RTL
+     - extra grants for waiting ingress registers within the fairness bound, on a branch: workload mean 494.3 over 8 seeds in the quick build against 487.3, about 730 more cells; not merged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -9,7 +9,7 @@ channel is full accepts nothing else, so the other banks' slots go empty
 (unused open slots rose from 57 to 173 in one measurement).
 
 The trial (branch ``arbiter-trial``, commits fd44f93 and 7589408, on the RTL
-of commit 2fa723c's successors before the arbiter's second pointer) lets such
+of commit c566466, before the arbiter's second pointer) lets such
 a channel take one grant ahead of its turn. That grant leaves the pointer
 where it is and marks every other requester offering in the served class as
 passed over, and no extra grant is given while a marked requester still

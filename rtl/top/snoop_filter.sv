@@ -62,17 +62,23 @@ module snoop_filter
     // Clock of the top's registers, gated at the root when the slice is idle
     logic top_clk;
 
-    // Issue phase, never gated
+    // Issue phase and staging load turn, never gated
+    // Each bank takes its turn to load a parked read in every fourth cycle, which is all the rate a bank can take
+    // from staging. The turn runs on the free clock, so that the order of parked reads does not depend on how long
+    // the top's clock was gated.
     logic             phase;
+    logic [1:0]       load_turn;
     logic [BANKS-1:0] issue_slot;
     logic [BANKS-1:0] arbitrate;
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             phase      <= 1'b0;
+            load_turn  <= '0;
             issue_slot <= 4'b0101;
         end else begin
-            phase <= !phase;
+            phase     <= !phase;
+            load_turn <= load_turn + 2'd1;
             for (int bank = 0; bank < BANKS; bank++) begin
                 issue_slot[bank] <= phase != bank[0];
             end
@@ -884,6 +890,7 @@ module snoop_filter
     staging_buffer u_staging (
         .clk                (top_clk),
         .reset              (core_reset),
+        .load_bank          (load_turn),
         .channel_free       (staging_channel_free),
         .free_slot          (staging_free_slot),
         .outcome_valid      (outcome_any),

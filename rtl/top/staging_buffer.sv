@@ -5,6 +5,7 @@ module staging_buffer
 (
     input  logic                        clk,
     input  logic                        reset,
+    input  logic [1:0]                  load_bank,
     output logic [CORES-1:0]            channel_free,
     output logic [CORES-1:0][2:0]       free_slot,
     input  logic                        outcome_valid,
@@ -52,7 +53,6 @@ module staging_buffer
     logic [ENTRIES-1:0] load_select;
     logic [BANKS-1:0]   head_loading;
     logic [BANKS-1:0]   bank_wants;
-    logic [1:0]         load_bank;
     logic [BANKS-1:0][5:0] last_entry;
     logic [ENTRIES-1:0] entry_after;
     logic [ENTRIES-1:0] after_select;
@@ -100,16 +100,6 @@ module staging_buffer
             end else begin
                 channel_free[channel] <= free_two;
             end
-        end
-    end
-
-    // Give each bank its load turn in every fourth cycle
-    // A bank takes at most one staged read every four cycles from load to take, so the turn costs no rate.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            load_bank <= '0;
-        end else begin
-            load_bank <= load_bank + 2'd1;
         end
     end
 

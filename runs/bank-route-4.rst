@@ -59,8 +59,8 @@ ended::
 The worst setup path is now a directory read state into the lookup history
 (``read_state`` to ``history_tag``). The sign-off's testbench and mutant runs
 used the top RTL of commit e12488a, which stands around the bank in that bench.
-The top's later change of its arbiter pointers (commit 479fb00) is not in that
-run. Not checked here: the top's timing against the new views, and the bank's
+The top's later changes of its arbiter pointers (commit 479fb00) and of its
+staging load turn (commit 36db696) are not in that run. Not checked here: the top's timing against the new views, and the bank's
 SLVT share and idle power, which the figures script measures only with a routed
 top.
 

@@ -127,6 +127,10 @@ ring sweep's read-back after reads was added) ended::
      - 20.8 s
      - 28.1 s
 
+The CI dry run of commit 36db696, after the read-back and the staging load
+turn's move to the free clock, gave the same figures, coverage and mutant
+counts.
+
 The workload figure falls because the arbiter now serves its ten requesters in
 turn. Serving the channels whose ingress register waits on the bank first had
 kept those channels flowing to the other banks, at the cost of starving the

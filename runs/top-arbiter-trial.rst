@@ -37,5 +37,6 @@ monitor counted at most 9 in the workload, stress, pairing and races runs.
      - about 730 more
 
 It was not merged: it still misses the 498 of before the repairs, and the top
-has 85 cells left under its limit in top-place-4. The sign-off bench was not
+has 85 to 600 cells left under its limit (top-place-4 and the CI build of
+commit 36db696). The sign-off bench was not
 run on it.

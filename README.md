@@ -35,8 +35,10 @@ SIGNOFF PASS in every mode. The top has not yet been laid out from the
 repaired RTL. Its layout of top-route-13 and the layout figures marked
 "before the repairs" below were built from the RTL of commit 8cb18cd and do
 not hold for the current RTL, so the top's sign-off on the current RTL is
-still to run. The repaired top synthesizes to 47,915 logic cells
-(top-place-4).
+still to run. The repaired top synthesized to 47,915 logic cells in
+top-place-4 (commit 717ddba) and to 47,400 in the CI build of commit 36db696,
+whose staging change is small, so the synthesis alone moves the count by
+several hundred cells.
 
 The arbiter's repair costs throughput. With all ten requesters served in
 turn, as the specification requires, the workload figure is 488 lookups per
@@ -68,7 +70,7 @@ from the failing cases of bench-4 and are listed there with their commits.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,468 synthesized at WAYS 8 (26,086 synthesized at 12) | bank-route-4, bank-synthesis-ways |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,915 logic cells synthesized; before the repairs 47,894, and 76,256 after the route ECO | top-place-4, top-route-13 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,915 logic cells synthesized (47,400 in the CI build of commit 36db696); before the repairs 47,894, and 76,256 after the route ECO | top-place-4, top-route-13 |
 | Lookups per bank per 1,000 cycles | at least 500 | 488 (498 before the repairs) | bench-4 |
 | Request to snoop port | at most 14 cycles | 13 | bench-4 |
 | Pairing change per bank | at most 600 cycles | 554 | bench-4 |

@@ -208,12 +208,18 @@ gave 47,894 logic cells (top-route-12). It contains these units:
   fixed seven cycles after issue.
 * The race table, 32 entries of line address and pending-acknowledge vector.
   It serializes core evictions against back-invalidations of the same line.
-* The back-invalidation queue, 128 multicast entries (line, opcode, target
-  vector, GRANT target) in a ``fakeregfile_128x64``. An empty queue is
-  bypassed. Entries leave in order, each to all its targets in one cycle, so a
-  channel without credits holds back the snoops of every channel behind it. A
-  back-invalidation from the race table takes the queue's push port ahead of a
-  read result of the same cycle, which waits one cycle in a holding register.
+* The back-invalidation queue, 128 entries in a ``fakeregfile_128x64``. Each
+  cycle's bank results make at most one entry: the read result (line, snoop
+  opcode, target vector, GRANT target) and the race-table index of each victim
+  that the results of that cycle produced. The victim's line and vector stay in
+  its race-table entry, which the queue reads when it sends the BACK_INVAL.
+  Entries leave in order, and each entry's read snoops and GRANT leave first,
+  each part to all its targets in one cycle, then its BACK_INVALs, one part per
+  cycle. Every snoop therefore leaves in the order of the results that produced
+  it, and a channel without credits holds back the snoops of every channel
+  behind it. An empty queue is bypassed by the read part. Two victims in one
+  cycle come only from walk steps, which never meet a read result, so the
+  second index is kept in the unused line field and an entry takes 62 bits.
 * The return crossbar (4 to 8) and the snoop ports, with one credit counter and
   output register per channel.
 * The completion queue and the completion output register.

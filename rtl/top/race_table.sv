@@ -22,10 +22,9 @@ module race_table
     input  logic [1:0]                   result_victim,
     input  logic [1:0][LINE_W-1:0]       result_victim_line,
     input  logic [1:0][CORES-1:0]        result_victim_vector,
-    output logic                         push_valid,
-    output logic [LINE_W-1:0]            push_line,
-    output logic [CORES-1:0]             push_vector,
-    input  logic                         push_accept,
+    input  logic [4:0]                   victim_read_index,
+    output logic [LINE_W-1:0]            victim_read_line,
+    output logic [CORES-1:0]             victim_read_vector,
     input  logic                         ack_valid,
     input  logic [LINE_W-1:0]            ack_line,
     input  logic [2:0]                   ack_channel,
@@ -38,8 +37,7 @@ module race_table
 
     localparam logic [1:0] STATE_FREE = 2'd0;
     localparam logic [1:0] STATE_READ = 2'd1;
-    localparam logic [1:0] STATE_PUSH = 2'd2;
-    localparam logic [1:0] STATE_WAIT = 2'd3;
+    localparam logic [1:0] STATE_WAIT = 2'd2;
 
     logic [ENTRIES-1:0][1:0]        state;
     logic [ENTRIES-1:0][LINE_W-1:0] line;
@@ -50,8 +48,7 @@ module race_table
     logic [5:0]         free_count;
     logic [ENTRIES-1:0] reading;
     logic [ENTRIES-1:0] holding;
-    logic [ENTRIES-1:0] pushing;
-    logic [ENTRIES-1:0] push_select;
+    logic [ENTRIES-1:0] victim_select;
     logic [ENTRIES-1:0] ack_match;
     logic [ENTRIES-1:0] retire;
     logic [1:0][ENTRIES-1:0] check_match;
@@ -61,8 +58,7 @@ module race_table
                                 (pending_valid[1] && pending_index[1] == 5'(entry));
         assign free[entry]    = state[entry] == STATE_FREE && !pending[entry];
         assign reading[entry] = state[entry] == STATE_READ;
-        assign holding[entry] = state[entry] == STATE_PUSH || state[entry] == STATE_WAIT;
-        assign pushing[entry] = state[entry] == STATE_PUSH;
+        assign holding[entry] = state[entry] == STATE_WAIT;
     end
 
     // Find free entries from both ends
@@ -147,25 +143,18 @@ module race_table
         end
     end
 
-    // Offer the lowest back-invalidation still to send
-    priority_select #(
-        .WIDTH (ENTRIES),
-        .GROUP (8)
-    ) u_push_select (
-        .request (pushing),
-        .select  (push_select)
-    );
+    // Read the victim that the snoop queue sends
+    // The queue carries only the entry's index, in the order of the results.
+    assign victim_select = ENTRIES'(1) << victim_read_index;
 
     always_comb begin
-        push_line   = '0;
-        push_vector = '0;
+        victim_read_line   = '0;
+        victim_read_vector = '0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            push_line   = push_line   | ({LINE_W{push_select[entry]}} & line[entry]);
-            push_vector = push_vector | ({CORES{push_select[entry]}} & vector[entry]);
+            victim_read_line   = victim_read_line   | ({LINE_W{victim_select[entry]}} & line[entry]);
+            victim_read_vector = victim_read_vector | ({CORES{victim_select[entry]}} & vector[entry]);
         end
     end
-
-    assign push_valid = pushing != '0;
 
     // Match acknowledges and retire emptied entries
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ack
@@ -206,13 +195,11 @@ module race_table
             end else if (high_hit) begin
                 state[entry] <= check_conflict[1] ? STATE_FREE : STATE_READ;
             end else if (result_hit[0]) begin
-                state[entry] <= result_victim[0] ? STATE_PUSH : STATE_FREE;
+                state[entry] <= result_victim[0] ? STATE_WAIT : STATE_FREE;
             end else if (result_hit[1]) begin
-                state[entry] <= result_victim[1] ? STATE_PUSH : STATE_FREE;
+                state[entry] <= result_victim[1] ? STATE_WAIT : STATE_FREE;
             end else if (retire[entry]) begin
                 state[entry] <= STATE_FREE;
-            end else if (push_select[entry] && push_accept) begin
-                state[entry] <= STATE_WAIT;
             end
         end
 

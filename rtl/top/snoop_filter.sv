@@ -831,10 +831,9 @@ module snoop_filter
     assign staging_result_index = staging_delay[6];
 
     // Race table
-    logic              bi_push_valid;
-    logic [LINE_W-1:0] bi_push_line;
-    logic [CORES-1:0]  bi_push_targets;
-    logic              bi_push_accept;
+    logic [4:0]        victim_read_index;
+    logic [LINE_W-1:0] victim_read_line;
+    logic [CORES-1:0]  victim_read_vector;
     logic              retire_valid;
     logic [4:0]        retire_index;
     logic              race_no_reads;
@@ -859,10 +858,9 @@ module snoop_filter
         .result_victim         (race_result_victim),
         .result_victim_line    (race_result_victim_line),
         .result_victim_vector  (race_result_victim_vector),
-        .push_valid            (bi_push_valid),
-        .push_line             (bi_push_line),
-        .push_vector           (bi_push_targets),
-        .push_accept           (bi_push_accept),
+        .victim_read_index     (victim_read_index),
+        .victim_read_line      (victim_read_line),
+        .victim_read_vector    (victim_read_vector),
         .ack_valid             (ack_valid),
         .ack_line              (ack_selected_line),
         .ack_channel           (ack_channel),
@@ -965,10 +963,11 @@ module snoop_filter
         .read_push_targets     (read_push_targets),
         .read_push_grant_valid (read_push_grant_valid),
         .read_push_grant_core  (read_push_grant_core),
-        .bi_push_valid         (bi_push_valid),
-        .bi_push_line          (bi_push_line),
-        .bi_push_targets       (bi_push_targets),
-        .bi_push_accept        (bi_push_accept),
+        .victim_valid          (race_result_valid & race_result_victim),
+        .victim_index          (race_result_index),
+        .victim_read_index     (victim_read_index),
+        .victim_read_line      (victim_read_line),
+        .victim_read_vector    (victim_read_vector),
         .credit_available      (credit_available),
         .send                  (snoop_send),
         .send_payload          (snoop_send_payload),
@@ -977,7 +976,7 @@ module snoop_filter
         .ram_write_data        (biq_ram_write_data),
         .ram_read_enable       (biq_ram_read),
         .ram_read_address      (biq_ram_read_address),
-        .ram_read_data         (biq_ram_read_data[55:0])
+        .ram_read_data         (biq_ram_read_data[61:0])
     );
 
     biq_ram u_biq_ram (

@@ -3,7 +3,8 @@
 module bank_issue
     import sf_pkg::*;
 #(
-    parameter int BANK = 0
+    parameter int BANK        = 0,
+    parameter int EARLY_LIMIT = 3
 ) (
     input  logic                             clk,
     input  logic                             reset,
@@ -14,6 +15,7 @@ module bank_issue
     input  logic [CORES-1:0][1:0]            head_select,
     input  logic [CORES-1:0][1:0][TAG_W-1:0] queue_tag,
     input  logic [CORES-1:0][1:0][SET_W-1:0] queue_set,
+    input  logic [CORES-1:0]                 head_waiting,
     output logic [CORES-1:0]                 queue_pop,
     input  logic                             staged_valid,
     input  logic                             staged_unique,
@@ -74,6 +76,7 @@ module bank_issue
     localparam logic [1:0] KIND_EVICT       = 2'd2;
     localparam logic [1:0] KIND_WALK        = 2'd3;
 
+    localparam int EARLY_W         = $clog2(EARLY_LIMIT + 1);
     localparam int SOURCES         = CORES + 2;
     localparam int SOURCE_STAGED   = CORES;
     localparam int SOURCE_WALK     = CORES + 1;
@@ -112,6 +115,9 @@ module bank_issue
     logic [TAG_W-1:0]   check_tag;
     logic [SET_W-1:0]   check_set;
     logic [CANDIDATES-1:0][SOURCES-1:0] priority_mask;
+    logic [CANDIDATES-1:0][EARLY_W-1:0]  early_count;
+    logic [SOURCES-1:0]                 early_mask;
+    logic [CANDIDATES-1:0][SOURCES-1:0] candidate_after;
     pre_fields_t        pre_current;
     pre_fields_t        pre_next;
 
@@ -124,6 +130,7 @@ module bank_issue
     logic [CANDIDATES-1:0]              candidate_any;
     logic [CANDIDATES-1:0]              candidate_check;
     logic [CANDIDATES-1:0][SOURCES-1:0] candidate_priority;
+    logic [CANDIDATES-1:0]              candidate_early;
     logic [CANDIDATES-1:0][TAG_W-1:0]   candidate_tag;
     logic [CANDIDATES-1:0][SET_W-1:0]   candidate_set;
     logic [CANDIDATES-1:0][CORES-1:0]   candidate_mask;
@@ -193,6 +200,8 @@ module bank_issue
     // arbitration.
     for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
         logic [SOURCES-1:0] request;
+        logic [SOURCES-1:0] waiting_request;
+        logic               early;
         logic [SOURCES-1:0] masked_request;
         logic [SOURCES-1:0] winner;
         logic [2:0]         chosen_channel;
@@ -209,18 +218,29 @@ module bank_issue
 
         assign request = candidate_request[candidate];
 
+        // Serve a channel whose ingress register waits on this bank ahead of its turn, at most EARLY_LIMIT times
+        // between two grants in turn
+        // A waiting ingress register holds back the channel's requests for the other banks, so serving it first
+        // keeps their slots filled. Such grants take the waiting channels in the order of a pointer that both
+        // classes share, and leave the class's turn where it is, which bounds every requester's wait.
+        assign waiting_request = request & {2'b00, head_waiting};
+        assign early           = waiting_request != '0 && early_count[candidate] != EARLY_W'(EARLY_LIMIT);
+
         // Pick the lowest request at or above the pointer, else the lowest overall
-        assign masked_request = request & priority_mask[candidate];
+        assign masked_request = early ? waiting_request & early_mask : request & priority_mask[candidate];
         assign winner         = (masked_request != '0) ? masked_request & (~masked_request + SOURCES'(1)) :
-                                                        request & (~request + SOURCES'(1));
+                                early ? waiting_request & (~waiting_request + SOURCES'(1)) :
+                                        request & (~request + SOURCES'(1));
 
         assign candidate_grant[candidate] = winner;
         assign candidate_any[candidate]   = request != '0;
         assign candidate_check[candidate] = candidate_any[candidate] && !winner[SOURCE_WALK];
 
-        // Move the pointer past the winner
-        assign candidate_priority[candidate] = !candidate_any[candidate] ? priority_mask[candidate] :
-                                               ~(winner | (winner - SOURCES'(1)));
+        // Move the turn past a winner in turn, and the shared pointer past every winner
+        assign candidate_early[candidate]    = early;
+        assign candidate_after[candidate]    = ~(winner | (winner - SOURCES'(1)));
+        assign candidate_priority[candidate] = !candidate_any[candidate] || early ? priority_mask[candidate] :
+                                               candidate_after[candidate];
 
         // Select the winning queue head
         always_comb begin
@@ -309,14 +329,20 @@ module bank_issue
     // Select the pre-issue fields last
     assign pre_next = open_slot ? candidate_pre[picked] : pre_current;
 
-    // Move only the pointer of the class that took the slot
+    // Move only the turn of the class that took the slot
     // Each class keeps its own turn, so an eviction taken while the partner bank holds the read turn never
     // moves the read class past a waiting read.
     always_ff @(posedge clk) begin
         if (reset) begin
             priority_mask <= '1;
+            early_count   <= '0;
+            early_mask    <= '1;
         end else if (open_slot) begin
             priority_mask[picked] <= candidate_priority[picked];
+            if (candidate_any[picked]) begin
+                early_mask          <= candidate_after[picked];
+                early_count[picked] <= candidate_early[picked] ? early_count[picked] + EARLY_W'(1) : '0;
+            end
         end
     end
 

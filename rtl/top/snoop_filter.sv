@@ -413,6 +413,7 @@ module snoop_filter
     logic [CORES-1:0]                            ack_grant;
     logic [CORES-1:0]                            bad_request;
     logic [CORES-1:0]                            ingress_holding;
+    logic [CORES-1:0][BANKS-1:0]                 ingress_waiting;
 
     // Accept requests only after initialization, outside MBIST, and never on the idle channel of a pair
     always_ff @(posedge top_clk) begin
@@ -445,7 +446,7 @@ module snoop_filter
             .ack_grant     (ack_grant[channel]),
             .bad_request   (bad_request[channel]),
             .holding       (ingress_holding[channel]),
-            .waiting       ()
+            .waiting       (ingress_waiting[channel])
         );
     end
 
@@ -568,6 +569,7 @@ module snoop_filter
         logic [CORES-1:0][1:0][TAG_W-1:0] bank_queue_tag;
         logic [CORES-1:0][1:0][SET_W-1:0] bank_queue_set;
         logic [CORES-1:0]                 bank_pop;
+        logic [CORES-1:0]                 bank_head_waiting;
 
         for (genvar channel = 0; channel < CORES; channel++) begin : g_heads
             assign bank_head_valid[channel]         = head_valid[channel][bank];
@@ -575,6 +577,7 @@ module snoop_filter
             assign bank_head_select[channel]        = head_select[channel][bank];
             assign bank_queue_tag[channel]          = queue_tag[channel][bank];
             assign bank_queue_set[channel]          = queue_set[channel][bank];
+            assign bank_head_waiting[channel]       = ingress_waiting[channel][bank];
             assign queue_pop_by_bank[channel][bank] = bank_pop[channel];
         end
 
@@ -592,6 +595,7 @@ module snoop_filter
             .head_select           (bank_head_select),
             .queue_tag             (bank_queue_tag),
             .queue_set             (bank_queue_set),
+            .head_waiting          (bank_head_waiting),
             .queue_pop             (bank_pop),
             .staged_valid          (staged_valid[bank]),
             .staged_unique         (staged_unique[bank]),

@@ -43,6 +43,8 @@ module directory_scoreboard
         logic       grant;
         logic [2:0] grant_core;
         longint     cycle;
+        longint     seq;
+        longint     order_id;
     } multicast_t;
 
     typedef struct packed {
@@ -50,6 +52,7 @@ module directory_scoreboard
         logic [7:0]        targets;
         longint            cycle;
         logic [7:0][15:0]  grants_before;
+        longint            order_id;
     } back_inval_t;
 
     typedef struct packed {
@@ -59,6 +62,7 @@ module directory_scoreboard
         logic [7:0] set;
         logic       required;
         longint     seq;
+        longint     cycle;
     } victim_t;
 
     typedef struct packed {
@@ -82,6 +86,7 @@ module directory_scoreboard
     int          read_count [CORES][line_t];
     longint      accept_cycle [CORES][line_t];
     longint      bi_ack_cycle [CORES][line_t];
+    logic [7:0]  evicted_bits [2][line_t];
     longint      seq = 0;
 
     // Switches set by the tests
@@ -99,6 +104,160 @@ module directory_scoreboard
     bit          trace = 0;
 
     initial trace = $test$plusargs("board_trace");
+
+    // Snoop order per channel
+    // Every snoop, GRANT and BACK_INVAL that leaves is tied to the read result that produced it, numbered by its
+    // completion, and each channel must see these numbers in order. A BACK_INVAL ranks just behind the snoops of
+    // its victimizing read. That read is known only when the allocation certainly needed a victim and no earlier
+    // allocation of the set is in doubt, so a BACK_INVAL tied by a guess is left out of the check.
+    typedef struct packed {
+        longint     id;
+        longint     cycle;
+        logic [2:0] opcode;
+    } departure_t;
+
+    typedef struct packed {
+        line_t  line;
+        longint rank;
+        longint completed;
+        logic   known;
+        logic   skipped;
+    } production_t;
+
+    departure_t  departed [CORES][$];
+    production_t produced [longint];
+    departure_t  order_floor [CORES];
+    bit          floor_valid [CORES];
+    bit          order_doubt [int];
+    longint      next_order_id = 0;
+    int          order_checked = 0;
+    int          order_guessed = 0;
+    int          order_pairs = 0;
+
+    function automatic longint new_production(line_t line);
+        production_t entry = '0;
+        entry.line = line;
+        produced[next_order_id] = entry;
+        next_order_id++;
+        return next_order_id - 1;
+    endfunction
+
+    function automatic void depart(int channel, longint id, logic [2:0] opcode);
+        departure_t leaving;
+        leaving.id = id;
+        leaving.cycle = cycle;
+        leaving.opcode = opcode;
+        departed[channel].push_back(leaving);
+    endfunction
+
+    function automatic string describe(departure_t leaving);
+        production_t source = produced[leaving.id];
+        string       name;
+        string       read = "read";
+        if (leaving.opcode == SNOOP_BACK_INVAL) read = "victimizing read";
+        case (leaving.opcode)
+            SNOOP_SHARED:     name = "SNP_SHARED";
+            SNOOP_INVALIDATE: name = "SNP_INVALIDATE";
+            SNOOP_BACK_INVAL: name = "BACK_INVAL";
+            default:          name = "GRANT";
+        endcase
+        return $sformatf("%s of line %h at cycle %0d (%s completed at cycle %0d)", name, source.line, leaving.cycle, read, source.completed);
+    endfunction
+
+    // Compare one departure with every ranked departure of its channel
+    function automatic void check_departure(int channel, int index);
+        departure_t  mine = departed[channel][index];
+        longint      rank = produced[mine.id].rank;
+        if (floor_valid[channel] && produced[order_floor[channel].id].rank > rank) begin
+            fail($sformatf("snoop order on channel %0d: %s left after %s", channel, describe(mine), describe(order_floor[channel])));
+        end
+        foreach (departed[channel][i]) begin
+            production_t other = produced[departed[channel][i].id];
+            if (i == index || !other.known) continue;
+            order_pairs++;
+            if (i < index && other.rank > rank) begin
+                fail($sformatf("snoop order on channel %0d: %s left after %s", channel, describe(mine), describe(departed[channel][i])));
+            end
+            if (i > index && other.rank < rank) begin
+                fail($sformatf("snoop order on channel %0d: %s left after %s", channel, describe(departed[channel][i]), describe(mine)));
+            end
+        end
+    endfunction
+
+    // Rank a production once its read is known, then check and retire what left
+    function automatic void rank_production(longint id, longint read_seq, longint completed, bit back_inval, bit sure);
+        production_t entry = produced[id];
+        entry.completed = completed;
+        if (back_inval) begin
+            if (sure) order_checked++;
+            else order_guessed++;
+        end
+        if (!sure) begin
+            entry.skipped = 1;
+        end else begin
+            entry.known = 1;
+            entry.rank = 2 * read_seq + longint'(back_inval);
+        end
+        produced[id] = entry;
+        for (int channel = 0; channel < CORES; channel++) begin
+            if (entry.known) begin
+                foreach (departed[channel][i]) begin
+                    if (departed[channel][i].id == id) check_departure(channel, i);
+                end
+            end
+            while (departed[channel].size() > 0 && (produced[departed[channel][0].id].known || produced[departed[channel][0].id].skipped)) begin
+                departure_t oldest = departed[channel].pop_front();
+                if (produced[oldest.id].known && (!floor_valid[channel] || produced[oldest.id].rank > produced[order_floor[channel].id].rank)) begin
+                    order_floor[channel] = oldest;
+                    floor_valid[channel] = 1;
+                end
+            end
+        end
+    endfunction
+
+    // Forget the order state at a quiet slice
+    function automatic void clear_order();
+        for (int channel = 0; channel < CORES; channel++) begin
+            departed[channel].delete();
+            floor_valid[channel] = 0;
+        end
+        produced.delete();
+        order_doubt.delete();
+    endfunction
+
+    // Victims of a set are tied to their reads exactly while the model knows how full the set is
+    // An allocation that may or may not have needed a victim, or a victim tied by a guess, leaves the set in doubt
+    // until no victim, BACK_INVAL or read of the set is outstanding.
+    function automatic bit set_in_doubt(int key);
+        if (order_doubt.exists(key)) return 1;
+        foreach (victim_wait[i]) begin
+            if (set_key(victim_wait[i].group, victim_wait[i].line) == key && !victim_wait[i].required) return 1;
+        end
+        return 0;
+    endfunction
+
+    function automatic bit set_settled(int key);
+        foreach (victim_wait[i]) begin
+            if (set_key(victim_wait[i].group, victim_wait[i].line) == key) return 0;
+        end
+        foreach (bi_wait[i]) begin
+            if (set_key(0, bi_wait[i].line) == (key & 1023)) return 0;
+        end
+        for (int core = 0; core < CORES; core++) begin
+            foreach (reads[core][i]) begin
+                if (set_key(0, reads[core][i].line) == (key & 1023)) return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    function automatic void settle_doubts();
+        int keys [$];
+        foreach (order_doubt[key]) keys.push_back(key);
+        foreach (keys[i]) begin
+            if (set_settled(keys[i])) order_doubt.delete(keys[i]);
+        end
+    endfunction
 
     // Directory access
     function automatic int set_key(int group, line_t line);
@@ -124,6 +283,7 @@ module directory_scoreboard
         end
         if (entry.valid && !old.valid) begin
             members[key].push_back(line);
+            evicted_bits[group].delete(line);
         end
         if (!entry.valid && old.valid) begin
             line_t list [$] = members[key];
@@ -159,10 +319,16 @@ module directory_scoreboard
     endfunction
 
     // Clear one core's bit after its eviction took effect
+    // Keep the bit as one that a BACK_INVAL may still name, because the read that victimized the line may have
+    // issued ahead of the eviction, which then found no entry.
     function automatic void clear_bit(int core, line_t line);
         for (int group = 0; group < 2; group++) begin
             entry_t entry = get_entry(group, line);
             if (entry.valid) begin
+                if (entry.sure[core] || entry.maybe[core]) begin
+                    if (!evicted_bits[group].exists(line)) evicted_bits[group][line] = 0;
+                    evicted_bits[group][line][core] = 1;
+                end
                 entry.sure[core] = 0;
                 entry.maybe[core] = 0;
                 put_entry(group, line, entry);
@@ -206,15 +372,27 @@ module directory_scoreboard
         end
     endfunction
 
+    function automatic logic [7:0] evicted_of(int group, line_t line);
+        return evicted_bits[group].exists(line) ? evicted_bits[group][line] : 8'h00;
+    endfunction
+
     function automatic bit fits(int group, back_inval_t bi);
+        entry_t     entry = get_entry(group, bi.line);
+        logic [7:0] evicted = evicted_of(group, bi.line);
+        return (entry.valid || evicted != 0) && (bi.targets & ~(entry.sure | entry.maybe | evicted)) == 0
+               && (entry.sure & ~bi.targets) == 0;
+    endfunction
+
+    // Victim whose sharers the model already cleared through their evictions
+    function automatic bit through_evictions(int group, back_inval_t bi);
         entry_t entry = get_entry(group, bi.line);
-        return entry.valid && (bi.targets & ~(entry.sure | entry.maybe)) == 0 && (entry.sure & ~bi.targets) == 0;
+        return !entry.valid || (bi.targets & ~(entry.sure | entry.maybe)) != 0;
     endfunction
 
     // Check a back-invalidation against the victim entry and remove the entry
     function automatic void apply_victim(int group, back_inval_t bi);
         entry_t entry = get_entry(group, bi.line);
-        if ((bi.targets & ~(entry.sure | entry.maybe)) != 0 || (entry.sure & ~bi.targets) != 0) begin
+        if ((bi.targets & ~(entry.sure | entry.maybe | evicted_of(group, bi.line))) != 0 || (entry.sure & ~bi.targets) != 0) begin
             fail($sformatf("BACK_INVAL of line %h to %b, directory holds sure %b maybe %b",
                            bi.line, bi.targets, entry.sure, entry.maybe));
         end
@@ -229,6 +407,7 @@ module directory_scoreboard
             end
         end
         put_entry(group, bi.line, '0);
+        evicted_bits[group].delete(bi.line);
         victims_matched++;
         if (trace) begin
             $display("board %0d: victim %h removed from group %0d", cycle, bi.line, group);
@@ -247,6 +426,7 @@ module directory_scoreboard
                                        expected.line, seen.targets, seen.opcode, seen.grant, seen.grant_core,
                                        expected.targets, expected.opcode, expected.grant, expected.grant_core));
                     end
+                    rank_production(seen.order_id, expected.seq, expected.cycle, 0, 1);
                     multicast_wait.delete(i);
                     return;
                 end
@@ -263,6 +443,7 @@ module directory_scoreboard
                                        expected.line, expected.targets, expected.opcode, expected.grant,
                                        expected.grant_core, wanted.targets, wanted.opcode, wanted.grant, wanted.grant_core));
                     end
+                    rank_production(expected.order_id, wanted.seq, wanted.cycle, 0, 1);
                     completion_wait.delete(i);
                     return;
                 end
@@ -332,6 +513,7 @@ module directory_scoreboard
         end
 
         resolve_evictions(core, bank, record.cycle);
+        settle_doubts();
         if (uncorrectable) begin
             forget_set(line_bank(line), line_set(line));
         end
@@ -439,6 +621,7 @@ module directory_scoreboard
         expected.grant = (ways != 0);
         expected.grant_core = core[2:0];
         expected.cycle = cycle;
+        expected.seq = seq;
         if (expected.targets != 0 || expected.grant) begin
             match_multicast(expected, 1);
         end
@@ -450,6 +633,7 @@ module directory_scoreboard
         int      sure_count = 0;
         int      maybe_count = 0;
         int      waiting = 0;
+        int      waiting_sure = 0;
         victim_t victim;
         line_t   list [$];
         if (members.exists(key)) begin
@@ -464,9 +648,12 @@ module directory_scoreboard
             if (victim_wait[i].group == group && victim_wait[i].bank == line_bank(line)
                 && victim_wait[i].set == line_set(line)) begin
                 waiting++;
+                if (victim_wait[i].required) waiting_sure++;
             end
         end
-        if (sure_count + maybe_count - waiting < ways_in(group)) begin
+
+        // Count room only past the victims that are certain, because an allocation in doubt may have found a free way
+        if (sure_count + maybe_count - waiting_sure < ways_in(group)) begin
             return;
         end
         if (no_victims) begin
@@ -475,10 +662,14 @@ module directory_scoreboard
 
         // Take a back-invalidation that already arrived for this set
         foreach (bi_wait[i]) begin
-            if (is_member(key, bi_wait[i].line) && fits(group, bi_wait[i])) begin
+            if ((is_member(key, bi_wait[i].line) || evicted_of(group, bi_wait[i].line) != 0) && fits(group, bi_wait[i])) begin
                 back_inval_t bi = bi_wait[i];
+                bit          sure = (sure_count - waiting >= ways_in(group)) && waiting == 0 && !set_in_doubt(key)
+                                    && !through_evictions(group, bi);
                 bi_wait.delete(i);
                 apply_victim(group, bi);
+                rank_production(bi.order_id, seq, cycle, 1, sure);
+                if (!sure) order_doubt[key] = 1;
                 return;
             end
         end
@@ -488,14 +679,16 @@ module directory_scoreboard
         victim.set = line_set(line);
         victim.required = (sure_count - waiting >= ways_in(group));
         victim.seq = seq;
+        victim.cycle = cycle;
         victim_wait.push_back(victim);
         if (trace) begin
             $display("board %0d: allocation of %h waits for a victim, required %0d", cycle, line, victim.required);
         end
     endfunction
 
-    function automatic void take_back_inval(line_t line, logic [7:0] targets);
+    function automatic void take_back_inval(line_t line, logic [7:0] targets, longint order_id);
         back_inval_t bi;
+        bi.order_id = order_id;
         bi.line = line;
         bi.targets = targets;
         bi.cycle = cycle;
@@ -515,6 +708,7 @@ module directory_scoreboard
         // Match a victim that a test settled before its BACK_INVAL left
         foreach (victims_settled[i]) begin
             if (victims_settled[i].line == line && victims_settled[i].targets == targets) begin
+                rank_production(order_id, 0, 0, 0, 0);
                 victims_settled.delete(i);
                 victims_matched++;
                 return;
@@ -525,6 +719,7 @@ module directory_scoreboard
         if (walk_window) begin
             foreach (drops_expected[i]) begin
                 if (drops_expected[i].line == line && drops_expected[i].targets == targets) begin
+                    rank_production(order_id, 0, 0, 0, 0);
                     drops_expected.delete(i);
                     drops_seen++;
                     return;
@@ -548,6 +743,7 @@ module directory_scoreboard
                     entry.sure &= ~bits;
                     entry.maybe &= ~bits;
                     put_entry(group, line, entry);
+                    rank_production(order_id, 0, 0, 0, 0);
                     drops_seen++;
                     return;
                 end
@@ -557,10 +753,18 @@ module directory_scoreboard
         // Match a victim that a completion already asked for
         foreach (victim_wait[i]) begin
             int key = (int'(victim_wait[i].group) << 10) | (int'(victim_wait[i].bank) << 8) | int'(victim_wait[i].set);
-            if (victim_wait[i].line != line && is_member(key, line) && fits(victim_wait[i].group, bi)) begin
-                int group = victim_wait[i].group;
+            if (victim_wait[i].line != line && (is_member(key, line) || evicted_of(victim_wait[i].group, line) != 0)
+                && fits(victim_wait[i].group, bi)) begin
+                int      group = victim_wait[i].group;
+                victim_t victim = victim_wait[i];
+                bit      sure = victim.required && !set_in_doubt(key) && !through_evictions(group, bi);
+                for (int j = 0; j < i; j++) begin
+                    if (set_key(victim_wait[j].group, victim_wait[j].line) == key) sure = 0;
+                end
                 victim_wait.delete(i);
                 apply_victim(group, bi);
+                rank_production(order_id, victim.seq, victim.cycle, 1, sure);
+                if (!sure) order_doubt[key] = 1;
                 return;
             end
         end
@@ -678,11 +882,17 @@ module directory_scoreboard
                     end
                 endcase
             end
+            group.order_id = new_production(lines[i]);
+            for (int channel = 0; channel < CORES; channel++) begin
+                if (back_targets[channel]) depart(channel, group.order_id, SNOOP_BACK_INVAL);
+                if (group.targets[channel]) depart(channel, group.order_id, group.opcode);
+                if (group.grant && group.grant_core == channel) depart(channel, group.order_id, SNOOP_GRANT);
+            end
             if (back_targets != 0) begin
                 if (group.grant || group.targets != 0) begin
                     fail($sformatf("BACK_INVAL of line %h sent with other snoops of that line", lines[i]));
                 end
-                take_back_inval(lines[i], back_targets);
+                take_back_inval(lines[i], back_targets, group.order_id);
             end else begin
                 match_multicast(group, 0);
             end
@@ -713,6 +923,9 @@ module directory_scoreboard
         walk_drops_left.delete();
         walk_drops_known = 0;
         walk_window = 0;
+        clear_order();
+        evicted_bits[0].delete();
+        evicted_bits[1].delete();
     endfunction
 
     // Settle the model once the slice is quiet
@@ -755,6 +968,9 @@ module directory_scoreboard
             fail($sformatf("%s: BACK_INVAL of victim %h never sent", where, victims_settled[0].line));
         end
         compare_with_caches(where);
+        clear_order();
+        evicted_bits[0].delete();
+        evicted_bits[1].delete();
     endfunction
 
     // Every line an L2 holds is tracked, and every tracked sharer holds it

@@ -3280,8 +3280,42 @@ module snoop_filter_tb;
 
     // Random reads with set overflow and back-invalidations
     // Reads only, because an eviction racing a victim leaves the set occupancy uncertain in the model
+    // Case snoop order under load
+    // Eight cores read and evict twelve lines of two sets in every bank at random, so that the sets overflow and
+    // reads victimize lines while the snoops, GRANTs and BACK_INVALs of many reads share each channel. The
+    // scoreboard holds every channel to the order of the results that produced its snoops.
+    localparam int ORDER_WINDOW = 2000;
+    localparam int ORDER_CHECKED_MIN = 4;
+
+    task automatic snoop_order_under_load();
+        string where = "case snoop order under load";
+        int    checked = u_board.order_checked;
+        int    guessed = u_board.order_guessed;
+        pools_shared(12, 2, 15000);
+        for (int c = 0; c < CORES; c++) begin
+            offer_pct[c] = 20 + c * 20 / (CORES - 1);
+            read_pct[c] = 70;
+            unique_pct[c] = 40;
+            credit_delay[c] = 0;
+            ack_delay[c] = 1 + c % 3;
+        end
+        home_ready_pct = 100;
+        all_traffic(1);
+        wait_cycles(ORDER_WINDOW);
+        quiesce(where);
+        flush_all();
+        checked = u_board.order_checked - checked;
+        guessed = u_board.order_guessed - guessed;
+        $display("%s: %0d BACK_INVAL held to the order of their victimizing reads, %0d left out with the victimizing read in doubt",
+                 where, checked, guessed);
+        if (checked < ORDER_CHECKED_MIN) begin
+            fail($sformatf("%s: only %0d BACK_INVAL tied to their victimizing reads, at least %0d needed", where, checked, ORDER_CHECKED_MIN));
+        end
+    endtask
+
     task automatic test_stress();
         start_slice("stress");
+        snoop_order_under_load();
         pools_shared(24, 4, 11000);
         for (int c = 0; c < CORES; c++) begin
             unique_pct[c] = 35;

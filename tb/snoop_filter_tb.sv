@@ -561,6 +561,8 @@ module snoop_filter_tb;
     endtask
 
     // Sustained workload for the throughput figure
+    localparam int LOOKUP_FLOOR = 498;
+
     task automatic test_workload();
         longint lowest;
         longint window = 3000;
@@ -594,6 +596,10 @@ module snoop_filter_tb;
         $display("FIGURE bank_lookups_per_kcycle %0d", lowest * 1000 / window);
         if (lowest * 1000 / window < 500) begin
             $display("workload: lowest bank below the goal of 500 lookups per 1000 cycles");
+        end
+        if (lowest * 1000 / window < LOOKUP_FLOOR) begin
+            fail($sformatf("workload: lowest bank took %0d lookups per 1000 cycles, below the floor of %0d",
+                           lowest * 1000 / window, LOOKUP_FLOOR));
         end
         for (int c = 0; c < CORES; c++) begin
             bank_spread[c] = 0;

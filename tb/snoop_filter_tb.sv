@@ -1213,11 +1213,16 @@ module snoop_filter_tb;
     endtask
 
     // Round robin at one bank
-    // The bank's arbiter serves ten requesters in turn (eight queue heads, staging and the walk), so a channel
-    // that keeps offering to a busy bank waits for at most nine lookups of others between two of its own. A
-    // request is accepted as soon as its queue has a slot, so the acceptances follow the issues. The first four
-    // requests of a channel fill its ingress register and queue at once and are left out.
-    localparam int TURN_LIMIT = 9;
+    // The bank's arbiter serves ten requesters in turn (eight queue heads, staging and the walk). A channel whose
+    // ingress register holds a request for the bank while its queue for the bank is full may be served ahead of
+    // its turn, at most three times between two grants in turn, and reads and evictions keep separate turns. A
+    // channel that keeps offering to a busy bank therefore waits for at most 9 + 3 x 10 = 39 lookups of others in
+    // its class between two of its own. A request is accepted as soon as its queue has a slot, so the acceptances
+    // follow the issues. The first four requests of a channel fill its ingress register and queue at once and are
+    // left out.
+    localparam int ARBITER_REQUESTERS = 10;
+    localparam int AHEAD_OF_TURN = 3;
+    localparam int TURN_LIMIT = ARBITER_REQUESTERS - 1 + AHEAD_OF_TURN * ARBITER_REQUESTERS;
     localparam int TURN_FILL = 4;
 
     int         fair_bank = -1;
@@ -1797,10 +1802,11 @@ module snoop_filter_tb;
     // Case two queued reads beside seven busy channels
     // Channels 1 to 7 stream reads of new lines of bank 0, eight outstanding, and channel 0 sends two reads of bank 0
     // at consecutive edges and nothing else, so both wait in its bank 0 queue with its ingress register empty. The
-    // arbiter serves its ten requesters in turn, so at most the four lookups already in the bank and nine of others
-    // complete ahead of the first read, and at most nine between the two.
-    localparam int QUEUED_AHEAD_LIMIT = 13;
-    localparam int QUEUED_BETWEEN_LIMIT = 9;
+    // busy channels hold their ingress on bank 0 and may be served ahead of their turn, but channel 0 is served in
+    // turn. At most the four lookups already in the bank and 39 of others complete ahead of the first read (43),
+    // and at most 39 between the two. A channel 0 starved past its turn fails here.
+    localparam int QUEUED_AHEAD_LIMIT = 4 + TURN_LIMIT;
+    localparam int QUEUED_BETWEEN_LIMIT = TURN_LIMIT;
 
     task automatic queued_reads_beside_traffic(int rounds);
         string where = "case two queued reads beside seven busy channels";
@@ -1862,11 +1868,11 @@ module snoop_filter_tb;
     // Case reads beside lost read turns
     // Two channels keep reads of one bank outstanding and a third streams evictions to it, while the partner bank of
     // the same issue cycle has reads and evictions of its own, so the read turn alternates and the bank takes an
-    // eviction in every slot it loses. A channel that keeps offering waits for at most nine lookups of others between
+    // eviction in every slot it loses. A channel that keeps offering waits for at most 39 lookups of others between
     // two of its own, and a lookup of the bank is at worst four cycles after the last while the turn alternates, so
-    // the channel takes a lookup within every 40 cycles. A read accepted behind the two reads of its bank queue must
+    // the channel takes a lookup within every 160 cycles. A read accepted behind the two reads of its bank queue must
     // therefore complete within three such spans and the 14 cycles of an uncontended read.
-    localparam int READ_TURN_SPAN = 40;
+    localparam int READ_TURN_SPAN = (TURN_LIMIT + 1) * 4;
     localparam int READ_TURN_WINDOW = 400;
     localparam int READ_TURN_WAIT_LIMIT = 3 * READ_TURN_SPAN + 14;
     localparam int READ_TURN_READS_MIN = READ_TURN_WINDOW / READ_TURN_SPAN - 1;
@@ -2054,10 +2060,11 @@ module snoop_filter_tb;
 
     // Channels outside a changing pair during its walk
     // A bank queue and the ingress register hold three requests, so the fourth read to a bank is taken only
-    // once a queued read has moved to staging. The arbiter serves its ten requesters in turn at one lookup per
-    // two cycles, so three rounds take 60 cycles, which covers the moves to staging and the evictions behind
-    // them. A channel whose req_ready stays low for longer waits for the walk, which takes at least 519 cycles.
-    localparam int WALK_READY_LIMIT = 60;
+    // once a queued read has moved to staging. A channel waits for at most 39 lookups of others between two of
+    // its own at one lookup per two cycles, so three rounds take 240 cycles, which covers the moves to staging and
+    // the evictions behind them. A channel whose req_ready stays low for longer waits for the walk, which takes
+    // at least 519 cycles.
+    localparam int WALK_READY_LIMIT = 3 * (TURN_LIMIT + 1) * 2;
 
     logic [7:0] walk_watch = '0;
     int         walk_low [CORES];

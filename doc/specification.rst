@@ -165,7 +165,7 @@ Top level
 =========
 
 The top (``snoop_filter``) was planned at about 16,000 cells. Its synthesis
-gave 47,894 logic cells (top-route-12). It contains these units:
+gives 47,161 logic cells (top-arbiter-turns). It contains these units:
 
 * Eight request ingress units. Each has an ingress register and a two-entry
   queue per bank, so a request for a busy bank never blocks one for an idle

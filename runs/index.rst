@@ -390,6 +390,26 @@ judged markers.
      -
      -
      -
+   * - top-arbiter-turns
+     - top RTL
+     - grants ahead of turn for waiting ingress registers, eight rules over 20 and 30 seeds: adopted rule 497 at the bench's seed, mean 495.2 over 30 seeds against 495.5 before the repairs; 47,161 logic cells
+     -
+     -
+     -
+     -
+     -
+     - 47,161 logic
+     -
+   * - top-place-5
+     - top
+     - global and detailed placement of the RTL with ordered snoops and grants ahead of turn at 8 threads, floorplan check passed
+     - +29.3
+     - 0
+     -
+     -
+     -
+     - 47,161 logic, 55,938 placed
+     - 68,426 (design)
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -108,8 +108,9 @@ module directory_scoreboard
     // Snoop order per channel
     // Every snoop, GRANT and BACK_INVAL that leaves is tied to the read result that produced it, numbered by its
     // completion, and each channel must see these numbers in order. A BACK_INVAL ranks just behind the snoops of
-    // its victimizing read. That read is known only when the allocation certainly needed a victim and no earlier
-    // allocation of the set is in doubt, so a BACK_INVAL tied by a guess is left out of the check.
+    // its victimizing read. A set and group produce their victims in the order of the allocations that need them,
+    // so the n-th BACK_INVAL of a set belongs to the n-th allocation of the set that needed a victim. The tie is
+    // exact while the model knows which allocations needed one, and every other BACK_INVAL is left out.
     typedef struct packed {
         longint     id;
         longint     cycle;
@@ -226,12 +227,57 @@ module directory_scoreboard
     endfunction
 
     // Victims of a set are tied to their reads exactly while the model knows how full the set is
-    // An allocation that may or may not have needed a victim, or a victim tied by a guess, leaves the set in doubt
-    // until no victim, BACK_INVAL or read of the set is outstanding.
-    function automatic bit set_in_doubt(int key);
-        if (order_doubt.exists(key)) return 1;
+    // A BACK_INVAL tied by a guess, or an entry that leaves the model while a victim of its set may still be on
+    // its way, puts the set in doubt. The doubt ends once no allocation, BACK_INVAL or read of the set is
+    // outstanding, and in the meantime every allocation of the set is kept as one that may need a victim, so
+    // that none is missed.
+    function automatic int first_claim(int key);
         foreach (victim_wait[i]) begin
-            if (set_key(victim_wait[i].group, victim_wait[i].line) == key && !victim_wait[i].required) return 1;
+            if (set_key(victim_wait[i].group, victim_wait[i].line) == key) return i;
+        end
+        return -1;
+    endfunction
+
+    function automatic int claims_in(int key);
+        int count = 0;
+        foreach (victim_wait[i]) begin
+            if (set_key(victim_wait[i].group, victim_wait[i].line) == key) count++;
+        end
+        return count;
+    endfunction
+
+    // Read of the set in the group whose result is still to come
+    function automatic bit reads_open(int group, line_t line);
+        for (int core = 0; core < CORES; core++) begin
+            if (group_of(core) != group) continue;
+            foreach (reads[core][i]) begin
+                if (set_key(group, reads[core][i].line) == set_key(group, line)) return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    // Group whose set holds the victim, or -1 if neither or both could
+    function automatic int victim_group(back_inval_t bi, bit claimed);
+        int found = -1;
+        int count = 0;
+        for (int group = 0; group < 2; group++) begin
+            int key = set_key(group, bi.line);
+            if (!(is_member(key, bi.line) || evicted_of(group, bi.line) != 0) || !fits(group, bi)) continue;
+            if (claimed && first_claim(key) < 0) continue;
+            found = group;
+            count++;
+        end
+        return count == 1 ? found : -1;
+    endfunction
+
+    // Victim of the set that may have left the directory already, before the eviction that the model applies
+    // A read still to complete looked up after the eviction took effect, so only a waiting allocation or
+    // BACK_INVAL can hold such a victim.
+    function automatic bit victim_pending(int group, line_t line);
+        if (first_claim(set_key(group, line)) >= 0) return 1;
+        foreach (bi_wait[i]) begin
+            if (set_key(group, bi_wait[i].line) == set_key(group, line)) return 1;
         end
         return 0;
     endfunction
@@ -331,6 +377,9 @@ module directory_scoreboard
                 end
                 entry.sure[core] = 0;
                 entry.maybe[core] = 0;
+                if ((entry.sure | entry.maybe) == 0 && victim_pending(group, line)) begin
+                    order_doubt[set_key(group, line)] = 1;
+                end
                 put_entry(group, line, entry);
             end
         end
@@ -369,6 +418,7 @@ module directory_scoreboard
             foreach (lines[i]) begin
                 put_entry(group, lines[i], '0);
             end
+            order_doubt[key] = 1;
         end
     endfunction
 
@@ -634,6 +684,9 @@ module directory_scoreboard
         int      maybe_count = 0;
         int      waiting = 0;
         int      waiting_sure = 0;
+        bit      full;
+        bit      required;
+        bit      first_wait = 1;
         victim_t victim;
         line_t   list [$];
         if (members.exists(key)) begin
@@ -653,31 +706,37 @@ module directory_scoreboard
         end
 
         // Count room only past the victims that are certain, because an allocation in doubt may have found a free way
-        if (sure_count + maybe_count - waiting_sure < ways_in(group)) begin
+        full = sure_count + maybe_count - waiting_sure >= ways_in(group);
+        required = sure_count - waiting >= ways_in(group);
+        if (!full && !order_doubt.exists(key)) begin
             return;
         end
-        if (no_victims) begin
+        if (full && no_victims) begin
             fail($sformatf("allocation of line %h would need a victim in a run whose sets never overflow", line));
         end
 
         // Take a back-invalidation that already arrived for this set
+        // It belongs to this allocation exactly if no earlier one of the set waits and either this one certainly
+        // needed a victim or no read of the set is still to complete.
         foreach (bi_wait[i]) begin
-            if ((is_member(key, bi_wait[i].line) || evicted_of(group, bi_wait[i].line) != 0) && fits(group, bi_wait[i])) begin
+            bit same_set = set_key(group, bi_wait[i].line) == key;
+            if (same_set && (is_member(key, bi_wait[i].line) || evicted_of(group, bi_wait[i].line) != 0) && fits(group, bi_wait[i])) begin
                 back_inval_t bi = bi_wait[i];
-                bit          sure = (sure_count - waiting >= ways_in(group)) && waiting == 0 && !set_in_doubt(key)
-                                    && !through_evictions(group, bi);
+                bit          exact = first_wait && waiting == 0 && !order_doubt.exists(key) && victim_group(bi, 0) == group
+                                     && !through_evictions(group, bi) && (required || !reads_open(group, line));
                 bi_wait.delete(i);
                 apply_victim(group, bi);
-                rank_production(bi.order_id, seq, cycle, 1, sure);
-                if (!sure) order_doubt[key] = 1;
+                rank_production(bi.order_id, seq, cycle, 1, exact);
+                if (!exact) order_doubt[key] = 1;
                 return;
             end
+            if (set_key(0, bi_wait[i].line) == (key & 1023)) first_wait = 0;
         end
         victim.line = line;
         victim.group = group[0];
         victim.bank = line_bank(line);
         victim.set = line_set(line);
-        victim.required = (sure_count - waiting >= ways_in(group));
+        victim.required = required;
         victim.seq = seq;
         victim.cycle = cycle;
         victim_wait.push_back(victim);
@@ -750,21 +809,35 @@ module directory_scoreboard
             end
         end
 
-        // Match a victim that a completion already asked for
-        foreach (victim_wait[i]) begin
-            int key = (int'(victim_wait[i].group) << 10) | (int'(victim_wait[i].bank) << 8) | int'(victim_wait[i].set);
-            if (victim_wait[i].line != line && (is_member(key, line) || evicted_of(victim_wait[i].group, line) != 0)
-                && fits(victim_wait[i].group, bi)) begin
-                int      group = victim_wait[i].group;
-                victim_t victim = victim_wait[i];
-                bit      sure = victim.required && !set_in_doubt(key) && !through_evictions(group, bi);
-                for (int j = 0; j < i; j++) begin
-                    if (set_key(victim_wait[j].group, victim_wait[j].line) == key) sure = 0;
+        // Match the oldest allocation of the victim's set that still waits
+        // The tie is exact if that allocation certainly needed a victim, or if it is the only one waiting and no
+        // read of the set is still to complete.
+        for (int group = 0; group < 2; group++) begin
+            int key = set_key(group, line);
+            int index = -1;
+            bit oldest = 1;
+            if (!(is_member(key, line) || evicted_of(group, line) != 0) || !fits(group, bi)) continue;
+            foreach (victim_wait[i]) begin
+                if (set_key(victim_wait[i].group, victim_wait[i].line) != key) continue;
+                if (victim_wait[i].line != line) begin
+                    index = i;
+                    break;
                 end
-                victim_wait.delete(i);
+                oldest = 0;
+            end
+            if (index >= 0) begin
+                victim_t victim = victim_wait[index];
+                bit      exact = oldest && !order_doubt.exists(key) && victim_group(bi, 1) == group
+                                 && !through_evictions(group, bi)
+                                 && (victim.required || claims_in(key) == 1 && !reads_open(group, line));
+                victim_wait.delete(index);
                 apply_victim(group, bi);
-                rank_production(order_id, victim.seq, victim.cycle, 1, sure);
-                if (!sure) order_doubt[key] = 1;
+                rank_production(order_id, victim.seq, victim.cycle, 1, exact);
+                if (!exact) order_doubt[key] = 1;
+                if (trace) begin
+                    $display("board %0d: BACK_INVAL %h tied to the allocation of %h at cycle %0d, exact %0d",
+                             cycle, line, victim.line, victim.cycle, exact);
+                end
                 return;
             end
         end

@@ -3291,14 +3291,15 @@ module snoop_filter_tb;
         end
     endtask
 
-    // Random reads with set overflow and back-invalidations
-    // Reads only, because an eviction racing a victim leaves the set occupancy uncertain in the model
     // Case snoop order under load
     // Eight cores read and evict twelve lines of two sets in every bank at random, so that the sets overflow and
     // reads victimize lines while the snoops, GRANTs and BACK_INVALs of many reads share each channel. The
-    // scoreboard holds every channel to the order of the results that produced its snoops.
-    localparam int ORDER_WINDOW = 2000;
-    localparam int ORDER_CHECKED_MIN = 4;
+    // scoreboard holds every channel to the order of the results that produced its snoops. An eviction racing a
+    // victim leaves the model unsure which allocation a later BACK_INVAL of the set belongs to until the slice is
+    // quiet, so the traffic runs in short rounds with a drain after each.
+    localparam int ORDER_ROUNDS = 6;
+    localparam int ORDER_WINDOW = 400;
+    localparam int ORDER_CHECKED_MIN = 16;
 
     task automatic snoop_order_under_load();
         string where = "case snoop order under load";
@@ -3313,9 +3314,11 @@ module snoop_filter_tb;
             ack_delay[c] = 1 + c % 3;
         end
         home_ready_pct = 100;
-        all_traffic(1);
-        wait_cycles(ORDER_WINDOW);
-        quiesce(where);
+        for (int round = 0; round < ORDER_ROUNDS; round++) begin
+            all_traffic(1);
+            wait_cycles(ORDER_WINDOW);
+            quiesce(where);
+        end
         flush_all();
         checked = u_board.order_checked - checked;
         guessed = u_board.order_guessed - guessed;
@@ -3739,6 +3742,8 @@ module snoop_filter_tb;
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         $display("test %s finished at cycle %0d, %0d completions checked", test_name, cycle, u_board.reads_checked);
+        $display("snoop order: %0d BACK_INVAL checked against their victimizing reads, %0d left out", u_board.order_checked,
+                 u_board.order_guessed);
         $display("BENCH PASS");
         $finish;
     end

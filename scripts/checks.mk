@@ -69,3 +69,25 @@ survivors-bad:
 	  if [ $$status -ne 1 ]; then echo "survivors-bad: expected $$variant to fail the comparison (exit 1), got exit $$status"; exit 1; fi; \
 	done
 	@echo "survivors-bad: both copies failed the comparison, as they must"
+
+# Hold the workload run at the sign-off bench's seed to a floor on the lowest bank's figure
+# This stays outside CI and the sign-off bench, whose runs must all pass for the mutant check to run.
+WORKLOAD_FLOOR ?= 498
+FLOOR_WORK = build/workload_floor
+
+.PHONY: workload-floor
+workload-floor:
+	@echo "workload-floor: building the top bench with assertions in $(FLOOR_WORK)"
+	rm -rf $(FLOOR_WORK)
+	mkdir -p $(FLOOR_WORK)
+	files=$$($(PYTHON) -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'); \
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module snoop_filter_tb \
+	  --Mdir $(FLOOR_WORK) -o bench -j $(THREADS) --output-split-cfuncs 1000 -CFLAGS -O0 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE=" \
+	  scripts/survivors/cell_models.sv rtl/macros/*.v $$files > $(FLOOR_WORK)/build.log 2>&1
+	@echo "workload-floor: workload run at seed 1 with a floor of $(WORKLOAD_FLOOR) lookups per 1,000 cycles"
+	$(FLOOR_WORK)/bench +verilator+seed+1 +test=workload +workload_floor=$(WORKLOAD_FLOOR) +period_ns=1.25 \
+	  > $(FLOOR_WORK)/run.log 2>&1 || true
+	grep -E "FIGURE bank_lookups|BENCH" $(FLOOR_WORK)/run.log
+	tail -1 $(FLOOR_WORK)/run.log | grep -q "^BENCH PASS"

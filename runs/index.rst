@@ -410,6 +410,16 @@ judged markers.
      -
      - 47,161 logic, 55,938 placed
      - 68,426 (design)
+   * - bench-5
+     - top RTL
+     - make bench on the RTL with ordered snoops and grants ahead of turn: bench passed, coverage 99.3% / 97.9%, mutants 28 of 30 and 13 of 20, workload 497 (make workload-floor fails against 498)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -11,40 +11,25 @@ partition `filter_bank`. The design is not signed off.
 
 ![Routed top level: four banks in a row over the spine](runs/images/snoop_filter_routed_13.png)
 
-The picture shows the routed top of top-route-13, built before the repairs
-described below: the four banks in blue, the two register files low in the
-spine near its ends, scan flops in orange.
+The picture shows the routed top of top-route-13 (RTL of commit 8cb18cd): the
+four banks in blue, the two register files low in the spine near its ends,
+scan flops in orange.
 
 ## Targets and results
 
-The RTL was changed after the freeze to mend faults found at the ports and
-against the requirements: one MBIST_START started MBIST twice, a ring access
-answered across a core reset returned the value from before it,
-`ring_out_valid` stayed high into a ring reset, parked reads and waiting
-ingress registers were served out of turn, reads and evictions shared one
-round-robin pointer, a pairing walk took every bank slot, a victim's
-BACK_INVAL left after later snoops of its channel, an ECC injection was lost
-to the bank's next lookup of its set, the bank's lookup assertion failed on a
-legal read, and the scan chains entered the banks without a lockup latch. Each
-behavioural repair has a testbench case that fails on the RTL before it
-(bench-4), and the scan trace now requires the entry latch and was seen to
-fail without it (top-place-4).
+The bank is laid out from the current RTL (bank-route-4) and ends SIGNOFF
+PASS in every mode. The top is not yet laid out from the current RTL. Its
+last layout, top-route-13, was built from commit 8cb18cd, so the figures
+marked "top-route-13" below hold for that layout only, and the top's
+sign-off on the current RTL is still to run. The current top is synthesized
+and placed in top-place-5.
 
-The bank was laid out again from its repaired RTL (bank-route-4) and ends
-SIGNOFF PASS in every mode. The top has not yet been laid out from the
-repaired RTL. Its layout of top-route-13 and the layout figures marked
-"before the repairs" below were built from the RTL of commit 8cb18cd and do
-not hold for the current RTL, so the top's sign-off on the current RTL is
-still to run. The repaired top synthesized to 47,915 logic cells in
-top-place-4 (commit 717ddba) and to 47,400 in the CI build of commit 36db696,
-whose staging change is small, so the synthesis alone moves the count by
-several hundred cells.
-
-The arbiter's repair costs throughput. With all ten requesters served in
-turn, as the specification requires, the workload figure is 488 lookups per
-bank per 1,000 cycles against 498 before the repairs, which served waiting
-ingress registers first at the cost of starving the others. The pending goals
-row gives the figures.
+The workload figure is 497 lookups per bank per 1,000 cycles at the bench's
+seed, against the goal of 500 and the floor of 498 that `make
+workload-floor` holds it to. Each pair of banks issues at most one read per
+issue cycle, and the workload asks half reads, so the read turn runs at its
+limit and every lost slot is a bank that holds only reads while its partner
+takes the turn (top-arbiter-turns).
 
 The mutants row is a `tool:` row. Three of the seven control survivors only
 change a clock gate's enable, which the mutant check replaces when its proof
@@ -62,37 +47,36 @@ flow and will serve the top's next layout.
 
 The RTL was frozen at commit 12709af. An RTL change after it needs a reason
 from a report, a review finding or a failing test, named in its commit and
-run record. Commit 8cb18cd forms the completion queue's next count and
-pointers ahead of `home_ready` for the placed timing, and `make equiv-queue`
-proves the queue equal to its form at the freeze. The repairs above follow
-from the failing cases of bench-4 and are listed there with their commits.
+run record (bench-4 and bench-5 list the failing cases and their commits).
+`make equiv-queue` proves the completion queue equal to its form at the
+freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,468 synthesized at WAYS 8 (26,086 synthesized at 12) | bank-route-4, bank-synthesis-ways |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,915 logic cells synthesized (47,400 in the CI build of commit 36db696); before the repairs 47,894, and 76,256 after the route ECO | top-place-4, top-route-13 |
-| Lookups per bank per 1,000 cycles | at least 500 | 488 (498 before the repairs) | bench-4 |
-| Request to snoop port | at most 14 cycles | 13 | bench-4 |
-| Pairing change per bank | at most 600 cycles | 554 | bench-4 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,161 logic cells synthesized; top-route-13: 76,256 after the route ECO | top-place-5, top-route-13 |
+| Lookups per bank per 1,000 cycles | at least 500 (floor 498) | 497 | bench-5 |
+| Request to snoop port | at most 14 cycles | 13 | bench-5 |
+| Pairing change per bank | at most 600 cycles | 553 | bench-5 |
 | Bank setup / hold slack, every mode | 0 or better | +92.7 ps / +11.6 ps | bank-route-4 |
-| Top setup / hold slack, every mode | 0 or better | before the repairs: +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
-| Top placed setup WNS | -62 ps or better | +6.8 ps (ideal clocks; +5.5 ps before the repairs) | top-place-4 |
-| SLVT share of cells | at most 28% | before the repairs: 12.1% bank, 7.4% top, 9.6% slice | top-route-13 (bank of bank-route-3) |
+| Top setup / hold slack, every mode | 0 or better | top-route-13: +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
+| Top placed setup WNS | -62 ps or better | +29.3 ps (ideal clocks) | top-place-5 |
+| SLVT share of cells | at most 28% | top-route-13: 12.1% bank, 7.4% top, 9.6% slice | top-route-13 (bank of bank-route-3) |
 | Bank outline | 1.6:1 at 54% | 1.607:1 at 53.9% | bank-route-4 |
-| Channels between banks | at most 12 um | before the repairs: 8.1 um | top-route-13 |
-| Scan chains | 16, balanced within 2% | before the repairs: 16 of 947 to 949 flops (bank chain and top segment) | top-route-13 |
-| core_clk skew at the ports | at most 62.5 ps | bank: 51.5 ps at SS; top before the repairs: 40.2 ps at SS | bank-route-4, top-route-13 |
-| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; before the repairs 1.54% top and 2.20% slice | bank-route-4, top-route-13 |
-| Idle power | at most 15% of full load | before the repairs: standard cells 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |
-| Scan wire | at most 3% of routed wire | before the repairs: 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
-| Line / branch coverage | at least 90% | 99.3% / 97.8% | bench-4 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 27 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | bench-4, bank-route-4 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: not run on the repaired RTL (before the repairs SIGNOFF OPEN, mutants and goals pending) | bank-route-4, top-route-13 |
+| Channels between banks | at most 12 um | 8.1 um | top-place-5 |
+| Scan chains | 16, balanced within 2% | top segments of 604 or 605 flops; top-route-13: 16 of 947 to 949 flops (bank chain and top segment) | top-place-5, top-route-13 |
+| core_clk skew at the ports | at most 62.5 ps | bank: 51.5 ps at SS; top-route-13: 40.2 ps at SS | bank-route-4, top-route-13 |
+| Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; top-route-13: 1.54% top and 2.20% slice | bank-route-4, top-route-13 |
+| Idle power | at most 15% of full load | top-route-13: standard cells 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |
+| Scan wire | at most 3% of routed wire | top-route-13: 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
+| Line / branch coverage | at least 90% | 99.3% / 97.9% | bench-5 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | bench-5, bank-route-4 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: not run on the current RTL (top-route-13: SIGNOFF OPEN, mutants and goals pending) | bank-route-4, top-route-13 |
 
 `signoff/pending` lists every open item with its figure. The largest are the
-control mutants, the workload throughput, and WAYS (12 comes nearest the
+top's layout, the control mutants, the workload throughput, and WAYS (12 comes nearest the
 planned bank size but needs a second bank floorplan and 26 macros against the
-18 of the requirements). Weaknesses found and not mended are listed in bench-4.
+18 of the requirements). Weaknesses found and not mended are listed in bench-4 and bench-5.
 
 ## What you need
 
@@ -119,6 +103,7 @@ checks of both levels. `make ci` fails when either stream fails.
 | `make bench` | testbench, line and branch coverage, and mutants through `signoff` |
 | `make survivors` | port traces of hand-made copies of the seven control mutant survivors against the unmodified RTL over the twelve runs (`survivors-bad` must fail) |
 | `make model` | the two Murphi protocol models (outside CI) |
+| `make workload-floor` | the workload run at the sign-off bench's seed held to a floor of 498 lookups per bank per 1,000 cycles (outside CI; it fails at 497, see `signoff/pending`) |
 | `make bank-final` | bank to GDS with its views, one corner a session |
 | `make top-final` | top to GDS with the banks' layout, and its views, after the route ECO |
 | `make top-eco` | repair of slew, load, setup (threshold swaps and sizing only) and hold on the routed top's extracted wires, with stronger drivers for slow data and clock nets, and the changed nets routed again; a second pass on the first one's extracted wires also delays early clock-gated groups of core_clk port registers and splits a slow clock net |

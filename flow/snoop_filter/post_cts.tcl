@@ -121,4 +121,64 @@ foreach root [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Delay the scan inputs into the banks' entry lockup latches
+# Each latch takes its chain straight from a scan_in port and closes on the rising edge at its leaf, up to
+# 130 ps after the mean register arrival that the port's input delay counts from. The resizer's hold repair
+# left latch inputs alone in top-place-5's clock tree (stuck at -120.6 ps after 9,750 iterations), so a chain
+# of buffers goes in ahead of each latch, sized from its hold slack at about 14 ps a buffer and topped up
+# until the slack reaches the margin. The port delays count from the built tree, as in the repair below.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set entry_hold_margin 30.0
+set entry_buffer_delay 14.0
+set entry_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set entry_latches {}
+foreach latch [$block getInsts] {
+  if {[string match {scan_lockup_entry*u_latch} [$latch getName]]} {
+    lappend entry_latches $latch
+  }
+}
+
+proc delay_entry {block latch count} {
+  set data [$latch findITerm D]
+  set location [$latch getLocation]
+  for {set i 0} {$i < $count} {incr i} {
+    set input [$data getNet]
+    set name "scan_entry_hold_[incr ::entry_hold_count]"
+    set buffer [odb::dbInst_create $block $::entry_buffer $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $data disconnect
+    $data connect $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set ::entry_hold_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set short 0
+  foreach latch $entry_latches {
+    set slack [get_property [get_pins "[$latch getName]/D"] slack_min]
+    if {$slack < $entry_hold_margin} {
+      delay_entry $block $latch [expr {max(1, int(ceil(($entry_hold_margin - $slack) / $entry_buffer_delay)))}]
+      incr short
+    }
+  }
+  if {$short == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach latch $entry_latches {
+  puts [format "Scan entry: %s hold slack %.1f ps" [$latch getName] [get_property [get_pins "[$latch getName]/D"] slack_min]]
+}
+puts "Scan entry: $::entry_hold_count hold buffers ahead of [llength $entry_latches] entry latches"
+detailed_placement
+estimate_parasitics -placement
+
 source $::env(FLOW_COMMON)/post_cts.tcl

@@ -142,13 +142,13 @@ foreach latch [$block getInsts] {
   }
 }
 
-proc delay_entry {block latch count} {
+proc delay_entry {block latch count master} {
   set data [$latch findITerm D]
   set location [$latch getLocation]
   for {set i 0} {$i < $count} {incr i} {
     set input [$data getNet]
     set name "scan_entry_hold_[incr ::entry_hold_count]"
-    set buffer [odb::dbInst_create $block $::entry_buffer $name]
+    set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $data disconnect
     $data connect $output
@@ -165,7 +165,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach latch $entry_latches {
     set slack [get_property [get_pins "[$latch getName]/D"] slack_min]
     if {$slack < $entry_hold_margin} {
-      delay_entry $block $latch [expr {max(1, int(ceil(($entry_hold_margin - $slack) / $entry_buffer_delay)))}]
+      delay_entry $block $latch [expr {max(1, int(ceil(($entry_hold_margin - $slack) / $entry_buffer_delay)))}] $entry_buffer
       incr short
     }
   }

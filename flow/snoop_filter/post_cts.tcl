@@ -127,6 +127,8 @@ estimate_parasitics -placement
 # left latch inputs alone in top-place-5's clock tree (stuck at -120.6 ps after 9,750 iterations), so a chain
 # of buffers goes in ahead of each latch, sized from its hold slack at about 14 ps a buffer and topped up
 # until the slack reaches the margin. The port delays count from the built tree, as in the repair below.
+# The buffers are kept from the resizer, whose setup repair sized them up to x6 SLVT in the next tree and left
+# the latches at -36.5 ps of hold, because the latches borrow time and their inputs stay under the setup margin.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -156,6 +158,8 @@ proc delay_entry {block latch count master} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation [lindex $location 0] [lindex $location 1]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $output setDoNotTouch 1
   }
 }
 

@@ -420,6 +420,16 @@ judged markers.
      -
      -
      -
+   * - top-cts-5
+     - top
+     - clock tree from top-place-5 at 8 threads, three tries: the flow cannot repair hold at the scan entry latches (-120.6 ps); buffers ahead of them, kept from the resizer; the third try not finished
+     - 0.0
+     - 0
+     - -36.5 (try 2)
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -22,7 +22,10 @@ PASS in every mode. The top is not yet laid out from the current RTL. Its
 last layout, top-route-13, was built from commit 8cb18cd, so the figures
 marked "top-route-13" below hold for that layout only, and the top's
 sign-off on the current RTL is still to run. The current top is synthesized
-and placed in top-place-5.
+and placed in top-place-5. Its clock tree (top-cts-5) showed that the flow's
+hold repair leaves the banks' scan entry latches alone, so the post-tree
+script now puts buffers ahead of them and keeps them from the resizer; the
+tree with that script has not yet been completed.
 
 The workload figure is 497 lookups per bank per 1,000 cycles at the bench's
 seed, against the goal of 500 and the floor of 498 that `make

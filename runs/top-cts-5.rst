@@ -37,7 +37,15 @@ came 120 to 130 ps after that mean::
        in a report of the saved tree). The run was stopped after the tree.
    * - 3
      - the same buffers and nets marked do-not-touch (commit 695e9d7)
-     - started; not finished when this record was written
+     - stopped at the second buffer of the first latch:
+       ``[ERROR ODB-0372] Attempt to disconnect iterm
+       scan_lockup_entry\[0\].u_lockup.u_latch/D of dont_touch net
+       scan_entry_hold_1_net``
+   * - 4
+     - the buffers marked as they go in, their nets once every chain is built
+     - checked only on a tree saved before any repair, in a session of its
+       own: 163 buffers, 163 nets marked, hold slack 53.7 ps at entry latch
+       10, no error; the flow run is still to come
 
 The tree of try 2 otherwise repaired setup to 0 ps (504 cells resized, 360
 of them threshold swaps, 55 buffers), with 22 endpoints still under the margin,

@@ -159,7 +159,6 @@ proc delay_entry {block latch count master} {
     $buffer setLocation [lindex $location 0] [lindex $location 1]
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
-    $output setDoNotTouch 1
   }
 }
 
@@ -182,6 +181,15 @@ foreach latch $entry_latches {
   puts [format "Scan entry: %s hold slack %.1f ps" [$latch getName] [get_property [get_pins "[$latch getName]/D"] slack_min]]
 }
 puts "Scan entry: $::entry_hold_count hold buffers ahead of [llength $entry_latches] entry latches"
+
+# Keep the chains' nets from the resizer too, once every buffer is in
+foreach latch $entry_latches {
+  set net [[$latch findITerm D] getNet]
+  while {[string match scan_entry_hold_* [$net getName]]} {
+    $net setDoNotTouch 1
+    set net [[[driving_inst $net] findITerm A] getNet]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -422,7 +422,7 @@ judged markers.
      -
    * - top-cts-5
      - top
-     - clock tree from top-place-5 at 8 threads, three tries: the flow cannot repair hold at the scan entry latches (-120.6 ps); buffers ahead of them, kept from the resizer; the third try not finished
+     - clock tree from top-place-5 at 8 threads, four tries: the flow cannot repair hold at the scan entry latches (-120.6 ps); buffers ahead of them, kept from the resizer; the fourth checked on a saved tree only
      - 0.0
      - 0
      - -36.5 (try 2)

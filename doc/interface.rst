@@ -387,12 +387,15 @@ A ``PAIR_LOCK`` write with a value different from the requested pairing
 starts a pairing change. Bit [8] stays high until the new pairing is active,
 which takes at most 600 cycles after the reads in flight have drained, the
 back-invalidation queue has emptied and the changing pairs' cores have
-acknowledged every BACK_INVAL, when no line must be dropped. You write
+acknowledged every BACK_INVAL, when no line must be dropped and no eviction
+reaches the banks during the walk. Each eviction that a bank takes during its
+walk adds at most two cycles. You write
 ``PAIR_LOCK`` only while bit [8] is low. A write that changes several pairs
 walks the banks once per changed pair, in ascending pair order, each walk
 under the groups that the earlier ones left. The whole new pairing takes
 effect at once when bit [8] falls. Each walk takes at most 600 cycles without
-drops, so reads stop for up to 600 cycles for each changed pair.
+drops and without evictions, and two cycles more for each eviction that a bank
+takes meanwhile, so reads stop that long for each changed pair.
 
 ``ECC_INJECT`` stays armed until used. The write of the next lookup or pairing
 walk step in the selected bank flips data bit 0 (and bit 1 for code 2) of

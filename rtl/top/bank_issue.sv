@@ -4,7 +4,7 @@ module bank_issue
     import sf_pkg::*;
 #(
     parameter int BANK        = 0,
-    parameter int EARLY_LIMIT = 15
+    parameter int EARLY_LIMIT = 31
 ) (
     input  logic                             clk,
     input  logic                             reset,

@@ -184,14 +184,14 @@ gives 47,161 logic cells (top-arbiter-turns). It contains these units:
   serves its ten requesters in turn, with one exception. A channel whose
   ingress register holds a request for the bank while its queue for that bank
   is full holds back its requests for every other bank, so it may be served
-  ahead of its turn, at most 31 times between two grants in turn. Such
+  ahead of its turn, at most 15 times between two grants in turn. Such
   grants take the waiting channels in turn from a pointer that both classes
   share, and leave the class's own turn where it is. Reads and evictions take
   their turns in two round-robin orders, each with its own pointer and count,
   so an eviction that a bank takes while its partner holds the read turn never
   moves a waiting read's turn. A requester that keeps offering to a bank waits
-  for at most 319 lookups of others in its class between two of its own (nine
-  in turn and 31 ahead of each of the ten turns). Parked reads and walk
+  for at most 159 lookups of others in its class between two of its own (nine
+  in turn and 15 ahead of each of the ten turns). Parked reads and walk
   steps are served in turn only. The
   parked reads of a bank are taken in turn over the 64 staging entries
   (numbered 8 x channel + slot): in every fourth cycle the bank's staging head
@@ -504,7 +504,7 @@ A step drops at most one line, because it owns one race-table entry and one
 queue slot. When more drops remain in the set, the result is ``again`` and the
 step repeats the set. Without drops, a bank's walk takes 256 steps of two
 cycles plus 7 cycles of pipeline, 519 cycles, within the required 600. With
-traffic, each step waits for at most 319 lookups of others. With drops, each
+traffic, each step waits for at most 159 lookups of others. With drops, each
 drop adds a step, and the walk waits for race-table entries while
 fewer than four are free, so its length is then bounded by the cores'
 acknowledgements.

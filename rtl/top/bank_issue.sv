@@ -4,7 +4,7 @@ module bank_issue
     import sf_pkg::*;
 #(
     parameter int BANK        = 0,
-    parameter int EARLY_LIMIT = 31
+    parameter int EARLY_LIMIT = 15
 ) (
     input  logic                             clk,
     input  logic                             reset,
@@ -218,13 +218,13 @@ module bank_issue
 
         assign request = candidate_request[candidate];
 
-        // Serve a channel whose ingress register waits on this bank ahead of its turn, at most EARLY_LIMIT times
-        // between two grants in turn
+        // Serve a channel whose ingress register waits on this bank ahead of its turn, while early grants are left
+        // of the EARLY_LIMIT that each grant in turn restores
         // A waiting ingress register holds back the channel's requests for the other banks, so serving it first
         // keeps their slots filled. Such grants take the waiting channels in the order of a pointer that both
         // classes share, and leave the class's turn where it is, which bounds every requester's wait.
         assign waiting_request = request & {2'b00, head_waiting};
-        assign early           = waiting_request != '0 && early_count[candidate] != EARLY_W'(EARLY_LIMIT);
+        assign early           = waiting_request != '0 && early_count[candidate] != '0;
 
         // Pick the lowest request at or above the pointer, else the lowest overall
         assign masked_request = early ? waiting_request & early_mask : request & priority_mask[candidate];
@@ -335,13 +335,13 @@ module bank_issue
     always_ff @(posedge clk) begin
         if (reset) begin
             priority_mask <= '1;
-            early_count   <= '0;
+            early_count   <= {CANDIDATES{EARLY_W'(EARLY_LIMIT)}};
             early_mask    <= '1;
         end else if (open_slot) begin
             priority_mask[picked] <= candidate_priority[picked];
             if (candidate_any[picked]) begin
                 early_mask          <= candidate_after[picked];
-                early_count[picked] <= candidate_early[picked] ? early_count[picked] + EARLY_W'(1) : '0;
+                early_count[picked] <= candidate_early[picked] ? early_count[picked] - EARLY_W'(1) : EARLY_W'(EARLY_LIMIT);
             end
         end
     end

@@ -892,17 +892,19 @@ them.
 A Python reference model implements this specification, including the SEC-DED
 code and the victim pointer. The self-checking top testbench is written from
 the interface specification. Its workload run keeps all eight channels
-offering requests spread over the four banks, half reads and half evictions,
-with no back-invalidation in the window and the home agent always ready.
-Each channel visits the banks in rotation, starting at bank (c mod 4), and
-keeps within the limit of 8 reads outstanding. With independent random banks
+offering a request in every cycle, spread over the four banks, half reads
+(half of them READ_UNIQUE) and half evictions, with no back-invalidation and
+the home agent always ready. Each channel reads and evicts 64 private lines,
+16 in each bank, visits the banks in rotation, starting at bank (c mod 4),
+and keeps within the limit of 8 reads outstanding. With independent random banks
 the cycle model (``model/throughput.py --pattern random``, three seeds of
 20,000 cycles) reaches only about 460 per bank, because a request for a full
 bank queue holds its channel's ingress register. The workload run
-prints ``FIGURE bank_lookups_per_kcycle N``, the lowest bank's accepted
-lookups per 1,000 ``core_clk`` cycles in the steady-state window, against a
-goal of at least 500. The same run gives the activity for power and IR
-analysis.
+counts each bank's accepted lookups over 30,000 ``core_clk`` cycles after
+3,000 cycles of warm-up and prints ``FIGURE bank_lookups_per_kcycle N``, the
+lowest bank's count per 1,000 cycles. The run fails below 498, and the goal
+is at least 500. The first 3,000 cycles of the count give the activity for
+power and IR analysis.
 
 The cases found in review and the tests that cover them are listed in the
 design review table.

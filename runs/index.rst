@@ -430,6 +430,16 @@ judged markers.
      -
      -
      -
+   * - top-early-limit
+     - top RTL
+     - early-grant limits 3, 15, 31 and unlimited over 30,000 cycles: with 64 private lines per channel limit 15 keeps 498.2 or more over 40 seeds (limit 3: 497.0 at seed 6); with 256 lines no limit reaches 498; limit 15 as a count of grants left, 47,272 logic cells
+     -
+     -
+     -
+     -
+     -
+     - 47,272 logic
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

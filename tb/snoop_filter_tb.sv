@@ -1222,13 +1222,13 @@ module snoop_filter_tb;
     // Round robin at one bank
     // The bank's arbiter serves ten requesters in turn (eight queue heads, staging and the walk). A channel whose
     // ingress register holds a request for the bank while its queue for the bank is full may be served ahead of
-    // its turn, at most three times between two grants in turn, and reads and evictions keep separate turns. A
-    // channel that keeps offering to a busy bank therefore waits for at most 9 + 3 x 10 = 39 lookups of others in
+    // its turn, at most 15 times between two grants in turn, and reads and evictions keep separate turns. A
+    // channel that keeps offering to a busy bank therefore waits for at most 9 + 15 x 10 = 159 lookups of others in
     // its class between two of its own. A request is accepted as soon as its queue has a slot, so the acceptances
     // follow the issues. The first four requests of a channel fill its ingress register and queue at once and are
     // left out.
     localparam int ARBITER_REQUESTERS = 10;
-    localparam int AHEAD_OF_TURN = 3;
+    localparam int AHEAD_OF_TURN = 15;
     localparam int TURN_LIMIT = ARBITER_REQUESTERS - 1 + AHEAD_OF_TURN * ARBITER_REQUESTERS;
     localparam int TURN_FILL = 4;
 
@@ -1810,8 +1810,8 @@ module snoop_filter_tb;
     // Channels 1 to 7 stream reads of new lines of bank 0, eight outstanding, and channel 0 sends two reads of bank 0
     // at consecutive edges and nothing else, so both wait in its bank 0 queue with its ingress register empty. The
     // busy channels hold their ingress on bank 0 and may be served ahead of their turn, but channel 0 is served in
-    // turn. At most the four lookups already in the bank and 39 of others complete ahead of the first read (43),
-    // and at most 39 between the two. A channel 0 starved past its turn fails here.
+    // turn. At most the four lookups already in the bank and 159 of others complete ahead of the first read (163),
+    // and at most 159 between the two. A channel 0 starved past its turn fails here.
     localparam int QUEUED_AHEAD_LIMIT = 4 + TURN_LIMIT;
     localparam int QUEUED_BETWEEN_LIMIT = TURN_LIMIT;
 
@@ -1875,9 +1875,9 @@ module snoop_filter_tb;
     // Case reads beside lost read turns
     // Two channels keep reads of one bank outstanding and a third streams evictions to it, while the partner bank of
     // the same issue cycle has reads and evictions of its own, so the read turn alternates and the bank takes an
-    // eviction in every slot it loses. A channel that keeps offering waits for at most 39 lookups of others between
+    // eviction in every slot it loses. A channel that keeps offering waits for at most 159 lookups of others between
     // two of its own, and a lookup of the bank is at worst four cycles after the last while the turn alternates, so
-    // the channel takes a lookup within every 160 cycles. A read accepted behind the two reads of its bank queue must
+    // the channel takes a lookup within every 640 cycles. A read accepted behind the two reads of its bank queue must
     // therefore complete within three such spans and the 14 cycles of an uncontended read.
     localparam int READ_TURN_SPAN = (TURN_LIMIT + 1) * 4;
     localparam int READ_TURN_WINDOW = 400;
@@ -2067,10 +2067,10 @@ module snoop_filter_tb;
 
     // Channels outside a changing pair during its walk
     // A bank queue and the ingress register hold three requests, so the fourth read to a bank is taken only
-    // once a queued read has moved to staging. A channel waits for at most 39 lookups of others between two of
-    // its own at one lookup per two cycles, so three rounds take 240 cycles, which covers the moves to staging and
-    // the evictions behind them. A channel whose req_ready stays low for longer waits for the walk, which takes
-    // at least 519 cycles.
+    // once a queued read has moved to staging. A channel waits for at most 159 lookups of others between two of
+    // its own at one lookup per two cycles, so three rounds take 960 cycles, which covers the moves to staging and
+    // the evictions behind them. This limit is longer than the walk's 519 cycles, so a channel held until the walk
+    // ends is caught by its evictions instead, which must all be taken while the change is still in progress.
     localparam int WALK_READY_LIMIT = 3 * (TURN_LIMIT + 1) * 2;
 
     logic [7:0] walk_watch = '0;

@@ -1287,11 +1287,14 @@ module snoop_filter_tb;
     endtask
 
     // Flood one bank from every channel with evictions of lines that no core holds, which the bank ignores
+    // Each channel sends 64, so that a channel held back until the others finish sees 7 x 60 of theirs, well past
+    // TURN_LIMIT.
     task automatic round_robin_case(logic [1:0] bank, int tag_base);
+        int evictions = 64;
         start_fairness($sformatf("case round robin at bank %0d", bank), bank, OP_EVICT, TURN_LIMIT, TURN_FILL);
-        for (int i = 0; i < 24; i++) begin
+        for (int i = 0; i < evictions; i++) begin
             for (int c = 0; c < CORES; c++) begin
-                send(c, OP_EVICT, make_line(31'(tag_base + c * 32 + i), 8'(i * 8 + c), bank));
+                send(c, OP_EVICT, make_line(31'(tag_base + c * 64 + i), 8'(i * 8 + c), bank));
             end
         end
         for (int c = 0; c < CORES; c++) wait_idle_core(c);

@@ -1881,9 +1881,10 @@ module snoop_filter_tb;
     // eviction in every slot it loses. A channel that keeps offering waits for at most 159 lookups of others between
     // two of its own, and a lookup of the bank is at worst four cycles after the last while the turn alternates, so
     // the channel takes a lookup within every 640 cycles. A read accepted behind the two reads of its bank queue must
-    // therefore complete within three such spans and the 14 cycles of an uncontended read.
+    // therefore complete within three such spans and the 14 cycles of an uncontended read. The window spans two
+    // such spans, so every reader must complete at least one read in it.
     localparam int READ_TURN_SPAN = (TURN_LIMIT + 1) * 4;
-    localparam int READ_TURN_WINDOW = 400;
+    localparam int READ_TURN_WINDOW = 2 * READ_TURN_SPAN;
     localparam int READ_TURN_WAIT_LIMIT = 3 * READ_TURN_SPAN + 14;
     localparam int READ_TURN_READS_MIN = READ_TURN_WINDOW / READ_TURN_SPAN - 1;
 
@@ -1913,14 +1914,14 @@ module snoop_filter_tb;
             #(period_ns / 4.0);
         end
         for (int r = 0; r < 5; r++) begin
-            int lines = 128;
-            int base = r * 128;
+            int lines = 512;
+            int base = r * 512;
             for (int i = 0; i < lines; i++) begin
                 send(readers[r], OP_READ_SHARED, make_line(31'(tag + base + i), 8'(base + i), read_banks[r]));
             end
         end
-        eviction_stream(evictors[0], bank, tag + 1024, 256);
-        eviction_stream(evictors[1], partner, tag + 1024, 256);
+        eviction_stream(evictors[0], bank, tag + 4096, 768);
+        eviction_stream(evictors[1], partner, tag + 4096, 768);
 
         // Count the completions and the longest wait of every reader in the window, traffic still flowing
         wait_cycles(40);
@@ -1970,7 +1971,7 @@ module snoop_filter_tb;
     task automatic reads_beside_lost_turns_cases();
         int rounds = CORES;
         for (int offset = 0; offset < rounds; offset++) begin
-            reads_beside_lost_turns(2'(offset % 4), offset, (offset + offset / 4) % 2, 50000 + offset * 2048);
+            reads_beside_lost_turns(2'(offset % 4), offset, (offset + offset / 4) % 2, 50000 + offset * 8192);
         end
     endtask
 

@@ -1820,8 +1820,21 @@ module snoop_filter_tb;
 
     task automatic queued_reads_beside_traffic(int rounds);
         string where = "case two queued reads beside seven busy channels";
+        int    reads = 320;
+        int    victims;
+
+        // Start from reset with every way in the split group, so that the busy channels' new lines find free ways
+        // Six rounds near the bound take more lines than the split group's four reset ways hold, and the race-table
+        // entry of a victim could park channel 0's reads.
+        start_slice(where);
+        write_reg(REG_WAY_MASK_LOCK, 32'h00, 0);
+        write_reg(REG_WAY_MASK_SPLIT, (32'd1 << ways) - 1, 0);
+        mask_lock = 8'h00;
+        mask_split = 8'((32'd1 << ways) - 1);
+        victims = u_board.victims_matched;
+
         for (int c = 1; c < CORES; c++) begin
-            for (int i = 0; i < 96; i++) send(c, OP_READ_SHARED, make_line(31'(30000 + c * 128 + i), 8'((c * 96 + i) % 256), 2'd0));
+            for (int i = 0; i < reads; i++) send(c, OP_READ_SHARED, make_line(31'(30000 + c * 512 + i), 8'(c * 37 + i), 2'd0));
         end
         wait_cycles(60);
         for (int round = 0; round < rounds; round++) begin
@@ -1834,8 +1847,10 @@ module snoop_filter_tb;
             bit     second_done = 0;
             longint start = cycle;
             longint taken;
+            int     queued = 0;
             for (int c = 1; c < CORES; c++) begin
                 if (directed[c].size() == 0) fail($sformatf("%s: round %0d, the reads of channel %0d ran out", where, round, c));
+                queued += directed[c].size();
             end
             send(0, OP_READ_SHARED, first_line);
             send(0, OP_READ_SHARED, second_line);
@@ -1867,11 +1882,13 @@ module snoop_filter_tb;
                 fail($sformatf("%s: round %0d, channel 0's reads taken in cycles %0d and %0d, not consecutive", where, round,
                                taken, u_board.accept_cycle[0][second_line]));
             end
-            $display("%s: round %0d, %0d reads of other channels ahead of the first and %0d between the two", where, round, ahead, between);
+            $display("%s: round %0d, %0d reads of other channels ahead of the first and %0d between the two, %0d still to send",
+                     where, round, ahead, between, queued);
             wait_cycles(20 + round * 7);
         end
         for (int c = 1; c < CORES; c++) directed[c].delete();
         quiesce(where);
+        $display("%s: %0d victims", where, u_board.victims_matched - victims);
         flush_all();
     endtask
 

@@ -561,15 +561,18 @@ module snoop_filter_tb;
     endtask
 
     // Sustained workload for the throughput figure
-    // The run fails below a floor only when +workload_floor=N gives one, because every sign-off run must pass on
-    // the unmutated RTL.
+    // The lowest bank must reach a floor of 498 lookups per 1,000 cycles (+workload_floor=N sets another), while
+    // the goal of 500 is only reported.
     task automatic test_workload();
         longint lowest;
-        longint window = 3000;
+        longint rate;
+        longint warm_up = 3000;
+        longint window = 30000;
+        longint power_window = 3000;
         longint window_start;
-        int     lookup_floor;
-        bit     floor_given;
-        floor_given = $value$plusargs("workload_floor=%d", lookup_floor);
+        longint power_end;
+        int     lookup_floor = 498;
+        void'($value$plusargs("workload_floor=%d", lookup_floor));
         start_slice("workload");
         u_board.no_victims = 1;
         pools_private(64);
@@ -582,31 +585,37 @@ module snoop_filter_tb;
         end
         home_ready_pct = 100;
         all_traffic(1);
-        wait_cycles(1200);
-        $display("workload: steady-state window opens at cycle %0d", cycle);
+        wait_cycles(int'(warm_up));
+        $display("workload: steady-state window of %0d cycles opens at cycle %0d", window, cycle);
         window_start = longint'($realtime);
         foreach (bank_lookups[b]) bank_lookups[b] = 0;
         counting = 1;
-        wait_cycles(int'(window));
+
+        // Keep the power window at the first 3,000 cycles of the count, the length that the power figures rest on
+        wait_cycles(int'(power_window));
+        power_end = longint'($realtime);
+        $display("workload: power window closes at cycle %0d", cycle);
+        wait_cycles(int'(window - power_window));
         counting = 0;
         $display("FIGURE window_start_ns %0d", window_start);
-        $display("FIGURE window_end_ns %0d", longint'($realtime));
+        $display("FIGURE window_end_ns %0d", power_end);
+
+        // Judge the lowest bank
         lowest = bank_lookups[0];
         foreach (bank_lookups[b]) begin
             $display("workload: bank %0d accepted %0d lookups in %0d cycles", b, bank_lookups[b], window);
             if (bank_lookups[b] < lowest) lowest = bank_lookups[b];
         end
-        $display("FIGURE bank_lookups_per_kcycle %0d", lowest * 1000 / window);
-        if (lowest * 1000 / window < 500) begin
+        rate = lowest * 1000 / window;
+        $display("FIGURE bank_lookups_per_kcycle %0d", rate);
+        if (rate < 500) begin
             $display("workload: lowest bank below the goal of 500 lookups per 1000 cycles");
         end
-        if (floor_given) begin
-            if (lowest * 1000 / window < lookup_floor) begin
-                fail($sformatf("workload: lowest bank took %0d lookups per 1000 cycles, below the floor of %0d",
-                               lowest * 1000 / window, lookup_floor));
-            end else begin
-                $display("workload: lowest bank at or above the floor of %0d lookups per 1000 cycles", lookup_floor);
-            end
+        if (rate < lookup_floor) begin
+            fail($sformatf("workload: lowest bank took %0d lookups per 1000 cycles, below the floor of %0d", rate,
+                           lookup_floor));
+        end else begin
+            $display("workload: lowest bank at or above the floor of %0d lookups per 1000 cycles", lookup_floor);
         end
         for (int c = 0; c < CORES; c++) begin
             bank_spread[c] = 0;

@@ -575,7 +575,9 @@ module snoop_filter_tb;
         void'($value$plusargs("workload_floor=%d", lookup_floor));
         start_slice("workload");
         u_board.no_victims = 1;
-        pools_private(64);
+
+        // Use the goal's workload of 16 private lines per bank (64 per channel)
+        pools_private(16);
         for (int c = 0; c < CORES; c++) begin
             read_pct[c] = 50;
             unique_pct[c] = 50;

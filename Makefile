@@ -12,6 +12,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       testbench, mutants and coverage through signoff"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make workload-seeds  workload run at 40 seeds held to the floor (outside CI)"
 	@echo "make bank-place  bank partition through global placement"
 	@echo "make top-place   top level through global placement"
 	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"

@@ -70,24 +70,62 @@ survivors-bad:
 	done
 	@echo "survivors-bad: both copies failed the comparison, as they must"
 
-# Hold the workload run at the sign-off bench's seed to a floor on the lowest bank's figure
-# This stays outside CI and the sign-off bench, whose runs must all pass for the mutant check to run.
+# Hold the workload run to the floor at seeds 1 to 40, and see the sweep fail on a copy of the RTL with the
+# early-grant limit of 3
+# Both stay outside CI and the sign-off bench, whose runs must all pass for the mutant check to run. A run
+# passes only if it exits cleanly, prints its figure and ends in BENCH PASS.
 WORKLOAD_FLOOR ?= 498
-FLOOR_WORK = build/workload_floor
+WORKLOAD_SEEDS ?= 40
+WORKLOAD_JOBS ?= 3
+SEEDS_RTL ?= rtl
+SEEDS_WORK ?= build/workload_seeds
+SEEDS_BAD_WORK ?= build/workload_seeds_bad
 
-.PHONY: workload-floor
-workload-floor:
-	@echo "workload-floor: building the top bench with assertions in $(FLOOR_WORK)"
-	rm -rf $(FLOOR_WORK)
-	mkdir -p $(FLOOR_WORK)
-	files=$$($(PYTHON) -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'); \
+.PHONY: workload-seeds workload-seeds-bad
+workload-seeds:
+	@echo "workload-seeds: building the top bench from $(SEEDS_RTL) in $(SEEDS_WORK)"
+	rm -rf $(SEEDS_WORK)
+	mkdir -p $(SEEDS_WORK)
+
+# Build without optimisation, because Verilator inlines the bench's tasks into one process function that gcc
+# takes far longer to optimise than the 40 runs take unoptimised
+	files=$$($(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); print(" ".join([sys.argv[1] + name[3:] for name in design["files"]] + design["bench"]["files"]))' $(SEEDS_RTL)); \
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module snoop_filter_tb \
-	  --Mdir $(FLOOR_WORK) -o bench -j $(THREADS) --output-split-cfuncs 1000 -CFLAGS -O0 \
+	  --Mdir $(SEEDS_WORK) -o bench -j $(WORKLOAD_JOBS) --output-split-cfuncs 1000 -CFLAGS -O0 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE=" \
-	  scripts/survivors/cell_models.sv rtl/macros/*.v $$files > $(FLOOR_WORK)/build.log 2>&1
-	@echo "workload-floor: workload run at seed 1 with a floor of $(WORKLOAD_FLOOR) lookups per 1,000 cycles"
-	$(FLOOR_WORK)/bench +verilator+seed+1 +test=workload +workload_floor=$(WORKLOAD_FLOOR) +period_ns=1.25 \
-	  > $(FLOOR_WORK)/run.log 2>&1 || true
-	grep -E "FIGURE bank_lookups|BENCH" $(FLOOR_WORK)/run.log
-	tail -1 $(FLOOR_WORK)/run.log | grep -q "^BENCH PASS"
+	  scripts/survivors/cell_models.sv $(SEEDS_RTL)/macros/*.v $$files > $(SEEDS_WORK)/build.log 2>&1
+	@echo "workload-seeds: workload run at seeds 1 to $(WORKLOAD_SEEDS), $(WORKLOAD_JOBS) at a time, floor $(WORKLOAD_FLOOR)"
+	seq 1 $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -n 1 bash -c 'log=$(SEEDS_WORK)/seed_$$1.log; \
+	  status=0; $(SEEDS_WORK)/bench +verilator+seed+$$1 +test=workload +workload_floor=$(WORKLOAD_FLOOR) +period_ns=1.25 \
+	    > $$log 2>&1 || status=$$?; \
+	  figure=$$(sed -n "s/^FIGURE bank_lookups_per_kcycle //p" $$log); \
+	  verdict=FAIL; \
+	  if [ $$status -eq 0 ] && [ -n "$$figure" ] && grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then verdict=PASS; fi; \
+	  echo $$verdict > $(SEEDS_WORK)/seed_$$1.verdict; \
+	  echo "workload-seeds: seed $$1 figure $${figure:-missing}, exit $$status, $$verdict"' _
+
+# Judge the sweep
+	failed=$$(for seed in $$(seq 1 $(WORKLOAD_SEEDS)); do \
+	  grep -qx PASS $(SEEDS_WORK)/seed_$$seed.verdict 2>/dev/null || echo -n " $$seed"; done); \
+	figures=$$(sed -n 's/^FIGURE bank_lookups_per_kcycle //p' $(SEEDS_WORK)/seed_*.log | sort -n); \
+	echo "workload-seeds: figures from $$(echo "$$figures" | head -1) to $$(echo "$$figures" | tail -1) over $$(echo "$$figures" | grep -c .) runs"; \
+	if [ -n "$$failed" ]; then echo "workload-seeds: FAIL at seeds$$failed"; exit 1; fi
+	@echo "workload-seeds: PASS, every seed at or above the floor of $(WORKLOAD_FLOOR)"
+
+# The bad copy gives at most three early grants between turn grants, the limit before 15
+workload-seeds-bad:
+	@echo "workload-seeds-bad: the sweep on a copy of the RTL with an early-grant limit of 3 must fail"
+	rm -rf $(SEEDS_BAD_WORK)
+	mkdir -p $(SEEDS_BAD_WORK)
+	cp -r rtl $(SEEDS_BAD_WORK)/rtl
+	sed -i 's/^\( *parameter int EARLY_LIMIT *=\) *[0-9][0-9]*/\1 3/' $(SEEDS_BAD_WORK)/rtl/top/bank_issue.sv
+	grep -q '^ *parameter int EARLY_LIMIT *= 3$$' $(SEEDS_BAD_WORK)/rtl/top/bank_issue.sv
+	status=0; \
+	$(MAKE) --no-print-directory workload-seeds SEEDS_RTL=$(SEEDS_BAD_WORK)/rtl SEEDS_WORK=$(SEEDS_BAD_WORK)/sweep || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "workload-seeds-bad: the sweep passed with the early-grant limit of 3"; exit 1; fi
+	missed=$$(for seed in $$(seq 1 $(WORKLOAD_SEEDS)); do \
+	  if grep -q 'below the floor' $(SEEDS_BAD_WORK)/sweep/seed_$$seed.log 2>/dev/null; then echo -n " $$seed"; fi; done); \
+	if [ -z "$$missed" ]; then echo "workload-seeds-bad: the sweep failed, but no seed missed the floor"; exit 1; fi; \
+	echo "workload-seeds-bad: seeds below the floor:$$missed"
+	@echo "workload-seeds-bad: the sweep fails with the early-grant limit of 3, as it must"

@@ -8,8 +8,8 @@ found six further cases (S1 to S6). Three more (T1 to T3) were found by the
 protocol models, the testbench and the first placement. Every row gives a case
 that fails without the fix. The fixes are part of the specification and the
 interface specification, and each row names the test or run that checks the
-case. T2 is still open: its fix is partial, and the workload run measures 498
-lookups per 1,000 cycles against 500 (top-route-13).
+case. T2 is still open: its fix is partial, and the workload run measures 499
+lookups per 1,000 cycles against 500 (bench-6).
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,8 @@ lookups per 1,000 cycles against 500 (top-route-13).
      - Partly. Reads were already at the slice's one-read-per-cycle bound,
        and the empty slots came from banks with no eviction at any queue
        head. An eviction now enters its bank queue ahead of a queued read,
-       which raised the figure from 487 (bench-1) to 498 (bench-2). The rest
+       which raised the figure from 487 (bench-1) to 498 (bench-2), and
+       waiting channels are served ahead of their turn (bench-6: 499). The rest
        needs the read backlog to wait in staging rather than in the bank
        queues. Open.
      - workload run

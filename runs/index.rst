@@ -440,6 +440,16 @@ judged markers.
      -
      - 47,272 logic
      -
+   * - bench-6
+     - top RTL
+     - make bench on the early-grant limit of 15 with the workload over 30,000 cycles: bench passed, coverage 99.3% / 97.9%, mutants 28 of 30 and 13 of 20, workload 499 (498 to 499 over seeds 1 to 40)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

@@ -21,23 +21,23 @@ The bank is laid out from the current RTL (bank-route-4) and ends SIGNOFF
 PASS in every mode. The top is not yet laid out from the current RTL. Its
 last layout, top-route-13, was built from commit 8cb18cd, so the figures
 marked "top-route-13" below hold for that layout only, and the top's
-sign-off on the current RTL is still to run. The current top is synthesized
-and placed in top-place-5. Its clock tree (top-cts-5) showed that the flow's
-hold repair leaves the banks' scan entry latches alone, so the post-tree
-script now puts buffers ahead of them and keeps them from the resizer; the
-tree with that script has not yet been completed.
+sign-off on the current RTL is still to run.
 
-The workload figure is 497 lookups per bank per 1,000 cycles at the bench's
-seed, against the goal of 500 and the floor of 498 that `make
-workload-floor` holds it to. Each pair of banks issues at most one read per
-issue cycle, and the workload asks half reads, so the read turn runs at its
-limit and every lost slot is a bank that holds only reads while its partner
-takes the turn (top-arbiter-turns).
+The workload run gives 499 lookups per bank per 1,000 cycles at the bench's
+seed, and 498.2 to 499.7 over seeds 1 to 40 (`make workload-seeds`), against
+the goal of 500. The run fails below 498. Each pair of banks issues at most
+one read per issue cycle, and the workload asks half reads, so the read turn
+runs at its limit and every lost slot is a bank that holds only reads while
+its partner takes the turn (top-arbiter-turns). The figure depends on the
+traffic: with 256 private lines per channel in place of the specified 64, the
+lowest bank takes 495 to 498 whatever the arbiter's early-grant limit
+(top-early-limit).
 
 The mutants row is a `tool:` row. Three of the seven control survivors only
 change a clock gate's enable, which the mutant check replaces when its proof
 shows no output change, but these proofs end without a result under their
-20 s CPU limit, which the configuration's patience does not raise. `make
+20 s CPU limit, which the configuration's patience does not raise (signoff
+1.6d, bench-6). `make
 survivors` stands in: hand-made copies of all seven survivors trace every
 output port the same as the unmodified RTL in every sample of the twelve runs
 (`tests/mutant_survivors.rst`). This covers those runs only and proves nothing
@@ -58,9 +58,9 @@ freeze.
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,468 synthesized at WAYS 8 (26,086 synthesized at 12) | bank-route-4, bank-synthesis-ways |
 | Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,161 logic cells synthesized; top-route-13: 76,256 after the route ECO | top-place-5, top-route-13 |
-| Lookups per bank per 1,000 cycles | at least 500 (floor 498) | 497 | bench-5 |
-| Request to snoop port | at most 14 cycles | 13 | bench-5 |
-| Pairing change per bank | at most 600 cycles | 553 | bench-5 |
+| Lookups per bank per 1,000 cycles | at least 500 (floor 498) | 499 at the bench's seed, 498.2 to 499.7 over seeds 1 to 40 | bench-6, top-early-limit |
+| Request to snoop port | at most 14 cycles | 13 | bench-6 |
+| Pairing change per bank | at most 600 cycles | 559 | bench-6 |
 | Bank setup / hold slack, every mode | 0 or better | +92.7 ps / +11.6 ps | bank-route-4 |
 | Top setup / hold slack, every mode | 0 or better | top-route-13: +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
 | Top placed setup WNS | -62 ps or better | +29.3 ps (ideal clocks) | top-place-5 |
@@ -72,14 +72,14 @@ freeze.
 | Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; top-route-13: 1.54% top and 2.20% slice | bank-route-4, top-route-13 |
 | Idle power | at most 15% of full load | top-route-13: standard cells 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |
 | Scan wire | at most 3% of routed wire | top-route-13: 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
-| Line / branch coverage | at least 90% | 99.3% / 97.9% | bench-5 |
-| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | bench-5, bank-route-4 |
+| Line / branch coverage | at least 90% | 99.3% / 97.9% | bench-6 |
+| Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | bench-6, bank-route-4 |
 | Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: not run on the current RTL (top-route-13: SIGNOFF OPEN, mutants and goals pending) | bank-route-4, top-route-13 |
 
 `signoff/pending` lists every open item with its figure. The largest are the
 top's layout, the control mutants, the workload throughput, and WAYS (12 comes nearest the
 planned bank size but needs a second bank floorplan and 26 macros against the
-18 of the requirements). Weaknesses found and not mended are listed in bench-4 and bench-5.
+18 of the requirements). Weaknesses found and not mended are listed in bench-4, bench-5 and bench-6.
 
 ## What you need
 
@@ -106,7 +106,7 @@ checks of both levels. `make ci` fails when either stream fails.
 | `make bench` | testbench, line and branch coverage, and mutants through `signoff` |
 | `make survivors` | port traces of hand-made copies of the seven control mutant survivors against the unmodified RTL over the twelve runs (`survivors-bad` must fail) |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make workload-floor` | the workload run at the sign-off bench's seed held to a floor of 498 lookups per bank per 1,000 cycles (outside CI; it fails at 497, see `signoff/pending`) |
+| `make workload-seeds` | the workload run at seeds 1 to 40, each held to the floor of 498 lookups per bank per 1,000 cycles (outside CI; `workload-seeds-bad` must fail on a copy of the RTL with an early-grant limit of 3) |
 | `make bank-final` | bank to GDS with its views, one corner a session |
 | `make top-final` | top to GDS with the banks' layout, and its views, after the route ECO |
 | `make top-eco` | repair of slew, load, setup (threshold swaps and sizing only) and hold on the routed top's extracted wires, with stronger drivers for slow data and clock nets, and the changed nets routed again; a second pass on the first one's extracted wires also delays early clock-gated groups of core_clk port registers and splits a slow clock net |

@@ -3163,6 +3163,10 @@ module snoop_filter_tb;
 
     // Ring access with a core reset some core cycles after the node takes the frame's last byte
     // The reset is applied only while no byte of the response has left the node, and in_window tells whether it was.
+    // A response leaves about five ring cycles after the frame's last byte, and a repeated one would need a new
+    // handshake of that length, so 8 quiet ring cycles after the response rule out a second frame.
+    localparam int RESPONSE_QUIET = 8;
+    localparam int WINDOW_END_OFFSETS = 3;
     int ring_frames_base;
     int ring_frames_expected;
 
@@ -3217,8 +3221,19 @@ module snoop_filter_tb;
             fail($sformatf("%s: read of ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h, expected the reset value 0",
                            where, offset, value));
         end
-        if (in_window && write && value != 32'h0 && value != 32'h8) begin
-            fail($sformatf("%s: write of 8 to ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h", where, offset, value));
+        if (in_window && write && value != 32'h0) begin
+            fail($sformatf("%s: write of 8 to ECC_INJECT with a core reset %0d cycles after the frame's last byte returned %h, expected the reset value 0 of the repeated read",
+                           where, offset, value));
+        end
+
+        // Watch the output for a second response to the same access
+        for (int edges = 0; edges <= RESPONSE_QUIET; edges++) begin
+            if (ring_out_valid) begin
+                fail($sformatf("%s: second response on the ring %0d ring cycles after the response to a %s with a core reset %0d cycles after the frame's last byte",
+                               where, edges, kind, offset));
+            end
+            @(posedge ring_clk);
+            #0.01;
         end
 
         // Read the register back, which must hold what the response showed
@@ -3234,13 +3249,14 @@ module snoop_filter_tb;
     // to the response's first byte
     // The ring clock of 10.037 ns drifts by 0.037 ns a ring cycle against core_clk, so the offsets meet the
     // crossing at changing phases. ECC_INJECT resets to 0, so a response of 8 after the reset shows the value from
-    // before it. A write across the reset may be lost or kept, and its response must show what the register holds.
-    // The sweep of each kind ends at the first offset at which the response has started before the reset.
+    // before it. The node repeats a write across the reset as a read, so its response must also be 0. Because of
+    // the drift an offset past the window can be followed by one inside it, so the sweep of each kind ends only
+    // after three offsets in a row at which the response had started before the reset.
     task automatic ring_reset_sweep();
         string       where = "ring access under core reset";
-        bit          write_open = 1;
-        bit          read_open = 1;
+        int          outside [2] = '{0, 0};
         int          windows [2] = '{0, 0};
+        int          last_inside [2] = '{-1, -1};
         logic [31:0] held;
         ring_half_ns = 5.0185;
         ring_frames_base = u_ring.frames_seen;
@@ -3248,25 +3264,21 @@ module snoop_filter_tb;
         write_reg(REG_ECC_INJECT, 32'h8, 0);
         ring_frames_expected++;
         held = 32'h8;
-        for (int offset = 0; write_open || read_open; offset++) begin
-            bit          in_window;
-            logic [31:0] value;
+        for (int offset = 0; outside[0] < WINDOW_END_OFFSETS || outside[1] < WINDOW_END_OFFSETS; offset++) begin
             if (offset > 200) fail($sformatf("%s: responses still later than a core reset 200 cycles after the frame's last byte", where));
-            if (write_open) begin
-                ring_access_under_reset(where, 1, offset, in_window, value);
-                write_open = in_window;
-                windows[1] += in_window;
-                held = value;
-            end
-            if (read_open) begin
-                if (held != 32'h8) begin
+            for (int write = 1; write >= 0; write--) begin
+                bit          in_window;
+                logic [31:0] value;
+                if (outside[write] >= WINDOW_END_OFFSETS) continue;
+                if (!write && held != 32'h8) begin
                     write_reg(REG_ECC_INJECT, 32'h8, 0);
                     ring_frames_expected++;
                 end
-                ring_access_under_reset(where, 0, offset, in_window, value);
-                read_open = in_window;
-                windows[0] += in_window;
+                ring_access_under_reset(where, write, offset, in_window, value);
                 held = value;
+                windows[write] += in_window;
+                outside[write] = in_window ? 0 : outside[write] + 1;
+                if (in_window) last_inside[write] = offset;
             end
         end
 
@@ -3276,7 +3288,8 @@ module snoop_filter_tb;
         if (windows[0] < 16 || windows[1] < 16) begin
             fail($sformatf("%s: only %0d write and %0d read offsets fell before the response", where, windows[1], windows[0]));
         end
-        $display("%s: %0d write and %0d read offsets, one response each with the value after the reset and read back", where, windows[1], windows[0]);
+        $display("%s: %0d write and %0d read offsets up to %0d and %0d, one response each with the reset value and read back",
+                 where, windows[1], windows[0], last_inside[1], last_inside[0]);
         ring_half_ns = 5.0;
         wait_init(where);
         check_config_reset();

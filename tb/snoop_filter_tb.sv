@@ -133,8 +133,10 @@ module snoop_filter_tb;
     end
 
     // Ring and test clocks whose period a case may change, and TCK that may stop in its low phase
-    // TCK advances in steps of 20 ns, so a slow half period ends at the next step once tck_steps is lowered.
+    // TCK advances in steps of one half period (20 ns unless a case changes it), so a slow half period ends at
+    // the next step once tck_steps is lowered.
     real ring_half_ns = 5.0;
+    real tck_half_ns = 20.0;
     int  tck_steps = 1;
     bit  tck_stopped = 0;
 
@@ -149,7 +151,7 @@ module snoop_filter_tb;
         forever begin
             steps = 0;
             while (steps < tck_steps) begin
-                #20.0;
+                #(tck_half_ns);
                 steps++;
             end
             if (tap_tck || !tck_stopped) tap_tck = ~tap_tck;
@@ -2912,7 +2914,7 @@ module snoop_filter_tb;
     localparam int MBIST_CLOSED_MAX = 3700;
 
     function automatic int tck_cycles();
-        return int'(40.0 * tck_steps / period_ns);
+        return int'(2.0 * tck_half_ns * tck_steps / period_ns);
     endfunction
 
     // Latest closing after the rising edge into Update-DR: the state's TCK period, two synchronizer cycles and
@@ -3134,7 +3136,7 @@ module snoop_filter_tb;
                 begin
                     if (released >= 0) expect_no_run(where, judged, released, mark);
                     wait (exited);
-                    wait_time = exit_time + 40.0 * tck_steps + (offset + 0.5) * period_ns - $realtime;
+                    wait_time = exit_time + 2.0 * tck_half_ns * tck_steps + (offset + 0.5) * period_ns - $realtime;
                     if (wait_time < 0) fail($sformatf("%s: core reset %0d cycles after Update-DR placed too late", where, offset));
                     #(wait_time);
                     core_rst_n = 1'b0;

@@ -174,8 +174,11 @@ module snoop_filter_tb;
     // Time the opening of the request channels after every core reset
     // Expect one fixed cycle count, because the phase counter and the four walks all restart from reset.
     // With test_mode high the release skips the two cycles of the reset synchronizer.
+    // A case that lets an MBIST start reach the core in the walk after the release sets release_runs_mbist, and
+    // the run then keeps the channels closed until its own walk has ended, which the case checks itself.
     localparam int READY_AFTER_RESET = 524;
     longint core_released = 0;
+    bit     release_runs_mbist = 0;
 
     always @(posedge core_rst_n) begin
         int    expected;
@@ -187,10 +190,12 @@ module snoop_filter_tb;
             mode = " in test mode";
         end
         core_released = cycle;
-        while (core_rst_n && req_ready == 8'h00 && cycle - core_released <= 3000) begin
+        while (core_rst_n && req_ready == 8'h00 && (cycle - core_released <= 3000 || release_runs_mbist && cycle - core_released <= 8000)) begin
             @(posedge core_clk);
         end
-        if (core_rst_n && req_ready == 8'h00) begin
+        if (core_rst_n && release_runs_mbist) begin
+            $display("request channels open %0d cycles after core reset release and an MBIST run", cycle - core_released);
+        end else if (core_rst_n && req_ready == 8'h00) begin
             fail($sformatf("request channels still closed %0d cycles after core reset release%s", cycle - core_released, mode));
         end else if (core_rst_n) begin
             $display("request channels open %0d cycles after core reset release%s", cycle - core_released, mode);
@@ -3095,10 +3100,16 @@ module snoop_filter_tb;
     // MBIST_START with a 16-cycle core reset in every core cycle around the start's crossing to the core
     // Offsets count core cycles from the rising edge into Update-DR. A start without reset gives the cycle in which
     // the channels close, which bounds the start's arrival at the core, and the Update-DR edge is the last TCK edge
-    // at least two synchronizer cycles before it. Resets that span that edge and end after the arrival are taken
-    // every fourth cycle, and from the edge on every cycle up to one TCK period after the arrival. The start then
-    // either arrives in the reset or runs before it, so no offset may leave a run after the release. The next scan
-    // starts during the walk, timed so that its start reaches the core after the walk and the check.
+    // at least two synchronizer cycles before it. The sweep runs from resets that end before the start's pulse
+    // rises up to one TCK period after the arrival. TCK runs at 40.3 ns, so the Update-DR edge falls at a
+    // different core_clk phase in every offset.
+    // The release and the pulse both pass two core_clk stages, so the start must run once exactly when the pulse
+    // rises after the first core_clk edge that sees core_rst_n high. Otherwise it arrives in the reset or runs
+    // before it, and no run may follow the release. The next scan starts during the walk, timed so that its start
+    // reaches the core after the walk and the check.
+    localparam real MBIST_SWEEP_TCK_HALF_NS = 20.15;
+    localparam int  MBIST_SWEEP_BEFORE = 18;
+
     task automatic mbist_reset_sweep();
         string  where = "MBIST_START under core reset";
         int     arrival;
@@ -3106,20 +3117,26 @@ module snoop_filter_tb;
         int     offsets [$];
         int     judged = 0;
         int     mark = 0;
+        int     first_cleared = -1;
+        int     runs = 0;
+        int     cleared = 0;
+        int     restarts = 0;
         longint released = -1;
         longint updated;
         flush_all();
         u_tap.load_ir(4'b1000);
+        tck_half_ns = MBIST_SWEEP_TCK_HALF_NS;
         mbist_once({where, ", start without reset"}, arrival);
         update = (arrival - 2) / (tck_cycles() / 2) * (tck_cycles() / 2);
-        for (int offset = arrival - 15; offset < update; offset += 4) offsets.push_back(offset);
-        for (int offset = update; offset <= arrival + tck_cycles() + 1; offset++) offsets.push_back(offset);
-        $display("%s: Update-DR edge %0d cycles and channels closed %0d cycles after the rising edge into Update-DR, %0d offsets from %0d to %0d",
-                 where, update, arrival, offsets.size(), offsets[0], offsets[$]);
+        for (int offset = update - MBIST_SWEEP_BEFORE; offset <= arrival + tck_cycles() + 1; offset++) offsets.push_back(offset);
+        $display("%s: TCK %0.2f ns, Update-DR edge %0d cycles and channels closed %0d cycles after the rising edge into Update-DR, %0d offsets from %0d to %0d",
+                 where, 2.0 * tck_half_ns, update, arrival, offsets.size(), offsets[0], offsets[$]);
         foreach (offsets[i]) begin
             int      offset = offsets[i];
             realtime exit_time;
             realtime wait_time;
+            realtime pulse_time;
+            realtime release_edge;
             bit      exited;
             longint  ended;
             exited = 0;
@@ -3132,6 +3149,7 @@ module snoop_filter_tb;
                     exit_time = $realtime;
                     exited = 1;
                     mbist_update(updated);
+                    pulse_time = $realtime;
                 end
                 begin
                     if (released >= 0) expect_no_run(where, judged, released, mark);
@@ -3144,23 +3162,62 @@ module snoop_filter_tb;
                     #(period_ns * 0.3);
                     core_rst_n = 1'b1;
                     ended = cycle;
+                    @(posedge core_clk);
+                    release_edge = $realtime;
                 end
             join
-            released = ended;
             mark = ready_closings.size();
+
+            // Require one run of a start whose pulse rose after the release
+            // The start reaches the core in the walk, so the channels stay closed through the walk, the run and
+            // the walk after it, and must not close again once open.
+            if (pulse_time > release_edge) begin
+                string run_where = $sformatf("%s, reset %0d cycles after Update-DR ending %0.2f ns before the pulse",
+                                             where, offset, pulse_time - release_edge);
+                release_runs_mbist = 1;
+                while (!ready_open) begin
+                    @(posedge core_clk);
+                    if (cycle - ended > READY_AFTER_RESET + MBIST_CLOSED_MAX) begin
+                        fail($sformatf("%s: request channels still closed %0d cycles after the release", run_where, cycle - ended));
+                    end
+                end
+                release_runs_mbist = 0;
+                wait_cycles(2 * tck_cycles());
+                if (ready_closings.size() != mark) begin
+                    fail($sformatf("%s: request channels closed %0d times after the release, so MBIST ran more than once",
+                                   run_where, ready_closings.size() - mark));
+                end else if (ready_opened - ended < READY_AFTER_RESET + MBIST_CLOSED_MIN) begin
+                    fail($sformatf("%s: request channels opened %0d cycles after the release, expected at least %0d for the walk and one run",
+                                   run_where, ready_opened - ended, READY_AFTER_RESET + MBIST_CLOSED_MIN));
+                end else if (!ready_open) begin
+                    fail($sformatf("%s: request channels closed again after the run", run_where));
+                end else begin
+                    $display("%s: one MBIST run, channels open %0d cycles after the release", run_where, ready_opened - ended);
+                end
+                expect_reg(REG_STATUS, 32'h31, 32'h11);
+                runs++;
+                released = -1;
+                continue;
+            end
+            if (first_cleared < 0) first_cleared = offset;
+            cleared++;
+            released = ended;
             judged = offset;
 
-            // Start once more without reset after a reset that covered the arrival and after one that cleared a run
-            if (offset == offsets[0] || offset == arrival + 2) begin
+            // Start once more without reset after the first reset that cleared the start, after the one before
+            // the arrival and after the last, because a run costs about 3,600 cycles
+            if (offset == first_cleared || offset == arrival - 1 || i == offsets.size() - 1) begin
                 int delay;
                 expect_no_run(where, judged, released, mark);
                 mbist_once($sformatf("%s, start after the reset at %0d", where, offset), delay);
+                restarts++;
                 released = -1;
             end
         end
-        expect_no_run(where, judged, released, mark);
-        $display("%s: core resets at %0d offsets from %0d to %0d cycles after the rising edge into Update-DR left no run",
-                 where, offsets.size(), offsets[0], offsets[$]);
+        if (runs == 0) fail($sformatf("%s: no reset ended before the start's pulse", where));
+        $display("%s: %0d resets ended before the pulse and ran once, %0d from %0d to %0d left no run, %0d starts after them ran once",
+                 where, runs, cleared, first_cleared, offsets[$], restarts);
+        tck_half_ns = 20.0;
     endtask
 
     // Ring access with a core reset some core cycles after the node takes the frame's last byte

@@ -3121,6 +3121,9 @@ module snoop_filter_tb;
         int     runs = 0;
         int     cleared = 0;
         int     restarts = 0;
+        int     phases [int];
+        int     first_phase;
+        int     last_phase;
         longint released = -1;
         longint updated;
         flush_all();
@@ -3167,6 +3170,7 @@ module snoop_filter_tb;
                 end
             join
             mark = ready_closings.size();
+            phases[int'((pulse_time - release_edge + 100.0 * period_ns) * 1000.0) % int'(period_ns * 1000.0)] = 1;
 
             // Require one run of a start whose pulse rose after the release
             // The start reaches the core in the walk, so the channels stay closed through the walk, the run and
@@ -3217,6 +3221,10 @@ module snoop_filter_tb;
         if (runs == 0) fail($sformatf("%s: no reset ended before the start's pulse", where));
         $display("%s: %0d resets ended before the pulse and ran once, %0d from %0d to %0d left no run, %0d starts after them ran once",
                  where, runs, cleared, first_cleared, offsets[$], restarts);
+        void'(phases.first(first_phase));
+        void'(phases.last(last_phase));
+        $display("%s: the pulse rose at %0d different core_clk phases from %0d to %0d ps after a core_clk edge",
+                 where, phases.num(), first_phase, last_phase);
         tck_half_ns = 20.0;
     endtask
 

@@ -490,6 +490,9 @@ derived in the specification, section Resets.
        first high at the 524th rising edge of ``core_clk`` after
        ``core_rst_n`` rises (the 522nd with ``test_mode`` high, which bypasses
        the synchronizer). The testbench checks this after every core reset.
+       When an MBIST start reaches the core during that walk, ``req_ready``
+       stays low through the run and the initialization walk that follows
+       it.
        The count is made of two cycles of synchronizer, the initialization
        walk of 519 cycles (256 steps of two cycles and 7 of pipeline) and the
        registers from the walk's end to ``req_ready``.
@@ -511,7 +514,7 @@ derived in the specification, section Resets.
 A ring access is in flight from the last byte of its request frame until the
 first byte of its response leaves the node. An access in flight when ``core_rst_n`` alone is asserted still gets one
 response, with status 0 and the register value read after the reset. A write
-in that case may be lost, so you compare the returned value and repeat the
-write if needed. A write that reached the core domain before a ring reset
+in that case is repeated as a read once the core is out of reset, so its
+response carries the register's reset value, and you write again. A write that reached the core domain before a ring reset
 alone may take effect, but its response is not sent. Resets asserted together
 act as each does alone.

@@ -78,6 +78,30 @@ The control survivors are the same seven, and ``make survivors`` passed on
 this RTL in the same CI dry run. The mutant check still runs each proof under
 a 20 s CPU limit (signoff 1.6d), so the ``tool:`` row stands.
 
+Core-reset sweeps
+-----------------
+
+The sweeps of ``core_rst_n`` (16 cycles, alone) over the ring and TAP
+transfers were tightened (commits 419594c to 57f6c9c):
+
+* Ring access (reset_core run): every offset from the frame's last byte until
+  three offsets in a row fall outside the window, at a ring clock of
+  10.037 ns. A write must now answer the reset value 0 (the RTL gave status 0
+  and data 0 at every offset, 40 writes and 40 reads at seeds 1 and 2), and
+  the ring output must stay quiet for 8 ring cycles after each response.
+* MBIST start (reset_min run): a reset in every core cycle from 18 before the
+  Update-DR edge to one TCK period after the start reaches the core, at a TCK
+  of 40.3 ns, so the pulse rose at 25 phases of ``core_clk``. A start whose
+  pulse rises after the release runs exactly once, and ``req_ready`` then
+  stays low through the run and the walk after it; every other start is
+  cleared. The next MBIST_START is checked to run once after three of the
+  cleared offsets.
+
+Each new check was seen to fail once on a scratch copy of the bench with a
+forced fault (a second response frame, a write repeated as a write, the start
+detector forced), and the copy was not kept. The reset_core and reset_min
+runs grew from 54,365 to 61,745 and from 48,036 to 69,517 cycles.
+
 Weaknesses
 ----------
 
@@ -96,3 +120,10 @@ Weaknesses
 * The walk's ready window (960 cycles) is now longer than the walk (519
   cycles), so it can no longer catch a channel held for the whole walk; the
   check that all 24 evictions are taken during the walk still can.
+* The 8 ring cycles of quiet after a response rest on the observed latency
+  (about 5 ring cycles), not on a bound in the specification.
+* The MBIST sweep checks starts that reach the core during the walk after a
+  release; a start that arrives after the walk, with a reset just before it,
+  is not swept. The next-start check covers 3 of the 56 cleared offsets.
+* The twelve runs grew by about 6% more with the sweeps (quick build), so the
+  sign-off build is expected near 42 s on a quiet machine; not measured.

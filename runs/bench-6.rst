@@ -40,7 +40,9 @@ sweep on a copy of the RTL with the limit of 3, which fails as it must::
   workload-seeds-bad: the sweep fails with the early-grant limit of 3, as it must
 
 The sign-off bench, run by the CI dry run of commit 52a3d97 (``make ci`` at 4
-sign-off threads beside the top's layout run), ended::
+sign-off threads beside the top's layout run), ended as below, and the dry run
+of commit 7fe6a81, with the sweeps below, gave the same verdicts and
+figures::
 
   PASS  bench        17 of 17 items passed, 608 s
           note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
@@ -72,7 +74,7 @@ sign-off threads beside the top's layout run), ended::
      - 28 of 30 / 13 of 20
    * - CPU time of all twelve runs (sign-off's build)
      - 34.9 s
-     - 44.2 s, on a loaded machine
+     - 31.3 s (with the sweeps below)
 
 The control survivors are the same seven, and ``make survivors`` passed on
 this RTL in the same CI dry run. The mutant check still runs each proof under
@@ -108,10 +110,9 @@ Weaknesses
 * The floor is met by 0.2 at seed 9, and the limit of 3 is told from 15 by
   seed 6 alone. A change of the bench that reshuffles its random traffic can
   turn either result.
-* The twelve runs took 44 s of CPU on a loaded machine. A quiet build of the
-  same bench took about 30 s against 26 s before, which scales to about 40 s
-  in the sign-off's earlier measurement, at the limit that the sign-off
-  command advises.
+* The twelve runs' CPU time varies with the machine's load: 44.2 s in the
+  dry run of 52a3d97 (without the sweeps) beside a layout run, and 31.3 s in
+  that of 7fe6a81.
 * The figure depends on the pool: with 256 private lines per channel no
   early-grant limit reaches 498 (top-early-limit).
 * The queued-read case shows the arbiter at its bound (127 between two reads
@@ -125,5 +126,3 @@ Weaknesses
 * The MBIST sweep checks starts that reach the core during the walk after a
   release; a start that arrives after the walk, with a reset just before it,
   is not swept. The next-start check covers 3 of the 56 cleared offsets.
-* The twelve runs grew by about 6% more with the sweeps (quick build), so the
-  sign-off build is expected near 42 s on a quiet machine; not measured.

@@ -450,6 +450,16 @@ judged markers.
      -
      -
      -
+   * - top-route-14
+     - top
+     - make top-final at 12 threads from a clean build of the RTL of 5440c1c, through detailed routing (stopped there): placed +43.9 ps, clock tree with 80 entry-latch hold buffers and 11,403 hold buffers (+10.0 ps), no global route overflow, hold -28.6 ps before the route ECO
+     - +43.9 (placed)
+     - 0
+     - -28.6 (global route)
+     - 0
+     -
+     - 47,272 logic, 56,356 placed
+     -
 
 The CI build of every landing repeats the bank through global placement; its
 figures are printed in the CI log and are not recorded here.

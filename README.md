@@ -18,10 +18,11 @@ scan flops in orange.
 ## Targets and results
 
 The bank is laid out from the current RTL (bank-route-4) and ends SIGNOFF
-PASS in every mode. The top is not yet laid out from the current RTL. Its
-last layout, top-route-13, was built from commit 8cb18cd, so the figures
-marked "top-route-13" below hold for that layout only, and the top's
-sign-off on the current RTL is still to run.
+PASS in every mode. The top's layout from the current RTL (top-route-14)
+has reached detailed routing, and its route ECO, stream-out, views and
+sign-off are still to run. The last complete layout, top-route-13, was built
+from commit 8cb18cd, so the figures marked "top-route-13" below hold for that
+layout only.
 
 The workload run gives 499 lookups per bank per 1,000 cycles at the bench's
 seed, and 498.2 to 499.7 over seeds 1 to 40 (`make workload-seeds`), against
@@ -57,17 +58,17 @@ freeze.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per bank | about 24,000 | 15,468 synthesized at WAYS 8 (26,086 synthesized at 12) | bank-route-4, bank-synthesis-ways |
-| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,161 logic cells synthesized; top-route-13: 76,256 after the route ECO | top-place-5, top-route-13 |
+| Cells in the top | about 16,000 (32,000 locked, 48,000 allowed) | 47,272 logic cells synthesized; top-route-13: 76,256 after the route ECO | top-route-14, top-route-13 |
 | Lookups per bank per 1,000 cycles | at least 500 (floor 498) | 499 at the bench's seed, 498.2 to 499.7 over seeds 1 to 40 | bench-6, top-early-limit |
 | Request to snoop port | at most 14 cycles | 13 | bench-6 |
 | Pairing change per bank | at most 600 cycles | 559 | bench-6 |
 | Bank setup / hold slack, every mode | 0 or better | +92.7 ps / +11.6 ps | bank-route-4 |
 | Top setup / hold slack, every mode | 0 or better | top-route-13: +11.8 ps / +7.8 ps (flat across the hierarchy: +4.6 ps / +3.4 ps) | top-route-13 |
-| Top placed setup WNS | -62 ps or better | +29.3 ps (ideal clocks) | top-place-5 |
+| Top placed setup WNS | -62 ps or better | +43.9 ps (ideal clocks) | top-route-14 |
 | SLVT share of cells | at most 28% | top-route-13: 12.1% bank, 7.4% top, 9.6% slice | top-route-13 (bank of bank-route-3) |
 | Bank outline | 1.6:1 at 54% | 1.607:1 at 53.9% | bank-route-4 |
-| Channels between banks | at most 12 um | 8.1 um | top-place-5 |
-| Scan chains | 16, balanced within 2% | top segments of 604 or 605 flops; top-route-13: 16 of 947 to 949 flops (bank chain and top segment) | top-place-5, top-route-13 |
+| Channels between banks | at most 12 um | 8.1 um | top-route-14 |
+| Scan chains | 16, balanced within 2% | top segments of 605 or 606 flops; top-route-13: 16 of 947 to 949 flops (bank chain and top segment) | top-route-14, top-route-13 |
 | core_clk skew at the ports | at most 62.5 ps | bank: 51.5 ps at SS; top-route-13: 40.2 ps at SS | bank-route-4, top-route-13 |
 | Static IR drop | 0.4% bank, 2.0% top, 3% slice at 1.25 times the load | 0.22% bank; top-route-13: 1.54% top and 2.20% slice | bank-route-4, top-route-13 |
 | Idle power | at most 15% of full load | top-route-13: standard cells 4.8% bank, 9.7% top, 7.7% slice | top-route-13 |

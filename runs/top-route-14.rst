@@ -60,8 +60,16 @@ Most are eolKeepOut and spacing on M2 to M4. The stage times were longer
 than in earlier runs because CI dry runs, the sign-off of the bank and the
 testbench's seed sweeps ran beside it.
 
+The picture shows the top after global routing, drawn from
+``5_1_grt.odb`` by ``flow/common/layout_picture.py``: the four banks in blue
+over the spine, scan flops in orange, buffers in green and other cells in
+grey. The logic gathers in the spine's lower half between the two register
+files.
+
+.. image:: images/snoop_filter_global_route_14.png
+
 Not run
 -------
 
-The route ECO, fill, stream-out, views, the layout picture and the sign-off
-of both levels on this layout.
+The route ECO, fill, stream-out, views and the sign-off of both levels on
+this layout.

@@ -55,8 +55,18 @@ Its repair left setup at 0 ps against the margin and hold at -28.6 ps after
      - 7,319
    * - 2
      - 5,915
+   * - 3
+     - 287
+   * - 4
+     - 13
+   * - 5 and 6
+     - 1
+   * - 7 (stubborn tiles)
+     - 0
 
-Most are eolKeepOut and spacing on M2 to M4. The stage times were longer
+Detailed routing ended with no violation after 76 minutes, with 800,231 um
+of wire. The early iterations' violations were mostly eolKeepOut and spacing
+on M2 to M4. The stage times were longer
 than in earlier runs because CI dry runs, the sign-off of the bank and the
 testbench's seed sweeps ran beside it.
 

@@ -1,10 +1,10 @@
 name,figure,value
-filter_bank,bench_bank_lookups_per_kcycle,490
+filter_bank,bench_bank_lookups_per_kcycle,499
 filter_bank,bench_idle_end_ns,6917
 filter_bank,bench_idle_start_ns,1917
-filter_bank,bench_pairing_change_cycles,553
-filter_bank,bench_window_end_ns,7166
-filter_bank,bench_window_start_ns,3416
+filter_bank,bench_pairing_change_cycles,559
+filter_bank,bench_window_end_ns,9416
+filter_bank,bench_window_start_ns,5666
 filter_bank,cell_area_um2,2260.99
 filter_bank,core_area_um2,14308.2
 filter_bank,die_area_um2,14844.8
@@ -12,7 +12,7 @@ filter_bank,excepted_endpoints,0
 filter_bank,exceptions,9
 filter_bank,hold_slack_ns,0.011615
 filter_bank,period_ns,1.25
-filter_bank,power_mw,31.8254
+filter_bank,power_mw,31.7957
 filter_bank,setup_slack_ns,0.092746
 filter_bank,synth_cells,15468
 filter_bank,timed_endpoints,14052

@@ -78,8 +78,20 @@ files.
 
 .. image:: images/snoop_filter_global_route_14.png
 
+Bank sign-off
+-------------
+
+``make signoff-bank`` (4 threads) ran again in the same build folder, on the
+bank of bank-route-4 with the current RTL and bench, and ended::
+
+  SIGNOFF PASS filter_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +92.7 ps and hold +11.6 ps as in bank-route-4, mutants 28 of 30 and 17
+of 20, IR 0.22%, workload 499 and pairing change 559 cycles through the
+bank's netlist. ``runs/signoff.csv`` holds its figures.
+
 Not run
 -------
 
-The route ECO, fill, stream-out, views and the sign-off of both levels on
-this layout.
+The route ECO, fill, stream-out, views and the top's sign-off on this
+layout.

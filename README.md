@@ -75,7 +75,7 @@ freeze.
 | Scan wire | at most 3% of routed wire | top-route-13: 2.09% bank, 2.27% top, 2.20% slice | top-route-13 |
 | Line / branch coverage | at least 90% | 99.3% / 97.9% | bench-6 |
 | Mutants caught | 26 of 30 general, 14 of 20 control | top 28 and 13 (the seven control survivors trace the same ports as the RTL in all twelve runs); bank 28 and 17 | bench-6, bank-route-4 |
-| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS; top: not run on the current RTL (top-route-13: SIGNOFF OPEN, mutants and goals pending) | bank-route-4, top-route-13 |
+| Sign-off, every level and mode | SIGNOFF PASS | bank: SIGNOFF PASS on the current RTL and bench; top: not run on the current RTL (top-route-13: SIGNOFF OPEN, mutants and goals pending) | top-route-14 (bank of bank-route-4), top-route-13 |
 
 `signoff/pending` lists every open item with its figure. The largest are the
 top's layout, the control mutants, the workload throughput, and WAYS (12 comes nearest the

@@ -1,11 +1,11 @@
-Top layout of the current RTL, through detailed routing
-=======================================================
+Top layout of the current RTL, through the route ECO's first pass
+=================================================================
 
 ``make top-final FLOW_THREADS=12`` was started from a clean top build on the
 RTL of commit 5440c1c (early-grant limit 15, snoop queue with ordered
-entries), against the bank of bank-route-4. The run was stopped at the end
-of the session, so the route ECO, fill, stream-out, views and sign-off of
-this layout have not run. The stage stamps keep every saved stage, so
+entries), against the bank of bank-route-4. The run was stopped in the route
+ECO's second pass, so fill, stream-out, views and the top's sign-off of this
+layout have not run. The stage stamps keep every saved stage, so
 ``make top-final FLOW_THREADS=12`` continues from the last one.
 
 Synthesis gave 47,272 logic cells (51,298 with buffers and ties) against the
@@ -78,6 +78,23 @@ files.
 
 .. image:: images/snoop_filter_global_route_14.png
 
+Route ECO
+---------
+
+The first pass (``6_0_eco``) read the routed top on its own extraction with
+the flow's constraints, repaired it and routed 491 nets again to no
+violation::
+
+  worst slack max -8.4
+  worst slack min -24.2
+  Route ECO: 22 slew and 0 load violations
+  Route ECO: 220 new or resized cells
+  Route ECO: 491 nets to route again, 0 of them left wired by the global router
+  eco_result: ... setup +0.0 ps, hold +10.3 ps, 0 slew and 0 load violations
+
+The second pass, which also repairs the core_clk port skew and the clock
+slew, had started its extraction when the run was stopped.
+
 Bank sign-off
 -------------
 
@@ -93,5 +110,6 @@ bank's netlist. ``runs/signoff.csv`` holds its figures.
 Not run
 -------
 
-The route ECO, fill, stream-out, views and the top's sign-off on this
-layout.
+The route ECO's second pass, fill, stream-out, views and the top's sign-off
+on this layout, and with them flat timing, the gate-level scan flush, MBIST
+and reset runs, the figures and the hand-off package.

@@ -452,7 +452,7 @@ judged markers.
      -
    * - top-route-14
      - top
-     - make top-final at 12 threads from a clean build of the RTL of 5440c1c, stopped in the route ECO's second pass: placed +43.9 ps, clock tree with 80 entry-latch hold buffers and 11,403 hold buffers (+10.0 ps), no global route overflow, detailed route clean, first ECO pass setup +0.0 ps and hold +10.3 ps, no slew or load violation
+     - make top-final at 12 threads from a clean build of the RTL of 5440c1c, stopped after the route ECO: placed +43.9 ps, clock tree with 80 entry-latch hold buffers and 11,403 hold buffers (+10.0 ps), no global route overflow, detailed route clean, route ECO setup +0.0 ps and hold +10.1 ps (flow's extraction), no slew or load violation
      - +43.9 (placed)
      - 0
      - -28.6 (global route)

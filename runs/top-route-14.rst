@@ -1,11 +1,11 @@
-Top layout of the current RTL, through the route ECO's first pass
-=================================================================
+Top layout of the current RTL, through the route ECO
+====================================================
 
 ``make top-final FLOW_THREADS=12`` was started from a clean top build on the
 RTL of commit 5440c1c (early-grant limit 15, snoop queue with ordered
-entries), against the bank of bank-route-4. The run was stopped in the route
-ECO's second pass, so fill, stream-out, views and the top's sign-off of this
-layout have not run. The stage stamps keep every saved stage, so
+entries), against the bank of bank-route-4. The run was stopped after the route
+ECO, so fill, stream-out, views and the top's sign-off of this layout have
+not run. The stage stamps keep every saved stage, so
 ``make top-final FLOW_THREADS=12`` continues from the last one.
 
 Synthesis gave 47,272 logic cells (51,298 with buffers and ties) against the
@@ -92,8 +92,18 @@ violation::
   Route ECO: 491 nets to route again, 0 of them left wired by the global router
   eco_result: ... setup +0.0 ps, hold +10.3 ps, 0 slew and 0 load violations
 
-The second pass, which also repairs the core_clk port skew and the clock
-slew, had started its extraction when the run was stopped.
+The second pass (``6_0_eco2``), which also repairs the core_clk port skew and
+the clock slew, gave 66 registers that capture from the banks' outputs 10 ps
+more hold, split one slow clock leaf net, and routed 78 nets again to no
+violation::
+
+  Route ECO: 66 registers that capture from the banks' outputs keep 10 ps more hold
+  Route ECO: 16 new or resized cells
+  Route ECO: 78 nets to route again, 0 of them left wired by the global router
+  eco_result: ... setup +0.0 ps, hold +10.1 ps, 0 slew and 0 load violations
+
+These figures are the flow's, on its own extraction and constraints, not
+sign-off's.
 
 Bank sign-off
 -------------
@@ -110,6 +120,5 @@ bank's netlist. ``runs/signoff.csv`` holds its figures.
 Not run
 -------
 
-The route ECO's second pass, fill, stream-out, views and the top's sign-off
-on this layout, and with them flat timing, the gate-level scan flush, MBIST
+Fill, stream-out, views and the top's sign-off on this layout, and with them flat timing, the gate-level scan flush, MBIST
 and reset runs, the figures and the hand-off package.

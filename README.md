@@ -19,9 +19,9 @@ scan flops in orange.
 
 The bank is laid out from the current RTL (bank-route-4) and ends SIGNOFF
 PASS in every mode. The top's layout from the current RTL (top-route-14)
-has been routed with no violation and repaired by the route ECO's first pass
-(setup +0.0 ps, hold +10.3 ps on the flow's own extraction), and its second
-ECO pass, stream-out, views and sign-off are still to run. The last complete layout, top-route-13, was built
+has been routed with no violation and repaired by both passes of the route
+ECO (setup +0.0 ps, hold +10.1 ps on the flow's own extraction), and its
+stream-out, views and sign-off are still to run. The last complete layout, top-route-13, was built
 from commit 8cb18cd, so the figures marked "top-route-13" below hold for that
 layout only.
 

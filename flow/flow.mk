@@ -126,7 +126,7 @@ top-eco: top-route
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run; \
 	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
-	  rm -f $(TOP_RESULTS)/6_0_eco2*; \
+	  rm -f $(TOP_RESULTS)/6_0_eco2* $(TOP_RESULTS)/6_0_eco3*; \
 	fi
 	# A second pass from the first one's result, on its extracted wires
 	# The first pass's new wires are extracted only at its end, so its last buffers are chosen on estimates.
@@ -134,6 +134,8 @@ top-eco: top-route
 	# pass on the placed-timing rebuild added a buffer pair whose routed load read 429.9 ps against 320 ps.
 	# It always runs, because the core_clk port skew and the clock slew, which it also repairs, are not among
 	# the first pass's figures.
+	# A last step (final_eco.tcl) connects the supply pins of kept cells and speeds the clock paths of late port
+	# registers by threshold swaps, with no cell moved and no net routed again; it runs when its log has no result.
 	first=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco.log || first=$$?; \
 	if [ $$first -eq 2 ]; then exit 1; fi; \
 	second=0; [ -f $(TOP_RESULTS)/6_0_eco2.odb ] || second=2; \
@@ -144,10 +146,17 @@ top-eco: top-route
 	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco ECO_STEM=6_0_eco2 \
 	    ECO_REPAIRS="slew skew setup hold" \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 run; \
+	  rm -f $(TOP_RESULTS)/6_0_eco3*; \
 	fi; \
 	second=0; $(PYTHON) $(PROJECT_ROOT)/scripts/eco_result.py $(TOP_LOGS)/6_0_eco2.log || second=$$?; \
 	if [ $$second -eq 2 ]; then exit 1; fi; \
-	result=6_0_eco2; \
+	if [ ! -f $(TOP_RESULTS)/6_0_eco3.odb ] || ! grep -q "^Final ECO: written 6_0_eco3" $(TOP_LOGS)/6_0_eco3.log; then \
+	  $(TOP_MAKE) FLOW_SDC=$(PROJECT_ROOT)/constraints/snoop_filter_flow.sdc ECO_INPUT=6_0_eco2 ECO_STEM=6_0_eco3 \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco3 run; \
+	fi; \
+	grep -q "^Final ECO: written 6_0_eco3" $(TOP_LOGS)/6_0_eco3.log; \
+	grep "^Final ECO: [0-9]* supply pins\|^Final ECO: port skew" $(TOP_LOGS)/6_0_eco3.log; \
+	result=6_0_eco3; \
 	if ! cmp -s $(TOP_RESULTS)/$$result.odb $(TOP_RESULTS)/5_route.odb; then \
 	  rm -f $(TOP_RESULTS)/6_1_* $(TOP_RESULTS)/6_final*; \
 	  cp $(TOP_RESULTS)/$$result.odb $(TOP_RESULTS)/5_route.odb; \

@@ -11,6 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Inputs of each stage, in flow order; a change reruns that stage and every later one
+# Stage 6f is the final ECO after the route ECO's two passes, which it keeps
 # Stage 7 is the views: its change removes only the views and keeps a signed-off layout's bytes
 COMMON = ["flow/common/asap7.mk"]
 STAGES = {
@@ -38,9 +39,14 @@ STAGES = {
         ("6", ["@bank/6_final.gds", "flow/common/route_eco.tcl", "flow/common/slew_eco.tcl",
                "flow/common/skew_eco.tcl",
                "scripts/eco_result.py"]),
+        ("6f", ["flow/common/final_eco.tcl"]),
         ("7", ["flow/common/write_views.tcl"]),
     ],
 }
+
+
+# Stages inside stage 6 that run after the route ECO, with the result names that each one's change removes
+LATE_STAGES = {"6f": ("6_0_eco3", "6_1_", "6_final")}
 
 
 def digest(patterns, bank_results):
@@ -74,8 +80,13 @@ def main():
     removed = 0
     if results.exists():
         for path in results.iterdir():
-            if path.name[0].isdigit() and path.name[0] >= changed or path.name.startswith(f"{design}_") \
-                    or path.name in ("route.guide", "updated_clks.sdc"):
+            if changed in LATE_STAGES:
+                # A late stage removes only its own results, those after it and the views
+                gone = path.name.startswith(LATE_STAGES[changed]) or path.name.startswith(f"{design}_")
+            else:
+                gone = path.name[0].isdigit() and path.name[0] >= changed or path.name.startswith(f"{design}_") \
+                    or path.name in ("route.guide", "updated_clks.sdc")
+            if gone:
                 path.unlink()
                 removed += 1
     refresh(results)

@@ -322,7 +322,7 @@ judged markers.
      -
    * - top-route-13
      - top
-     - route ECO again from top-route-12's filled route, 10 ps more hold at the registers that capture from the banks; GDS, views, SIGNOFF OPEN (mutants, goals); flat hold at FF +3.4 ps (was +1.6); recorded layout
+     - route ECO again from top-route-12's filled route, 10 ps more hold at the registers that capture from the banks; GDS, views, SIGNOFF OPEN (mutants, goals); flat hold at FF +3.4 ps (was +1.6); recorded until top-route-14
      - +11.8 (routed), +5.5 (placed in top-route-12)
      - 0
      - +7.8
@@ -452,13 +452,13 @@ judged markers.
      -
    * - top-route-14
      - top
-     - make top-final at 12 threads from a clean build of the RTL of 5440c1c, stopped after the route ECO: placed +43.9 ps, clock tree with 80 entry-latch hold buffers and 11,403 hold buffers (+10.0 ps), no global route overflow, detailed route clean, route ECO setup +0.0 ps and hold +10.1 ps (flow's extraction), no slew or load violation
-     - +43.9 (placed)
+     - make top-final at 12 threads from a clean build of the RTL of 5440c1c: placed +43.9 ps, detailed route clean, route ECO; first sign-off failed (supply pins of 84 kept cells on no net, port skew 67.2 ps); final ECO (supply connection, 7 clock buffers to SLVT), GDS, views, SIGNOFF OPEN (mutants, goals); port skew 49.7 ps; flat timing misses (setup -5.8 ps, hold -0.4 ps); recorded layout
+     - 0.0 (routed, entry latches borrowing), +43.9 (placed)
      - 0
-     - -28.6 (global route)
+     - +10.6
      - 0
-     -
-     - 47,272 logic, 56,356 placed
+     - 0
+     - 47,272 logic, 73,211 placed
      -
 
 The CI build of every landing repeats the bank through global placement; its

@@ -226,4 +226,4 @@ lookups per 1,000 cycles against 500 (bench-6).
 
 The four-state reset simulation, the gate-level runs, the IR analysis, the
 scan-wire measurement and routed sign-off timing were run on the layout of
-top-route-13, whose record gives their results.
+top-route-14, whose record gives their results.

@@ -136,8 +136,8 @@ registers are not on the chains, and the chain lengths are given in the test
 definitions.
 
 Chain k runs through chain (k mod 4) of its bank and then through a segment
-of top flops. In the layout of top-route-13 the bank chains hold 351 or 352
-flops and the top segments 596 or 597, 947 to 949 flops a chain, and the
+of top flops. In the layout of top-route-14 the bank chains hold 352 or 353
+flops and the top segments 605 or 606, 957 to 959 flops a chain, and the
 chain table of the test definitions gives each chain's length. A lockup latch
 on ``core_clk`` leads each ``scan_in`` into its bank, another follows every
 clock change and one ends each segment, so a chain's shift length is its flop
@@ -168,8 +168,8 @@ VDD and VSS arrays offset by 25 um in x and y, and each bump feeds the straps
 under its pad. The slice must meet 3% static drop per rail from its bumps at 1.25
 times its worst load, which leaves 2.4% at the workload's power, budgeted as
 0.4% in the banks and 2.0% at the top. The measured drop is 0.22% in the bank
-and 1.54% at the top, 2.20% for the slice at 1.25 times the load
-(top-route-13, on the bank of bank-route-3). Drops in the package and above the bumps belong to
+and 1.58% at the top, 2.24% for the slice at 1.25 times the load
+(top-route-14, on the bank of bank-route-4). Drops in the package and above the bumps belong to
 the chip's own budget. With no requests, the banks' root clock gates close,
 and 16 cycles after the last activity the top's root clock gate closes too.
 The idle power is recorded against its target in the run records.
@@ -187,8 +187,8 @@ These figures are estimates and are marked so wherever they appear:
   bank's pins.
 
 The planned cell counts (about 24,000 per bank and 16,000 in the top) were
-replaced by synthesis: 15,550 cells per bank at WAYS 8 (bank-synthesis-ways)
-and 47,894 logic cells in the top (top-route-12).
+replaced by synthesis: 15,468 cells per bank at WAYS 8 (bank-route-4) and
+47,272 logic cells in the top (top-route-14).
 
 Measured figures (cell counts, slack, power, IR drop and scan wire) are
 recorded in the run records.

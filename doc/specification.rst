@@ -553,7 +553,7 @@ low, so that no transfer happens in the cycle a reset starts.
      - Each bank has its own synchronizer on ``core_rst_n`` in the RTL,
        which asserts the bank's reset as soon as the pin falls. Synthesis
        merges the four, since they compute the same reset, so the netlist of
-       top-route-13 has one, whose flops the repairs clone. The reset is part of the
+       top-route-14 has one. The reset is part of the
        enables of the bank's root clock gate and of its register-group
        gates, so the first rising edge after that applies it throughout the
        bank. The top's root clock gate is open while the reset is asserted.
@@ -652,8 +652,8 @@ Clock and power plan
 ``core_clk`` enters at the south edge under the spine's midpoint. The top's
 tree clocks the banks' registers and the top's registers together: each bank
 clock pin is fed ahead of the top's registers by the bank's own mean register
-insertion delay, which the bank's slow view records (393.7 ps at SS for the
-bank of bank-route-3). In each bank the pin feeds the root clock gate and then the
+insertion delay, which the bank's slow view records (379.3 ps at SS for the
+bank of bank-route-4). In each bank the pin feeds the root clock gate and then the
 bank's own tree.
 
 The macros' clock pins lie far from the registers that talk to them (the
@@ -778,8 +778,8 @@ Utilization is cells and macros over the core area. The bank outline is set
 from the placed cell area of the first full synthesis, and the die follows from
 it. The spine and die figures in the table are those of the netlist of
 top-route-2. The floorplan script computes them again for each netlist, and
-for the netlist of top-route-12, which the recorded top keeps, it made the die
-232.2 um high. The macros are not rotated, because their pins are on M4, which runs
+for the netlist of top-route-14, the recorded top, it made the die 232.2 um
+high. The macros are not rotated, because their pins are on M4, which runs
 horizontally.
 
 Inside a bank the macros stand in the north part in two facing pairs. The
@@ -817,7 +817,7 @@ The pins are placed as follows:
 Scan connection wire may use at most 3% of the total routed wire. The total was
 estimated at 450 to 500 mm before layout, so scan could use about 13 to 15 mm.
 Chains that start and end beside their own bank keep well inside that. The
-routed top of top-route-13 has 887.4 mm of wire, of which scan uses 2.27%.
+routed top of top-route-14 has 798.6 mm of wire, of which scan uses 2.45%.
 
 Port budgets
 ------------

@@ -269,3 +269,63 @@ Gate-level runs and flat timing
   slack in the bank alone was not read. The top alone times the bank by its
   views and can't see a path inside it. Neither miss is mended in this
   layout.
+
+Measured figures
+----------------
+
+``make figures`` on this build meets all 15 targets. It measures the bank of
+bank-route-4 and the top of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank
+     - Top
+     - Slice
+     - Target
+   * - SLVT share of cells
+     - 10.4%
+     - 7.7%
+     - 9.0%
+     - at most 28%
+   * - Idle power, standard cells
+     - 4.6%
+     - 11.6%
+     - 8.6%
+     - at most 15% of full load
+   * - Scan wire
+     - 2.30%
+     - 2.45%
+     - 2.38%
+     - at most 3% of routed wire
+   * - Static IR drop, lookups / MBIST
+     - 0.22% / 0.17%
+     - 1.58% / 1.11%
+     - 2.24% at 1.25 times the load
+     - 0.4%, 2.0%, 3%
+   * - Outline
+     - 1.607:1 at 53.9% (55.5% routed)
+     - channels 8.1 um
+     -
+     - 1.6:1 at 54%, channels at most 12 um
+   * - Clock skew / insertion at SS
+     - 72.5 ps / 352.6 ps
+     - 167.8 ps / 525.4 ps
+     -
+     - recorded
+
+The synthesized netlist merges the four banks' reset synchronizers into one
+(``g_bank_reset[3].u_bank_reset_sync``), as in earlier layouts; the merged
+ones compute the same reset.
+
+Decision
+--------
+
+This layout replaces top-route-13 as the recorded layout: it is the layout
+of the current RTL, built by the committed flow, and its sign-off verdict is
+the same (SIGNOFF OPEN, mutants and goals). Its flat timing misses by 5.8 ps
+of setup and 0.4 ps of hold, where top-route-13 passed; both misses are open.
+
+.. image:: images/snoop_filter_routed_14.png
+   :width: 400

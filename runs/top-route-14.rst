@@ -319,6 +319,16 @@ The synthesized netlist merges the four banks' reset synchronizers into one
 (``g_bank_reset[3].u_bank_reset_sync``), as in earlier layouts; the merged
 ones compute the same reset.
 
+Hand-off
+--------
+
+``make handoff`` built the package from this layout (26 files listed in
+``MANIFEST.txt``); its resolved constraints of the four modes time the top
+alike (func, capture and mbist setup +0.00 ps and hold +21.49 ps at SS, shift
++484.28 ps and +19.08 ps). ``make handoff-bad`` refused a package without
+chain tables, and ``make survivors-bad`` failed both planted copies, as they
+must.
+
 Decision
 --------
 

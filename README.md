@@ -88,7 +88,7 @@ gives both. Neither is mended in this layout.
 `signoff/pending` lists every open item with its figure. The largest are the
 flat timing, the control mutants, the workload throughput, and WAYS (12 comes nearest the
 planned bank size but needs a second bank floorplan and 26 macros against the
-18 of the requirements). Weaknesses found and not mended are listed in bench-4, bench-5 and bench-6.
+18 of the requirements). Weaknesses found and not mended are listed in bench-4, bench-5, bench-6 and top-route-14.
 
 ## What you need
 
